@@ -1,0 +1,96 @@
+Parsnip-FDE interface
+=====================
+
+This document gives what is seen at the ports and registers of ``fde``. The function
+behind them is in the specification (Parsnip-FDE specification).
+
+Ports
+-----
+
+====================  =====  ========  ==========================================================
+port                  dir    clock     function
+====================  =====  ========  ==========================================================
+``clk``               in               core clock, 1.4 GHz
+``axi_clk``           in               AXI4-Lite clock, 700 MHz, rising edges on every other
+                                       rising edge of ``clk``
+``rst_n``             in     async     core reset, active low
+``axi_rst_n``         in     async     AXI reset, active low
+``br_valid``          in     clk       one sample on all four branches
+``br_sof``            in     clk       with ``br_valid``: this sample starts a pilot block
+``br_i[47:0]``        in     clk       I of branch b in bits 12b+11 to 12b, two's complement
+``br_q[47:0]``        in     clk       Q, likewise
+``sym_valid``         out    clk       a symbol is offered
+``sym_ready``         in     clk       the symbol is taken when ``sym_valid`` and ``sym_ready``
+                                       are high at a rising edge of ``clk``
+``sym_data[23:0]``    out    clk       I in 11:0, Q in 23:12, two's complement
+``sym_last``          out    clk       with the 384th symbol of a block
+``s_axi_awaddr[13:0]``
+``s_axi_awvalid``     in     axi_clk   AXI4-Lite write address
+``s_axi_awready``     out    axi_clk
+``s_axi_wdata[31:0]``
+``s_axi_wstrb[3:0]``
+``s_axi_wvalid``      in     axi_clk   AXI4-Lite write data
+``s_axi_wready``      out    axi_clk
+``s_axi_bresp[1:0]``
+``s_axi_bvalid``      out    axi_clk   AXI4-Lite write response
+``s_axi_bready``      in     axi_clk
+``s_axi_araddr[13:0]``
+``s_axi_arvalid``     in     axi_clk   AXI4-Lite read address
+``s_axi_arready``     out    axi_clk
+``s_axi_rdata[31:0]``
+``s_axi_rresp[1:0]``
+``s_axi_rvalid``      out    axi_clk   AXI4-Lite read data
+``s_axi_rready``      in     axi_clk
+``scan_en``           in               shift enable, 0 in the functional mode
+``scan_in[15:0]``     in               scan chain inputs
+``scan_out[15:0]``    out              scan chain outputs
+====================  =====  ========  ==========================================================
+
+Register map
+------------
+
+Addresses are byte addresses of 32-bit words; the low two bits are ignored. Unmapped
+addresses answer SLVERR and read 0. Byte strobes are honoured on every writable word.
+
+==============  ===============  ====  =========  ===========================================
+address         name             type  reset      contents
+==============  ===============  ====  =========  ===========================================
+0x0000          ``ID``           RO    0x46444531 block identity
+0x0004          ``CTRL``         RW    0          bit 0 ``enable``; bit 31 written 1 commits the
+                                                  settings, reads 1 while a commit waits for a
+                                                  block boundary
+0x0008          ``MODE``         RW    0x23       bits 1:0 ``order``, bits 6:4 ``avg_shift``
+0x000C          ``SIGMA2``       RW    0x1000     ``sigma2``
+0x0010          ``TAPS``         RW    0          bits 9:0 ``tap1``, 19:10 ``tap2``, 29:20 ``tap3``
+0x0014          ``CONFIG``       RO    LANES      bits 1:0 the number of lanes
+0x0020          ``STATUS``       RO               bit 0 core in reset, bit 1 a weight bank
+                                                  written since the core reset, bit 2 a frame
+                                                  is running
+0x0024          ``BLOCKS``       RO    0 (core)   blocks accepted
+0x0028          ``DROP_EARLY``   RO    0 (core)   blocks dropped for completing early
+0x002C          ``SOF_ERRORS``   RO    0 (core)   misplaced or missing ``br_sof``
+0x0030          ``DROP_WINDOW``  RO    0 (core)   blocks dropped because their window was not
+                                                  received since the core reset
+0x0034          ``NP_DISCARDS``  RO    0 (core)   blocks discarded at a busy predictor buffer
+0x0038          ``RESET_DROPS``  RO    0 (AXI)    branch samples that arrived during a core
+                                                  reset
+0x003C          ``PILOT_MAX``    RO    0 (core)   largest pilot-to-weights time, in ``clk``
+                                                  cycles from the pilot's last sample to the
+                                                  last weight word written
+0x0040          ``PILOT_LAST``   RO    0 (core)   the same, for the last pilot
+0x0044          ``ERR_POWER``    RO    0 (core)   pass-2 error power of the last block sent
+0x0048          ``DROP_IDLE``    RO    0 (core)   blocks formed while not enabled
+0x0800-0x0FFF   ``PILOT_REF``    RW               ``R(k)`` at 0x0800 + 4k, I in 15:0, Q in 31:16
+0x2000-0x3FFF   ``ESTIMATE``     RO               ``H_b(k)`` at 0x2000 + 0x800 b + 4k
+==============  ===============  ====  =========  ===========================================
+
+The settings (``CTRL.enable``, ``MODE``, ``SIGMA2``, ``TAPS``) take effect only through a
+commit. "(core)" counters are cleared by the core reset, "(AXI)" by the AXI reset; all
+count up and stop at their maximum.
+
+Where requests meet
+-------------------
+
+To be completed with the AXI unit: the order of a read and a write that arrive together,
+an AXI access to the pilot reference or the estimates during the weight pass, a commit
+against a block boundary, and accesses during and right after each reset.

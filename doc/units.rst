@@ -1,0 +1,143 @@
+Parsnip-FDE units
+=================
+
+This document fixes the internal units of ``fde``, their instance names and the signals
+between them. The function and every number are in the specification (Parsnip-FDE
+specification); this document only says where each part of it lives.
+
+Conventions
+-----------
+
+* One module per file, ``rtl/NAME.sv``. ``fde_pkg`` holds ``LANES``, ``RD_LAT``,
+  ``settings_t`` and ``tag_t``.
+* ``clk`` domain units take ``rst`` (active high, synchronous, from the core reset
+  synchronizer) and ``scan_en`` (to the test enable of their clock gates). The AXI unit runs
+  on ``axi_clk``.
+* A complex sample on a bus is ``{q, i}``, I in the low half.
+* Only control and valid registers have a reset. Datapath registers have none.
+* SRAMs and register files only through ``fde_sram_256x64``, ``fde_sram_256x128``,
+  ``fde_rf_128x64``, ``fde_rf_64x64`` and ``fde_rf_32x46``. Read data is valid in the
+  cycle after the read, and only then. A register file is never read and written at the
+  same word in one cycle (the model returns X). An SRAM write returns no read data.
+* Clock gates only through ``fde_clock_gate`` (``test_enable`` on ``scan_en``),
+  synchronizers through ``fde_sync`` and ``fde_reset_sync``.
+* Every macro wrapper instance is named ``u_sram...`` or ``u_rf...``; the floorplan finds
+  macros by these names under the unit instance names below.
+
+Instances in ``fde``
+--------------------
+
+=========================  ==================  ===============================================
+instance                   module              macros
+=========================  ==================  ===============================================
+``u_axi``                  ``fde_axi``         none
+``u_sched``                ``fde_sched``       none
+``g_branch[b].u_inbuf``    ``fde_inbuf``       2 x 256x64 each (``u_sram0``, ``u_sram1``)
+``g_lane[l].u_lane``       ``fde_lane``        ``u_rf256`` (128x64), ``u_rf128``, ``u_rf64``
+                                               (64x64), ``u_rf32`` (32x46)
+``u_spec``                 ``fde_spec_store``  4 x 256x128 (``u_sram_b{bank}_p{pair}``)
+``u_weight``               ``fde_weight``      4 x 256x64 estimates, 1 x 256x64 pilot
+                                               reference, 4 x 256x128 weights
+``u_combine``              ``fde_combine``     1 x 256x128 combined spectrum
+``u_np``                   ``fde_np``          2 x 256x64 predictor buffers
+=========================  ==================  ===============================================
+
+The top also holds the four reset synchronizers (core reset and AXI reset, each on
+``clk`` and on ``axi_clk``), the branch port registers and the lane input multiplexers.
+
+Streams
+-------
+
+A stream is ``valid``, ``first``, ``data[31:0]`` and, for lanes, a ``tag_t``. A frame is
+exactly 512 cycles of ``valid`` with ``first`` on the first; frames may follow with no gap.
+
+* Read streams (input buffer window, combined spectrum) start exactly ``RD_LAT`` cycles
+  after their ``rd_start`` pulse and never stall.
+* A lane's output frame starts exactly ``fde_lane::LATENCY`` cycles after its input frame
+  (a parameter of the lane, 512 + p with p at most 64), for any gap between frames.
+  ``out_tag`` equals the tag given with ``in_first`` and is held through the frame.
+
+``tag_t``: ``inverse`` (1 for an inverse transform), ``pilot``, ``branch``, ``bank``
+(spectra-store bank of a forward frame, combined-spectrum slot of an inverse frame) and
+``block`` (block number modulo 8, for checks).
+
+Signals between units
+---------------------
+
+Input buffers (``fde_inbuf``)
+  In: ``wr_valid``, ``wr_index[9:0]`` (sample number modulo 1024, from the scheduler),
+  ``wr_sample[23:0]`` (``{q, i}`` 12-bit, from the branch port registers).
+  ``rd_start``, ``rd_base[9:0]`` (sample number of window position 0, even),
+  ``rd_pilot`` (zero positions outside 96 to 415).
+  Out: ``rd_valid``, ``rd_first``, ``rd_data[31:0]`` (16-bit I/Q, sample times 16).
+  Samples are packed two to a word, the word of sample ``s`` is ``s[9:1]``, in ``u_sram0``
+  for ``s[9] = 0``. Reads have priority; writes wait in a small buffer.
+
+Scheduler (``fde_sched``)
+  In: ``smp_valid``, ``smp_sof`` (branch port registers), the datapath settings copy
+  request (below), ``wp_done``, ``cb_done``, ``np_discard``.
+  Out: ``wr_valid``/``wr_index`` to all input buffers; per branch ``rd_start``, ``rd_base``,
+  ``rd_pilot``; ``inv_rd_start``, ``inv_rd_slot``; per lane ``lane_sel[l][2:0]`` (0 to 3
+  a branch, 4 the combined spectrum) and ``lane_tag[l]``, both aligned with the read
+  stream's first cycle and held through the frame; ``wp_*`` and ``cb_*`` commands;
+  ``np_info``; the status counters.
+
+Transform lane (``fde_lane``)
+  In: ``in_valid``, ``in_first``, ``in_data``, ``in_tag``. Out: ``out_valid``,
+  ``out_first``, ``out_data``, ``out_tag``. The output is in bit-reversed order, ``out_data``
+  16-bit I/Q. ``in_tag.inverse`` selects the I/Q swap at input and output.
+
+Frequency-domain units (``fde_spec_store``, ``fde_weight``, ``fde_combine``)
+  From every lane: the output stream; frames with ``inverse = 0`` are written to the
+  spectra store at bank ``tag.bank``, branch ``tag.branch``.
+  Weight pass: ``wp_start`` (pulse), ``wp_bank`` (spectra bank of the pilot),
+  ``wp_wbank`` (weight bank to write), ``wp_fresh`` (take ``Hn`` outright),
+  ``wp_avg_shift[2:0]``, ``wp_sigma2[31:0]``; ``wp_done`` pulses when the last weight word
+  is written.
+  Combine: ``cb_start`` (pulse), ``cb_bank``, ``cb_wbank``, ``cb_slot`` (combined-spectrum
+  slot); ``cb_done`` pulses when the last combined word is written.
+  Inverse read: ``inv_rd_start``, ``inv_rd_slot`` in; ``inv_valid``, ``inv_first``,
+  ``inv_data`` out, natural bin order, 16-bit I/Q.
+  Core access from the AXI unit (``clk`` domain, four-phase): ``ca_req`` (held until
+  ``ca_ack``), ``ca_we``, ``ca_sel`` (0 pilot reference, 1 channel estimates),
+  ``ca_addr[10:0]`` (bin ``k`` for the pilot reference, ``{branch, k}`` for estimates),
+  ``ca_wdata[31:0]``, ``ca_wstrb[3:0]``; ``ca_ack`` (raised when done, dropped after
+  ``ca_req`` falls), ``ca_rdata[31:0]``. Bin ``k`` is stored at lane output position
+  ``bitrev9(k)``. The datapath has priority: an access waits while the weight pass uses
+  the same macro.
+
+Noise predictor (``fde_np``)
+  From every lane: the output stream; frames with ``inverse = 1`` are taken.
+  ``np_info_valid`` with ``np_info`` (``suppress``, ``order``, ``tap1..3``), one for each
+  inverse in issue order, given no later than that inverse's ``inv_rd_start``.
+  Out: ``sym_valid``, ``sym_data``, ``sym_last`` (port registers, with ``sym_ready``
+  steering their load directly), ``np_discard`` (pulse), ``np_errpow[31:0]`` with
+  ``np_errpow_valid``.
+
+AXI unit (``fde_axi``)
+  AXI4-Lite ports, the writable settings, the committed set and commit toggle (to the
+  ``clk`` domain, where the scheduler copies the set at a block boundary), the status read
+  multiplexer (``clk`` domain counters are read directly, the clocks being related), and the
+  core access bridge above. It takes the core reset as seen on ``axi_clk`` to answer SLVERR.
+
+Settings and status
+-------------------
+
+``u_axi`` holds the committed set ``committed`` (``settings_t``, ``axi_clk`` domain) and
+toggles ``commit_toggle`` at each commit. ``u_sched`` copies ``committed`` at the first
+block boundary after the toggle changes, and once after each core reset before it accepts
+a block, and toggles ``commit_taken_toggle`` when it has taken a commit. The copy travels
+with each block: ``wp_*`` carry the pilot's ``avg_shift`` and ``sigma2`` and ``np_info``
+the block's ``order`` and taps.
+
+The status counters live in ``u_sched`` as ``stat_blocks``, ``stat_drop_early``,
+``stat_sof_errors``, ``stat_drop_window``, ``stat_np_discards``, ``stat_reset_drops``,
+``stat_pilot_max``, ``stat_pilot_last``, ``stat_err_power``, ``stat_drop_idle`` (32 bits
+each) and the flags ``stat_weights_valid`` and ``stat_frame_running``. ``u_np`` reports a
+discard by ``np_discard`` and a block's error power by ``np_errpow``/``np_errpow_valid``.
+
+``stat_reset_drops`` counts in the ``clk`` domain on the AXI reset (``axi_rst_core``,
+the AXI reset synchronized on ``clk``), since it counts while the core is in reset. The
+branch port registers have no reset, so the counter sees ``br_valid`` during a core reset.
+``u_axi`` takes ``axi_rst`` and ``core_rst_axi`` (the core reset synchronized on
+``axi_clk``), both active high.
