@@ -7,44 +7,42 @@ behind them is in the specification (Parsnip-FDE specification).
 Ports
 -----
 
-====================  =====  ========  ==========================================================
-port                  dir    clock     function
-====================  =====  ========  ==========================================================
-``clk``               in               core clock, 1.4 GHz
-``axi_clk``           in               AXI4-Lite clock, 700 MHz, rising edges on every other
-                                       rising edge of ``clk``
-``rst_n``             in     async     core reset, active low
-``axi_rst_n``         in     async     AXI reset, active low
-``br_valid``          in     clk       one sample on all four branches
-``br_sof``            in     clk       with ``br_valid``: this sample starts a pilot block
-``br_i[47:0]``        in     clk       I of branch b in bits 12b+11 to 12b, two's complement
-``br_q[47:0]``        in     clk       Q, likewise
-``sym_valid``         out    clk       a symbol is offered
-``sym_ready``         in     clk       the symbol is taken when ``sym_valid`` and ``sym_ready``
-                                       are high at a rising edge of ``clk``
-``sym_data[23:0]``    out    clk       I in 11:0, Q in 23:12, two's complement
-``sym_last``          out    clk       with the 384th symbol of a block
-``s_axi_awaddr[13:0]``
-``s_axi_awvalid``     in     axi_clk   AXI4-Lite write address
-``s_axi_awready``     out    axi_clk
-``s_axi_wdata[31:0]``
-``s_axi_wstrb[3:0]``
-``s_axi_wvalid``      in     axi_clk   AXI4-Lite write data
-``s_axi_wready``      out    axi_clk
-``s_axi_bresp[1:0]``
-``s_axi_bvalid``      out    axi_clk   AXI4-Lite write response
-``s_axi_bready``      in     axi_clk
-``s_axi_araddr[13:0]``
-``s_axi_arvalid``     in     axi_clk   AXI4-Lite read address
-``s_axi_arready``     out    axi_clk
-``s_axi_rdata[31:0]``
-``s_axi_rresp[1:0]``
-``s_axi_rvalid``      out    axi_clk   AXI4-Lite read data
-``s_axi_rready``      in     axi_clk
-``scan_en``           in               shift enable, 0 in the functional mode
-``scan_in[15:0]``     in               scan chain inputs
-``scan_out[15:0]``    out              scan chain outputs
-====================  =====  ========  ==========================================================
+========================  =====  ========  ========================================================================
+port                      dir    clock     function
+========================  =====  ========  ========================================================================
+``clk``                   in               core clock, 1.4 GHz
+``axi_clk``               in               AXI4-Lite clock, 700 MHz, rising with every other rising edge of clk
+``rst_n``                 in     async     core reset, active low
+``axi_rst_n``             in     async     AXI reset, active low
+``br_valid``              in     clk       one sample on all four branches
+``br_sof``                in     clk       with br_valid: the sample is the pilot's 65th symbol and starts a frame
+``br_i[47:0]``            in     clk       I of branch b in bits 12b+11 to 12b, two's complement
+``br_q[47:0]``            in     clk       Q of branch b, likewise
+``sym_valid``             out    clk       a symbol is offered
+``sym_ready``             in     clk       the symbol is taken at a rising edge with sym_valid and sym_ready high
+``sym_data[23:0]``        out    clk       I in 11:0, Q in 23:12, two's complement
+``sym_last``              out    clk       with the 384th symbol of a block
+``s_axi_awaddr[13:0]``    in     axi_clk   write address
+``s_axi_awvalid``         in     axi_clk   write address valid
+``s_axi_awready``         out    axi_clk   write address ready
+``s_axi_wdata[31:0]``     in     axi_clk   write data
+``s_axi_wstrb[3:0]``      in     axi_clk   write byte strobes
+``s_axi_wvalid``          in     axi_clk   write data valid
+``s_axi_wready``          out    axi_clk   write data ready
+``s_axi_bresp[1:0]``      out    axi_clk   write response, OKAY (0) or SLVERR (2)
+``s_axi_bvalid``          out    axi_clk   write response valid
+``s_axi_bready``          in     axi_clk   write response ready
+``s_axi_araddr[13:0]``    in     axi_clk   read address
+``s_axi_arvalid``         in     axi_clk   read address valid
+``s_axi_arready``         out    axi_clk   read address ready
+``s_axi_rdata[31:0]``     out    axi_clk   read data
+``s_axi_rresp[1:0]``      out    axi_clk   read response, OKAY (0) or SLVERR (2)
+``s_axi_rvalid``          out    axi_clk   read data valid
+``s_axi_rready``          in     axi_clk   read data ready
+``scan_en``               in               shift enable, 0 in the functional mode
+``scan_in[15:0]``         in               scan chain inputs
+``scan_out[15:0]``        out              scan chain outputs
+========================  =====  ========  ========================================================================
 
 Register map
 ------------
@@ -52,45 +50,81 @@ Register map
 Addresses are byte addresses of 32-bit words; the low two bits are ignored. Unmapped
 addresses answer SLVERR and read 0. Byte strobes are honoured on every writable word.
 
-==============  ===============  ====  =========  ===========================================
-address         name             type  reset      contents
-==============  ===============  ====  =========  ===========================================
-0x0000          ``ID``           RO    0x46444531 block identity
-0x0004          ``CTRL``         RW    0          bit 0 ``enable``; bit 31 written 1 commits the
-                                                  settings, reads 1 while a commit waits for a
-                                                  block boundary
-0x0008          ``MODE``         RW    0x23       bits 1:0 ``order``, bits 6:4 ``avg_shift``
-0x000C          ``SIGMA2``       RW    0x1000     ``sigma2``
-0x0010          ``TAPS``         RW    0          bits 9:0 ``tap1``, 19:10 ``tap2``, 29:20 ``tap3``
-0x0014          ``CONFIG``       RO    LANES      bits 1:0 the number of lanes
-0x0020          ``STATUS``       RO               bit 0 core in reset, bit 1 a weight bank
-                                                  written since the core reset, bit 2 a frame
-                                                  is running
-0x0024          ``BLOCKS``       RO    0 (core)   blocks accepted
-0x0028          ``DROP_EARLY``   RO    0 (core)   blocks dropped for completing early
-0x002C          ``SOF_ERRORS``   RO    0 (core)   misplaced or missing ``br_sof``
-0x0030          ``DROP_WINDOW``  RO    0 (core)   blocks dropped because their window was not
-                                                  received since the core reset
-0x0034          ``NP_DISCARDS``  RO    0 (core)   blocks discarded at a busy predictor buffer
-0x0038          ``RESET_DROPS``  RO    0 (AXI)    branch samples that arrived during a core
-                                                  reset
-0x003C          ``PILOT_MAX``    RO    0 (core)   largest pilot-to-weights time, in ``clk``
-                                                  cycles from the pilot's last sample to the
-                                                  last weight word written
-0x0040          ``PILOT_LAST``   RO    0 (core)   the same, for the last pilot
-0x0044          ``ERR_POWER``    RO    0 (core)   pass-2 error power of the last block sent
-0x0048          ``DROP_IDLE``    RO    0 (core)   blocks formed while not enabled
-0x0800-0x0FFF   ``PILOT_REF``    RW               ``R(k)`` at 0x0800 + 4k, I in 15:0, Q in 31:16
-0x2000-0x3FFF   ``ESTIMATE``     RO               ``H_b(k)`` at 0x2000 + 0x800 b + 4k
-==============  ===============  ====  =========  ===========================================
+==============  ===============  ====  ==========  ===========================================
+address         name             type  reset       contents
+==============  ===============  ====  ==========  ===========================================
+0x0000          ``ID``           RO    0x46444531  block identity
+0x0004          ``CTRL``         RW    0           bit 0 ``enable``; bit 31 written 1 commits the
+                                                   settings, reads 1 while a commit waits for a
+                                                   block boundary
+0x0008          ``MODE``         RW    0x23        bits 1:0 ``order``, bits 6:4 ``avg_shift``
+0x000C          ``SIGMA2``       RW    0x1000      ``sigma2``
+0x0010          ``TAPS``         RW    0           bits 9:0 ``tap1``, 19:10 ``tap2``, 29:20 ``tap3``
+0x0014          ``CONFIG``       RO    LANES       bits 1:0 the number of lanes
+0x0020          ``STATUS``       RO                bit 0 core in reset, bit 1 a weight bank
+                                                   written since the core reset, bit 2 a frame
+                                                   is running
+0x0024          ``BLOCKS``       RO    0 (core)    blocks accepted
+0x0028          ``DROP_EARLY``   RO    0 (core)    blocks dropped for completing early
+0x002C          ``SOF_ERRORS``   RO    0 (core)    misplaced or missing ``br_sof``
+0x0030          ``DROP_WINDOW``  RO    0 (core)    blocks dropped because their window was not
+                                                   received since the core reset
+0x0034          ``NP_DISCARDS``  RO    0 (core)    blocks discarded at a busy predictor buffer
+0x0038          ``RESET_DROPS``  RO    0 (AXI)     branch samples that arrived during a core
+                                                   reset
+0x003C          ``PILOT_MAX``    RO    0 (core)    largest pilot-to-weights time, in ``clk``
+                                                   cycles from the pilot's last sample to the
+                                                   last weight word written
+0x0040          ``PILOT_LAST``   RO    0 (core)    the same, for the last pilot
+0x0044          ``ERR_POWER``    RO    0 (core)    pass-2 error power of the last block sent
+0x0048          ``DROP_IDLE``    RO    0 (core)    blocks formed while not enabled
+0x0800-0x0FFF   ``PILOT_REF``    RW                ``R(k)`` at 0x0800 + 4k, I in 15:0, Q in 31:16
+0x2000-0x3FFF   ``ESTIMATE``     RO                ``H_b(k)`` at 0x2000 + 0x800 b + 4k
+==============  ===============  ====  ==========  ===========================================
 
 The settings (``CTRL.enable``, ``MODE``, ``SIGMA2``, ``TAPS``) take effect only through a
-commit. "(core)" counters are cleared by the core reset, "(AXI)" by the AXI reset; all
-count up and stop at their maximum.
+commit. Bits that hold no field read 0 and ignore writes. Writes to read-only registers are
+ignored and answered with OKAY. "(core)" counters are cleared by the core reset, "(AXI)" by
+the AXI reset. All count up and stop at their maximum.
 
 Where requests meet
 -------------------
 
-To be completed with the AXI unit: the order of a read and a write that arrive together,
-an AXI access to the pilot reference or the estimates during the weight pass, a commit
-against a block boundary, and accesses during and right after each reset.
+The AXI4-Lite slave serves one transaction at a time. Each request channel has a buffer of
+two entries, so ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay high while
+the slave is idle and fall only when a buffer fills. A write starts once both its address
+and its data have arrived. A response is held until the master takes it, and the next
+transaction of the same kind starts only after that, while one of the other kind may go
+ahead.
+
+When a read and a complete write are both waiting, they are served in turn. The write goes
+first unless the previous transaction was a write, and after an AXI reset the write goes
+first. A read and a write of the same register that arrive together therefore return the
+new value after a read and the old value after a write.
+
+Accesses to ``PILOT_REF`` and ``ESTIMATE`` go through the core and take a few cycles more
+than a register access. The weight pass has priority on the macros it uses, so such an
+access waits while the pass uses the same macro, for at most one pass (512 + q cycles of
+``clk``, with q at most 64). The port serves nothing else meanwhile. A write to
+``ESTIMATE`` is answered with OKAY and reaches no macro.
+
+A commit copies the settings into the committed set when its write is answered, and the
+datapath takes that set at the first block boundary one ``clk`` cycle or more later.
+``CTRL`` bit 31 reads 1 until the datapath has taken it. A second commit written while bit
+31 reads 1 is held, and once the first has been taken it copies the settings as they are
+at that time. Software that wants each commit to reach a block waits for bit 31 to read 0
+before it writes the next.
+
+During a core reset ``STATUS`` bit 0 reads 1, and every access to ``PILOT_REF`` or
+``ESTIMATE`` completes at once with SLVERR, without touching the macros. Reads return 0.
+An access that was already waiting for the core when the reset came also ends with SLVERR.
+The settings, the committed set, a waiting commit and the status registers work as usual.
+An access in the first cycle after the core reset is served normally.
+
+An AXI reset drops ``s_axi_bvalid``, ``s_axi_rvalid`` and the three ready outputs, and ends
+every transaction in progress without a response. It restores the defaults of the writable
+settings and of the committed set and drops a commit that the datapath has not taken. A
+core access that was already requested is still carried out, and its result is dropped.
+The ready outputs rise at the third rising edge of ``axi_clk`` after ``axi_rst_n`` rises,
+and a request presented earlier waits for them. A core access made right after the reset
+waits until the interrupted one has finished on the core side.

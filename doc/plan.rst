@@ -88,9 +88,9 @@ bit-reversed order.
 
 Widths and scaling:
 
-===========  ======  ======  =====  ==========================
+===========  ======  ======  ======  ==========================
 stage        input   shift   output  delay line (words x bits)
-===========  ======  ======  =====  ==========================
+===========  ======  ======  ======  ==========================
 1 (BF2I)     16      1       16      256, in 128 x 64
 2 (BF2II)    16      1       16      128, in 64 x 64
 twiddle 1    16              16
@@ -104,7 +104,7 @@ twiddle 3    20              20
 8 (BF2II)    21      0       22      2, flip-flops
 twiddle 4    22              22
 9 (BF2I)     22      0       23      1, flip-flop
-===========  ======  ======  =====  ==========================
+===========  ======  ======  ======  ==========================
 
 The lane output is ``sat16(rnd(x, 4))`` of the 23-bit result. A forward transform of input
 samples therefore gives ``Y(k) = DFT(sample)(k) / 4`` up to rounding.
@@ -242,11 +242,18 @@ until the first block combined with a bank written since the last core reset.
 Predictor buffers
 ~~~~~~~~~~~~~~~~~
 
-The inverse output of a block goes to one of two predictor buffers, alternately. A buffer
-is busy from its first write until its last symbol has left on ``sym_valid``/``sym_ready``.
-An inverse that finds its buffer busy discards its block whole and counts it. With the
-input at the rated rate and two lanes, ``sym_ready`` may be held low for up to 2000 cycles
-at a time with no block lost.
+The inverse output of a block goes to one of two predictor buffers, which take the blocks
+in turn. A buffer is busy from its first write until its last symbol has left on
+``sym_valid``/``sym_ready``, or until the last symbol of a suppressed block has been read
+and dropped. An inverse that finds its buffer busy discards its block whole and counts it,
+and the next inverse tries the same buffer.
+
+With ``sym_ready`` high, a buffer is busy for 908 cycles from the first output of its
+inverse: 512 cycles of writing, 12 through the predictor and 384 symbols. The inverse two
+blocks later comes two block periods after that first output (at least 2560 cycles at two
+lanes and 1706 at three) and meets the buffer one cycle after it arrives. With the input at
+the rated rate, ``sym_ready`` may therefore be held low for up to 1653 cycles at a time at
+two lanes, and 799 at three, with no block lost.
 
 Settings and commit
 -------------------

@@ -1,7 +1,11 @@
+`ifndef FDE_LANES
+`define FDE_LANES 2
+`endif
+
 package fde_pkg;
 
-  // sizing
-  parameter int LANES = 2;
+  // sizing: 2 is signed off, 1 and 3 are run outside sign-off with +define+FDE_LANES=N
+  parameter int LANES = `FDE_LANES;
   parameter int BLOCK_PERIOD = 2560 / LANES;
   parameter int WINDOW = 512;
   parameter int BLOCK_NEW = 384;
@@ -38,5 +42,18 @@ package fde_pkg;
     logic       bank;
     logic [2:0] block;
   } tag_t;
+
+  // lane input selection
+  parameter logic [2:0] SEL_INVERSE = 3'd4;
+  parameter logic [2:0] SEL_IDLE = 3'd7;
+
+  // given to the noise predictor with each inverse
+  typedef struct packed {
+    logic              suppress;
+    logic [1:0]        order;
+    logic signed [9:0] tap1;
+    logic signed [9:0] tap2;
+    logic signed [9:0] tap3;
+  } np_info_t;
 
 endpackage

@@ -1,0 +1,147 @@
+Parsnip-FDE design review
+=========================
+
+The plan was reviewed before design work against the requirements alone, and a second
+time by reading the plan and the requirements after the first corrections. Each finding
+below was worked through with a concrete case, fixed in the specification (Parsnip-FDE
+specification) and given a test or run. Severity is high where symbols would be wrong or
+lost in normal operation, medium where a fault or an unusual input is needed, and low for
+a margin.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Forward spectra are bit-reversed, four to a word. A natural-order inverse needs one
+       read of the combined spectrum per bin while the next combine writes the same
+       single-port macro: 160 accesses in 128 cycles.
+     - high
+     - The combine reads four bin groups at a time and writes through a 4 x 4 transpose,
+       so each combined word holds four consecutive bins and the inverse reads one word
+       per four cycles. The combine of block b+2 waits for the inverse of block b.
+     - RTL assertions on macro accesses and combined-word overwrite; bench run
+       ``workload``.
+   * - R2
+     - A fixed slot plan breaks at 1344 cycles a block or with one late sample: the
+       inverse of block b meets a lane still busy with block b+2.
+     - high
+     - The scheduler follows the input, with a flush time-out of two rated block periods.
+     - Bench run ``rates`` (0.25 samples a cycle, random gaps, input stopping).
+   * - R3
+     - At 1200 cycles a block unread window samples are overwritten; a ``br_sof`` 100
+       samples early cuts a short block into busy lanes.
+     - high
+     - A block less than ``2560/LANES`` cycles after the previous accepted one is dropped
+       and counted; a misplaced or missing ``br_sof`` restarts or loses the frame and is
+       counted.
+     - Bench run ``drops``.
+   * - R4
+     - After a core reset the first pilot averages into unwritten estimates and block
+       P0+1 is combined with an unwritten bank.
+     - high
+     - Estimates and banks are marked empty at reset, the first pilot takes ``Hn``
+       outright, and nothing is sent before the first block combined with a written bank.
+     - Bench runs ``startup`` and ``core_reset``; gate-level runs from random starts.
+   * - R5
+     - At three lanes a weight pass started after the last spectrum ends at 2176 cycles,
+       against a limit of 1706.
+     - high
+     - The weight pass streams behind the pilot's last forward output; ``p + q < 160``.
+     - ``FIGURE pilot_weights_cycles`` in ``workload``; short runs at ``LANES`` = 1 and 3.
+   * - R6
+     - A 2000-cycle ``sym_ready`` stall lets block b+2's inverse overwrite the predictor
+       buffer that block b is still read from.
+     - high
+     - A buffer is busy until its last symbol has left; an inverse that finds it busy is
+       discarded and counted.
+     - Bench run ``stalls``.
+   * - R7
+     - An AXI reset pushes defaults into the datapath, and a block straddling a boundary
+       is sliced under two orders.
+     - medium
+     - Settings take effect by commit at a block boundary and travel with the block; an
+       AXI reset never touches the datapath copy.
+     - Bench runs ``axi_reset`` and ``settings``.
+   * - R8
+     - A 12 x 12 multiply, its 24-bit add and a reset gate take about 720 ps at SS in LVT.
+     - medium
+     - Pipelining by logic depth, resets on control registers only, LVT registers.
+     - Placed timing at SS with scan, clock gates and derates; SLVT share per placement.
+   * - R9
+     - Swapping SLVT flops and banned cells alone would exceed the 8% ECO limit.
+     - medium
+     - Synthesis and repair never use a banned cell.
+     - Banned-instance count in the run table from the first synthesis.
+   * - R10
+     - Point feeds 50 um apart on thin M9 leave 2.7% drop at 1.6 W/mm2.
+     - medium
+     - Each bump is modelled as a 16 um footprint on the M9 straps.
+     - IR drop at each placement and at sign-off.
+   * - R11
+     - 2 KB of pilot reference and 8 KB of estimates do not fit a 4 KB map.
+     - medium
+     - 14-bit byte addresses, a 16 KB map.
+     - Bench run ``startup`` (whole reference written and read back, every estimate read).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The pilot's window starts with 128 data samples that the reference does not
+       describe, an error only 4.8 dB below the estimate. After power-up they are
+       unwritten words.
+     - high
+     - The pilot is a 256-symbol body between 64-symbol zero guards; its windows are
+       zeroed outside positions 96 to 415, and the reference is computed from the same
+       zero-padded sequence. A block whose window was not received since the core reset
+       is dropped and counted.
+     - Model error and symbol error rate on a multipath channel (Parsnip-FDE
+       verification); bench runs ``workload`` and ``startup``.
+   * - S2
+     - MMSE weights advance a branch that arrives late. With outputs 128 to 511 kept, a
+       branch 20 samples late wraps round in the last 20 symbols of every block.
+     - high
+     - Outputs 64 to 447 are kept and ``br_sof`` comes with the pilot's 65th symbol, so
+       the equalizer may reach 64 samples either way.
+     - Test channel with one branch 20 samples behind another in the generated cases;
+       ``workload``.
+   * - S3
+     - With ``sym_ready`` registered before use, an accepted symbol is either offered
+       twice or a symbol is lost; the same holds for ``s_axi_bready`` and
+       ``s_axi_rready``.
+     - high
+     - The ready inputs steer the load of their output registers directly, with a small
+       buffer behind them, within the port budgets.
+     - Bench run ``stalls`` (random ready pattern); AXI runs with ready held low.
+   * - S4
+     - A pilot that arrives while software is still loading the reference makes the first
+       estimate from an unknown reference and uses up the first-pilot rule.
+     - high
+     - The committed setting ``enable`` is 0 by default; blocks are dropped until it is
+       set, and the first pilot after enabling takes ``Hn`` outright.
+     - Bench run ``startup``.
+   * - S5
+     - After a core reset alone the datapath's settings are either defaults or unknown,
+       while AXI still reads back the committed values.
+     - medium
+     - A committed set, kept apart from the writable registers and reset only by the AXI
+       reset, is reloaded into the datapath after every core reset.
+     - Bench run ``core_reset``.

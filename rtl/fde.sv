@@ -1,0 +1,429 @@
+module fde
+  import fde_pkg::*;
+(
+  input  logic        clk,
+  input  logic        axi_clk,
+  input  logic        rst_n,
+  input  logic        axi_rst_n,
+
+  input  logic        br_valid,
+  input  logic        br_sof,
+  input  logic [47:0] br_i,
+  input  logic [47:0] br_q,
+
+  output logic        sym_valid,
+  input  logic        sym_ready,
+  output logic [23:0] sym_data,
+  output logic        sym_last,
+
+  input  logic [13:0] s_axi_awaddr,
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  output logic [1:0]  s_axi_bresp,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  input  logic [13:0] s_axi_araddr,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+
+  input  logic        scan_en,
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out
+);
+
+  // chains are stitched in the layout
+  assign scan_out = '0;
+
+  // resets
+  logic rst;
+  logic axi_rst;
+  logic core_rst_axi;
+  logic axi_rst_core;
+  logic rst_sync_n;
+  logic axi_rst_sync_n;
+  logic core_rst_axi_n;
+  logic axi_rst_core_n;
+
+  fde_reset_sync u_reset_core (.clk(clk), .rst_in_n(rst_n), .rst_out_n(rst_sync_n));
+  fde_reset_sync u_reset_core_axi (.clk(axi_clk), .rst_in_n(rst_n), .rst_out_n(core_rst_axi_n));
+  fde_reset_sync u_reset_axi (.clk(axi_clk), .rst_in_n(axi_rst_n), .rst_out_n(axi_rst_sync_n));
+  fde_reset_sync u_reset_axi_core (.clk(clk), .rst_in_n(axi_rst_n), .rst_out_n(axi_rst_core_n));
+
+  assign rst = !rst_sync_n;
+  assign core_rst_axi = !core_rst_axi_n;
+  assign axi_rst = !axi_rst_sync_n;
+  assign axi_rst_core = !axi_rst_core_n;
+
+  // branch port registers
+  logic        port_valid;
+  logic        port_sof;
+  logic [47:0] port_i;
+  logic [47:0] port_q;
+  logic        smp_valid;
+  logic        smp_in_reset;
+
+  always_ff @(posedge clk) begin
+    port_valid <= br_valid;
+    port_sof <= br_sof;
+    port_i <= br_i;
+    port_q <= br_q;
+  end
+
+  assign smp_valid = port_valid && !rst;
+  assign smp_in_reset = port_valid && rst;
+
+  // settings and status
+  settings_t   committed;
+  logic        commit_toggle;
+  logic        commit_taken_toggle;
+  logic [31:0] stat_blocks;
+  logic [31:0] stat_drop_early;
+  logic [31:0] stat_sof_errors;
+  logic [31:0] stat_drop_window;
+  logic [31:0] stat_np_discards;
+  logic [31:0] stat_reset_drops;
+  logic [31:0] stat_pilot_max;
+  logic [31:0] stat_pilot_last;
+  logic [31:0] stat_err_power;
+  logic [31:0] stat_drop_idle;
+  logic        stat_weights_valid;
+  logic        stat_frame_running;
+
+  // core access
+  logic        ca_req;
+  logic        ca_we;
+  logic        ca_sel;
+  logic [10:0] ca_addr;
+  logic [31:0] ca_wdata;
+  logic [3:0]  ca_wstrb;
+  logic        ca_ack;
+  logic [31:0] ca_rdata;
+
+  fde_axi u_axi (
+    .axi_clk(axi_clk),
+    .axi_rst(axi_rst),
+    .core_rst_axi(core_rst_axi),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .committed(committed),
+    .commit_toggle(commit_toggle),
+    .commit_taken_toggle(commit_taken_toggle),
+    .stat_blocks(stat_blocks),
+    .stat_drop_early(stat_drop_early),
+    .stat_sof_errors(stat_sof_errors),
+    .stat_drop_window(stat_drop_window),
+    .stat_np_discards(stat_np_discards),
+    .stat_reset_drops(stat_reset_drops),
+    .stat_pilot_max(stat_pilot_max),
+    .stat_pilot_last(stat_pilot_last),
+    .stat_err_power(stat_err_power),
+    .stat_drop_idle(stat_drop_idle),
+    .stat_weights_valid(stat_weights_valid),
+    .stat_frame_running(stat_frame_running),
+    .ca_req(ca_req),
+    .ca_we(ca_we),
+    .ca_sel(ca_sel),
+    .ca_addr(ca_addr),
+    .ca_wdata(ca_wdata),
+    .ca_wstrb(ca_wstrb),
+    .ca_ack(ca_ack),
+    .ca_rdata(ca_rdata)
+  );
+
+  // scheduler
+  logic                  wr_valid;
+  logic [9:0]            wr_index;
+  logic [3:0]            rd_start;
+  logic [3:0][9:0]       rd_base;
+  logic [3:0]            rd_pilot;
+  logic                  inv_rd_start;
+  logic                  inv_rd_slot;
+  logic [LANES-1:0][2:0] lane_sel;
+  tag_t [LANES-1:0]      lane_tag;
+  logic [LANES-1:0]      lane_out_valid;
+  logic [LANES-1:0]      lane_out_first;
+  logic [LANES-1:0][31:0] lane_out_data;
+  tag_t [LANES-1:0]      lane_out_tag;
+  logic                  wp_start;
+  logic                  wp_bank;
+  logic                  wp_wbank;
+  logic                  wp_fresh;
+  logic [2:0]            wp_avg_shift;
+  logic [31:0]           wp_sigma2;
+  logic                  wp_done;
+  logic                  cb_start;
+  logic                  cb_bank;
+  logic                  cb_wbank;
+  logic                  cb_slot;
+  logic                  cb_done;
+  logic                  np_info_valid;
+  np_info_t              np_info;
+  logic                  np_discard;
+  logic [31:0]           np_errpow;
+  logic                  np_errpow_valid;
+
+  fde_sched u_sched (
+    .clk(clk),
+    .rst(rst),
+    .axi_rst_core(axi_rst_core),
+    .smp_valid(smp_valid),
+    .smp_sof(port_sof),
+    .smp_in_reset(smp_in_reset),
+    .wr_valid(wr_valid),
+    .wr_index(wr_index),
+    .committed(committed),
+    .commit_toggle(commit_toggle),
+    .commit_taken_toggle(commit_taken_toggle),
+    .rd_start(rd_start),
+    .rd_base(rd_base),
+    .rd_pilot(rd_pilot),
+    .inv_rd_start(inv_rd_start),
+    .inv_rd_slot(inv_rd_slot),
+    .lane_sel(lane_sel),
+    .lane_tag(lane_tag),
+    .lane_out_valid(lane_out_valid),
+    .lane_out_first(lane_out_first),
+    .lane_out_tag(lane_out_tag),
+    .wp_start(wp_start),
+    .wp_bank(wp_bank),
+    .wp_wbank(wp_wbank),
+    .wp_fresh(wp_fresh),
+    .wp_avg_shift(wp_avg_shift),
+    .wp_sigma2(wp_sigma2),
+    .wp_done(wp_done),
+    .cb_start(cb_start),
+    .cb_bank(cb_bank),
+    .cb_wbank(cb_wbank),
+    .cb_slot(cb_slot),
+    .cb_done(cb_done),
+    .np_info_valid(np_info_valid),
+    .np_info(np_info),
+    .np_discard(np_discard),
+    .np_errpow(np_errpow),
+    .np_errpow_valid(np_errpow_valid),
+    .stat_blocks(stat_blocks),
+    .stat_drop_early(stat_drop_early),
+    .stat_sof_errors(stat_sof_errors),
+    .stat_drop_window(stat_drop_window),
+    .stat_np_discards(stat_np_discards),
+    .stat_reset_drops(stat_reset_drops),
+    .stat_pilot_max(stat_pilot_max),
+    .stat_pilot_last(stat_pilot_last),
+    .stat_err_power(stat_err_power),
+    .stat_drop_idle(stat_drop_idle),
+    .stat_weights_valid(stat_weights_valid),
+    .stat_frame_running(stat_frame_running)
+  );
+
+  // input buffers
+  logic [3:0]        rd_valid;
+  logic [3:0]        rd_first;
+  logic [3:0][31:0]  rd_data;
+
+  for (genvar b = 0; b < 4; b++) begin : g_branch
+    fde_inbuf u_inbuf (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .wr_valid(wr_valid),
+      .wr_index(wr_index),
+      .wr_sample({port_q[12*b +: 12], port_i[12*b +: 12]}),
+      .rd_start(rd_start[b]),
+      .rd_base(rd_base[b]),
+      .rd_pilot(rd_pilot[b]),
+      .rd_valid(rd_valid[b]),
+      .rd_first(rd_first[b]),
+      .rd_data(rd_data[b])
+    );
+  end
+
+  // lanes
+  logic        inv_valid;
+  logic        inv_first;
+  logic [31:0] inv_data;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic        in_valid;
+    logic        in_first;
+    logic [31:0] in_data;
+
+    always_comb begin
+      in_valid = 1'b0;
+      in_first = 1'b0;
+      in_data = '0;
+      case (lane_sel[l])
+        3'd0, 3'd1, 3'd2, 3'd3: begin
+          in_valid = rd_valid[lane_sel[l][1:0]];
+          in_first = rd_first[lane_sel[l][1:0]];
+          in_data = rd_data[lane_sel[l][1:0]];
+        end
+        SEL_INVERSE: begin
+          in_valid = inv_valid;
+          in_first = inv_first;
+          in_data = inv_data;
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    fde_lane u_lane (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .in_valid(in_valid),
+      .in_first(in_first),
+      .in_data(in_data),
+      .in_tag(lane_tag[l]),
+      .out_valid(lane_out_valid[l]),
+      .out_first(lane_out_first[l]),
+      .out_data(lane_out_data[l]),
+      .out_tag(lane_out_tag[l])
+    );
+  end
+
+  // frequency domain
+  logic [1:0]        wp_spec_req;
+  logic              wp_spec_bank;
+  logic [1:0]        wp_spec_half;
+  logic [6:0]        wp_spec_word;
+  logic [1:0]        wp_spec_grant;
+  logic              cb_spec_req;
+  logic              cb_spec_bank;
+  logic [1:0]        cb_spec_branch;
+  logic [6:0]        cb_spec_word;
+  logic              cb_spec_grant;
+  logic [3:0][127:0] spec_rdata;
+  logic [3:0]        weight_busy;
+  logic              cb_weight_read;
+  logic              cb_weight_bank;
+  logic [1:0]        cb_weight_branch;
+  logic [6:0]        cb_weight_word;
+  logic [3:0][127:0] weight_rdata;
+
+  fde_spec_store u_spec (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .lane_valid(lane_out_valid),
+    .lane_first(lane_out_first),
+    .lane_data(lane_out_data),
+    .lane_tag(lane_out_tag),
+    .wp_spec_req(wp_spec_req),
+    .wp_spec_bank(wp_spec_bank),
+    .wp_spec_half(wp_spec_half),
+    .wp_spec_word(wp_spec_word),
+    .wp_spec_grant(wp_spec_grant),
+    .cb_spec_req(cb_spec_req),
+    .cb_spec_bank(cb_spec_bank),
+    .cb_spec_branch(cb_spec_branch),
+    .cb_spec_word(cb_spec_word),
+    .cb_spec_grant(cb_spec_grant),
+    .spec_rdata(spec_rdata)
+  );
+
+  fde_weight u_weight (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .wp_start(wp_start),
+    .wp_bank(wp_bank),
+    .wp_wbank(wp_wbank),
+    .wp_fresh(wp_fresh),
+    .wp_avg_shift(wp_avg_shift),
+    .wp_sigma2(wp_sigma2),
+    .wp_done(wp_done),
+    .wp_spec_req(wp_spec_req),
+    .wp_spec_bank(wp_spec_bank),
+    .wp_spec_half(wp_spec_half),
+    .wp_spec_word(wp_spec_word),
+    .wp_spec_grant(wp_spec_grant),
+    .spec_rdata(spec_rdata),
+    .weight_busy(weight_busy),
+    .cb_weight_read(cb_weight_read),
+    .cb_weight_bank(cb_weight_bank),
+    .cb_weight_branch(cb_weight_branch),
+    .cb_weight_word(cb_weight_word),
+    .weight_rdata(weight_rdata),
+    .ca_req(ca_req),
+    .ca_we(ca_we),
+    .ca_sel(ca_sel),
+    .ca_addr(ca_addr),
+    .ca_wdata(ca_wdata),
+    .ca_wstrb(ca_wstrb),
+    .ca_ack(ca_ack),
+    .ca_rdata(ca_rdata)
+  );
+
+  fde_combine u_combine (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .cb_start(cb_start),
+    .cb_bank(cb_bank),
+    .cb_wbank(cb_wbank),
+    .cb_slot(cb_slot),
+    .cb_done(cb_done),
+    .cb_spec_req(cb_spec_req),
+    .cb_spec_bank(cb_spec_bank),
+    .cb_spec_branch(cb_spec_branch),
+    .cb_spec_word(cb_spec_word),
+    .cb_spec_grant(cb_spec_grant),
+    .spec_rdata(spec_rdata),
+    .weight_busy(weight_busy),
+    .cb_weight_read(cb_weight_read),
+    .cb_weight_bank(cb_weight_bank),
+    .cb_weight_branch(cb_weight_branch),
+    .cb_weight_word(cb_weight_word),
+    .weight_rdata(weight_rdata),
+    .inv_rd_start(inv_rd_start),
+    .inv_rd_slot(inv_rd_slot),
+    .inv_valid(inv_valid),
+    .inv_first(inv_first),
+    .inv_data(inv_data)
+  );
+
+  // noise predictor
+  fde_np u_np (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .lane_valid(lane_out_valid),
+    .lane_first(lane_out_first),
+    .lane_data(lane_out_data),
+    .lane_tag(lane_out_tag),
+    .np_info_valid(np_info_valid),
+    .np_info(np_info),
+    .sym_valid(sym_valid),
+    .sym_ready(sym_ready),
+    .sym_data(sym_data),
+    .sym_last(sym_last),
+    .np_discard(np_discard),
+    .np_errpow(np_errpow),
+    .np_errpow_valid(np_errpow_valid)
+  );
+
+endmodule
