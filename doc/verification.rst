@@ -1,0 +1,245 @@
+Parsnip-FDE verification
+========================
+
+The block is verified at its ports. The testbench ``fde_tb`` drives ``fde`` with received
+samples of a known transmission and compares every output symbol, bit for bit, with a
+reference model. It also checks the status registers that the model can predict, the AXI4-Lite
+handshakes and the behaviour of each reset. The bench never looks inside ``fde``, so the same
+runs serve the RTL and the netlists.
+
+Reference model
+---------------
+
+``model/fde_model.py`` computes the function of the specification (Parsnip-FDE
+specification, Numbers and formats) with integer numpy arithmetic, in the same order of
+rounding and saturation. Complex values are pairs of int64 arrays. Spectra are in natural bin
+order unless a name says lane order.
+
+==========================================  ===================================================
+function                                    step
+==========================================  ===================================================
+``lane_input``                              sample times 16, pilot zeroing outside 96 to 415
+``lane_stages``                             every stage, twiddle and the output rounding of a
+                                            lane frame, with each intermediate frame
+``lane_transform``, ``forward``,            lane output order or natural order; the inverse
+``inverse``                                 swaps I and Q at input and output
+``pilot_reference``                         R(k) as software computes it
+``estimate_new``, ``estimate_update``       Hn, and the average or Hn outright
+``energy``, ``reciprocal``, ``weights``     E, then p, M, the seed table ``SEED_TABLE`` and one
+                                            Newton-Raphson step, then W
+``weight_pass``                             estimates and weights of one pilot
+``combine``                                 Z
+``slice_axis``, ``noise_predictor``         slicer, both passes, symbols and error power
+``Fde``                                     behaviour at the ports, one call per sample or
+                                            register access
+==========================================  ===================================================
+
+``Fde`` forms blocks from ``br_sof``, applies the four drop rules, takes a commit at the
+first block boundary, keeps the estimates and both weight banks, and answers register reads.
+An accepted block is processed at once, so the model gives the order and content of the
+output blocks and every counter, but no latency. Time enters only through the cycle number of
+each sample, for the rule on early blocks.
+
+Model figures
+-------------
+
+``model/figures.py`` measures the model. The transform figures compare the lane output with
+a floating-point DFT (forward ``DFT(sample) / 4``, inverse ``IDFT(Z) * 512 / 64``) over 2000
+frames of uniform random I and Q, in output LSB per component. The forward input is 12-bit,
+the inverse input 16-bit.
+
+=========  ==================  =========  =========  ======================
+transform  input               max error  rms error  frames that saturate
+=========  ==================  =========  =========  ======================
+forward    full scale          395        9.31       101
+forward    full scale, others  1.98       0.417
+forward    half scale          1.73       0.370      0
+inverse    full scale          585        9.79       120
+inverse    full scale, others  5.84       0.549
+inverse    half scale          5.36       0.513      0
+=========  ==================  =========  =========  ======================
+
+At full scale about 5% of frames saturate at twiddle 1, whose 16-bit output cannot hold a
+full-scale value turned by 45 degrees. Received signals stay well below that level (the test
+streams peak at 1539 of 2047). The inverse is less accurate than the forward transform,
+because its input enters without the gain of 16 and the two rounding shifts of stages 1 and 2
+fall on its low bits.
+
+The reciprocal ``r1 * 2^(-16-p)`` has a worst relative error of -4.10e-5 against ``1/E``
+over all 32768 values of M, at M = 61456.
+
+The whole chain was run on channel A below with 256-QAM, 10 frames and the noise of the test
+streams (1.5 LSB rms per component on every branch, 43.1 dB signal to noise per branch). It
+made no symbol error in 57216 symbols, so the symbol error rate is below 1.8e-5. The largest
+deviation of ``u(n)`` from twice the transmitted symbol was 11, against a decision distance
+of 32.
+
+Test cases
+----------
+
+``python3 tests/cases/gen_cases.py`` writes every case file, byte for byte the same on each
+run. Three received streams are used. The transmitter sends 384-symbol blocks, with a pilot
+(64 zero symbols, a 256-symbol body, 64 zero symbols) every 16 blocks and ``br_sof`` on the
+pilot's 65th symbol. Data symbols are 256-QAM at odd multiples of 16, so the equalized output
+lies at odd multiples of 32. The pilot body is the chirp ``exp(j pi n^2 / 256)`` made flat in
+the 512-bin spectrum by 400 alternating projections, at amplitude 600, which keeps ``|P(k)|``
+between 1794 and 2716 and R(k) inside 16 bits.
+
+==========  ======  ===========================================================================
+stream      blocks  contents
+==========  ======  ===========================================================================
+``main``    46      one data block, two full frames and a frame of 13 blocks, channel A
+``frames``  47      frames cut short after 6 blocks, a full frame, a pilot without ``br_sof``
+                    after a full frame, then a ``br_sof`` 3 blocks late, channel A
+``change``  25      a full frame and a frame of 8 blocks, channel A changed to channel B 12
+                    blocks into the first frame
+==========  ======  ===========================================================================
+
+Each branch is a sum of taps with delays from its reference tap, scaled by 1.4, with complex
+white noise of 1.5 LSB rms per component, rounded and clipped to 12 bits. Branch 1 of
+channel A arrives 7 to 30 samples late.
+
+======  ==========================================  ==========================================
+branch  channel A (delay, gain, degrees)            channel B (delay, gain, degrees)
+======  ==========================================  ==========================================
+0       (-6, 0.35, 40) (0, 1.00, 0)                 (-3, 0.60, 90) (8, 0.90, -120)
+        (11, 0.50, -70) (23, 0.20, 150)             (26, 0.30, 30)
+1       (7, 0.90, -30) (15, 0.45, 100)              (-20, 0.50, 10) (1, 0.70, -60)
+        (30, 0.30, -160)                            (12, 0.40, 135)
+2       (-29, 0.30, -110) (-9, 0.80, 60)            (0, 1.00, -90) (16, 0.50, 45)
+        (4, 0.45, -20)
+3       (-17, 0.25, 80) (2, 0.70, 170)              (-31, 0.30, -15) (-5, 0.85, 110)
+        (19, 0.55, -45) (32, 0.20, 10)              (9, 0.35, -150)
+======  ==========================================  ==========================================
+
+Every generated file starts with a comment line that names the generator, and
+``$readmemh`` reads all of them.
+
+========================  ========================================================================
+file                      contents
+========================  ========================================================================
+``STREAM/samples.hex``    one sample a line, ``br_q[47:0]`` then ``br_i[47:0]``
+``STREAM/reference.hex``  R(k) for k = 0 to 511, Q in 31:16 and I in 15:0
+``RUN/run.hex``           the run's commands, a code in bits 63:56 and two operands
+``RUN/expect.hex``        the number of entries, then for each expected output block a header,
+                          its error power and its 384 symbols
+``RUN/estimate.hex``      the estimates expected in the ESTIMATE window after a pilot
+========================  ========================================================================
+
+The header of an expected block holds its stream block number and four flags. A block may be
+marked as lost in flight at a core reset, as one that a busy predictor buffer may discard, as
+having a second copy under the other settings of an ambiguous commit, or as the start or end of
+the steady state measured for ``block_cycles``.
+
+Testbench
+---------
+
+The bench takes ``+test=NAME`` and ``+period_ns``. It drives ``clk`` at that period and
+``axi_clk`` at half the rate, rising on every other rising edge of ``clk``. Both resets are
+low at the start. All inputs change on the falling edge of ``clk``, and outputs are sampled on
+rising edges, so the bench needs no non-blocking assignment in its tasks and has no race with
+the design. ``scan_en`` and ``scan_in`` are held at 0.
+
+Two threads walk the run's command list. The sender owns the branch port, both resets and
+pauses. It paces samples at a fixed number of cycles per 384 samples or with random gaps from
+its own xorshift generator, scaled by ``2 / LANES`` as read from ``CONFIG``. The interpreter
+waits for sample counts, reset events or pauses, and performs register accesses and checks.
+The model computes the same sample times, so the decisions on early blocks agree. The bench
+uses no ``$urandom``, and every variable is set at time 0.
+
+Each output block is collected whole and compared with the next expected block. A block may
+be passed over only when its header allows it. A block passed over as discarded is counted,
+and the count must equal ``NP_DISCARDS``. ``ERR_POWER`` must equal the error power of the last
+block that came out. ``sym_last`` must be high exactly on the 384th
+symbol. The bench fails on an unknown ``sym_valid`` or AXI valid or ready after the reset has
+acted, on unknown data while its valid is high, on ``sym_valid`` during a core reset, on a
+write response or read data during an AXI reset, and on a response before its request was
+taken. Every failure is printed with the cycle and the command being run. A watchdog set from
+the run's length ends a run that hangs. The last line is ``BENCH PASS`` or ``BENCH FAIL``.
+
+The workload run prints three figures. ``block_cycles`` is the number of cycles between the
+last symbols of two output blocks in steady state, divided by the number of input blocks
+between them. ``pilot_weights_cycles`` is ``PILOT_MAX`` as read at the end. Every run reads
+``PILOT_MAX`` and ``PILOT_LAST`` and requires ``0 < PILOT_LAST <= PILOT_MAX <= 5120 / LANES``.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. The last column names the findings of the design
+review (Parsnip-FDE design review) that the run covers.
+
+==============  =======================================================  ==========
+run             drives and checks                                        findings
+==============  =======================================================  ==========
+``workload``    the ``main`` stream at the rated rate with three         R1, R2, R5
+                pilots and ``sym_ready`` high. Every symbol, every
+                counter and the three figures
+``startup``     register defaults after power-up, unmapped addresses,    R4, R11
+                byte strobes, the whole pilot reference written and
+                read back, a commit that waits for the first
+                ``br_sof``. No output before block 2 of the first
+                frame. All 2048 estimates read back after the first
+                pilot
+``core_reset``  a core reset of 150 samples in mid-frame, with           R4
+                accesses during it (``STATUS``, SLVERR on the pilot
+                reference and estimates, a refused write) and a
+                sample, a read and a write in its first cycle after.
+                The changed channel is learned from the next pilot
+                and ``RESET_DROPS`` is 150 or 151
+``axi_reset``   an AXI reset in mid-traffic with non-default             R7
+                settings, a read and a write in its first cycle
+                after, registers at their defaults, then a pending
+                commit dropped by a second AXI reset. Every symbol
+                under the settings taken before
+``slow``        0.25 samples a cycle for a frame, then random gaps       R2
+                of 2 to 7 cycles, input stopping in mid-block. The
+                last blocks come out by the flush
+``sof``         an early ``br_sof`` 6 blocks and 100 samples into a      R3
+                frame, 1200-cycle blocks (every other one dropped),
+                a frame lost to a missing ``br_sof`` and a late
+                one. ``DROP_EARLY`` is 4, ``SOF_ERRORS`` is 2 and
+                ``STATUS`` shows the lost frame
+``stall``       ``sym_ready`` low for 1, 2 and 10 block periods,         R6
+                then a random 50% pattern at the rated rate. No loss
+                at 1 period, and every block that comes out is whole
+                and right
+``settings``    commits about one cycle before and after a block         R7
+                boundary, an order change while ``sym_ready`` holds a
+                block in the predictor, enable off for four blocks
+                and back on. The next pilot takes Hn outright
+==============  =======================================================  ==========
+
+Finding R1 is also covered by the RTL assertions on the combined spectrum, and R5 at one and
+three lanes needs a build with another ``LANES``. The bench paces itself from ``CONFIG`` and
+so runs unchanged at any lane count.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a case open, the model and the bench take the following
+reading.
+
+* A ``br_sof`` that comes while no frame is running (after a lost frame or a core reset)
+  starts a frame and is not counted. A late ``br_sof`` therefore counts once, as a lost
+  frame.
+* The first ``br_sof`` is a block boundary, so a commit made before the input starts applies
+  to the first pilot.
+* Weights from pilot P become current at the first combine of a block numbered 2 or more in
+  the frame of P, or of any block in a later frame.
+* The error power saturates at 2^32 - 1.
+* Bits outside the defined fields of ``CTRL``, ``MODE`` and ``TAPS`` read 0.
+* The status counters are read only when the input is stopped and the output has drained.
+
+What is not checked
+-------------------
+
+* The latencies. Output timing is judged only through the ``block_cycles`` and
+  ``pilot_weights_cycles`` figures and the limit on ``PILOT_MAX``.
+* The order of a read and a write that arrive together, accesses to the pilot reference or
+  the estimates during a weight pass, and writes to read-only registers. The interface
+  document leaves them open.
+* Whether the sample in the first cycle after a core reset is dropped, the value of ``STATUS``
+  and ``CTRL`` in the first cycles after a reset, and the estimates before any pilot.
+* Which blocks are lost at a core reset while in flight. Blocks that come out must still be
+  right and in order.
+* Lane counts other than the one built, scan shift and clock gating.
