@@ -1,0 +1,59 @@
+# make writes the bump feeds ([power] sources) into build/signoff/fde.power.toml from the latest layout
+include = ["signoff/fde.limits.toml", "build/signoff/fde.power.toml"]
+design = "design.json"
+patience = 3
+
+[vars]
+layout = "build/fde"
+
+[files]
+synth = "build/synth/fde.v"
+def = "$layout/fde.def"
+gds = "$layout/fde.gds"
+
+# the kit's register-file models have other ports, and its fakeram model ORs each write into the old word
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in shift the chains run through the synchronizer flops, and the tester holds both resets released"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "core and AXI resets are asserted asynchronously and released through fde_reset_sync on clk and on axi_clk"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the 16 scan chains are stitched by placement after the first global placement"
