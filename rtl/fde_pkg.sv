@@ -1,10 +1,10 @@
 `ifndef FDE_LANES
-`define FDE_LANES 2
+`define FDE_LANES 1
 `endif
 
 package fde_pkg;
 
-  // sizing: 2 is signed off, 1 and 3 are run outside sign-off with +define+FDE_LANES=N
+  // sizing: 1 is signed off, 2 and 3 are run outside sign-off with +define+FDE_LANES=N
   parameter int LANES = `FDE_LANES;
   parameter int BLOCK_PERIOD = 2560 / LANES;
   parameter int WINDOW = 512;

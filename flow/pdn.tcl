@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+read_db [stage_path 2_2_scan_swap.odb]
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid: rails, M5/M6 mesh, M8/M9 straps where the bumps land, and M7 straps joining the two
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap M9 $m9_strap] {
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
+    -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# V6, V7 and V8 arrays at the default pitch break the kit's cut spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# macros: supply pins on M4, reached from the M5 straps above them
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_.* fakeregfile_.*} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# signal blockage over the keep-out, added after the grid because pdngen cuts the rail on its edge
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
+foreach layer {M1 M2 M3} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}] \
+    [expr {round($keepout_x2 * $dbu)}] [expr {round($keepout_y2 * $dbu)}]
+}
+
+write_stage 2_floorplan

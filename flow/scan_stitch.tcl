@@ -1,0 +1,172 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+read_db [stage_path 3_1_global.odb]
+set block [ord::get_db_block]
+set lockup [[ord::get_db] findMaster $lockup_master]
+
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# the clock port behind a pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal]} {
+          set input $pin
+          break
+        }
+      }
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst} {
+  set pin [$inst findITerm QN]
+  if {[$pin getNet] eq "NULL"} {
+    set net [odb::dbNet_create $::block "[plain_name $inst]_scan_qn"]
+    $pin connect $net
+  }
+  return [$pin getNet]
+}
+
+# scan flops with place and clock
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lassign [center $inst] x y
+    lappend flops [list $inst $x $y [clock_port [$inst findITerm CLK]]]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set count [llength $flops]
+set unclocked [llength [lsearch -all -exact -index 3 $flops ""]]
+if {$unclocked > 0} {
+  puts "scan chains: $unclocked scan flops have no clock port behind them"
+}
+
+# one vertical slice per chain, west to east, run up its west half and down its east half
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $count / $scan_chains}]
+  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+  set slice [lrange $flops $first $last]
+  set middle [expr {[llength $slice] / 2}]
+  set up [lsort -integer -index 2 [lrange $slice 0 [expr {$middle - 1}]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $slice $middle end]]
+  set order [concat $up $down]
+
+  # flops of other clocks go in one run where the path first meets them, so the chain crosses twice at most
+  set home [lindex $order 0 3]
+  set meet [lsearch -not -exact -index 3 $order $home]
+  if {$meet >= 0} {
+    set own [lsearch -all -inline -exact -index 3 $order $home]
+    set others [lsearch -all -inline -not -exact -index 3 $order $home]
+    set order [concat [lrange $own 0 [expr {$meet - 1}]] $others [lrange $own $meet end]]
+  }
+  lappend chains $order
+}
+
+# a chain must not end on the first stage of a synchronizer, which would feed scan_out straight
+set moved 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set order [lindex $chains $chain]
+  set end [expr {[llength $order] - 1}]
+  if {![regexp $sync_first_stage [plain_name [lindex $order $end 0]]]} {
+    continue
+  }
+  for {set other [expr {$end - 1}]} {$other >= 0} {incr other -1} {
+    if {![regexp $sync_first_stage [plain_name [lindex $order $other 0]]]} {
+      break
+    }
+  }
+  set swap [lindex $order $other]
+  lset order $other [lindex $order $end]
+  lset order $end $swap
+  lset chains $chain $order
+  incr moved
+}
+
+# stitch, with a lockup latch wherever the chain changes clock
+set lockups 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {[$scan_in getNet] eq "NULL"} {
+    $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
+  }
+  set previous {}
+  foreach flop [lindex $chains $chain] {
+    lassign $flop inst x y clock
+    if {$previous eq {}} {
+      set feed [$scan_in getNet]
+    } else {
+      lassign $previous last_inst last_x last_y last_clock
+      set feed [output_net $last_inst]
+      if {$last_clock ne $clock} {
+        set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_$lockups"]
+        [$latch findITerm D] connect $feed
+        [$latch findITerm CLK] connect [[$last_inst findITerm CLK] getNet]
+        set feed [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+        [$latch findITerm Q] connect $feed
+        $latch setLocation [expr {($x + $last_x) / 2}] [expr {($y + $last_y) / 2}]
+        $latch setPlacementStatus PLACED
+        incr lockups
+      }
+    }
+    [$inst findITerm SI] connect $feed
+    set previous $flop
+  }
+
+  # scan_out leaves its tie cell for the last flop of the chain
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect [output_net [lindex $previous 0]]
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    foreach pin [$old getITerms] {
+      set driver [$pin getInst]
+      if {[string match TIE* [[$driver getMaster] getName]] && [llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    if {[llength [$old getITerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+}
+
+global_connect
+
+set lengths {}
+foreach order $chains {
+  lappend lengths [llength $order]
+}
+puts "scan chains: $scan_chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $count in all"
+puts "scan chains: $lockups lockup latches, $moved chain ends moved off a synchronizer"
+
+write_stage 3_2_scan

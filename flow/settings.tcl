@@ -1,0 +1,134 @@
+# inputs
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set netlist [setting_from_env FDE_NETLIST build/synth/fde.v]
+set sdc_file [setting_from_env FDE_SDC constraints/func.sdc]
+set build_dir [setting_from_env FDE_BUILD build/fde]
+set design fde
+set threads 3
+
+# kit
+set platform_dir [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavor {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# slow corner, where placement is timed
+set slow_libs {}
+foreach flavor {RVT LVT SLVT} {
+  foreach group {AO_${flavor}_SS_nldm_211120.lib.gz INVBUF_${flavor}_SS_nldm_220122.lib.gz
+                 OA_${flavor}_SS_nldm_211120.lib.gz SIMPLE_${flavor}_SS_nldm_211120.lib.gz
+                 SEQ_${flavor}_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+foreach master $macro_masters {
+  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# cells that the kit update removes, the list synthesis uses too
+set banned_cells [setting_from_env KIT_BANNED_CELLS {
+  INVxp33_ASAP7_75t_* INVxp67_ASAP7_75t_* AOI3*_ASAP7_75t_* OAI3*_ASAP7_75t_*
+  DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
+}]
+
+# flip-flops, latches and clock gates stay LVT, and flops without a scan twin stay out
+set layout_dont_use {
+  DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R DLL*_ASAP7_75t_R DHL*_ASAP7_75t_R ICG*_ASAP7_75t_R
+  DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*
+}
+
+# outline, sized from the netlist by sizing.tcl
+set target_utilization 0.63
+set utilization_tolerance 0.02
+set aspect_ratio 1.5
+set keepout_share 0.2
+set core_margin 2.16
+set outline_file [file join [file dirname [info script]] outline.tcl]
+if {[file exists $outline_file]} {
+  source $outline_file
+  set keepout_side [expr {$core_height * $keepout_share}]
+  set keepout [list $core_margin $core_margin [expr {$core_margin + $keepout_side}] [expr {$core_margin + $keepout_side}]]
+}
+
+# floorplan
+set macro_halo 1.08
+set macro_channel 8.0
+set macro_gap 2.16
+# macro pins sit on M4 tracks when the macro's y is a multiple of the M4 pitch
+set macro_y_step 0.048
+set logic_shares {lanes 0.55 combine 0.30 predictor 0.15}
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set north_pin_span 70.0
+set pin_hor_layer M4
+set pin_ver_layer M5
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
+set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 5.4}
+set m7_strap {width 0.544 spacing 5.706 pitch 12.5 offset 3.0}
+set m8_strap {width 1.6 spacing 3.4 pitch 10.0 offset 2.5}
+set m9_strap {width 1.6 spacing 3.4 pitch 10.0 offset 2.5}
+set cut_pitch_m6_m7 {0.078 0.078}
+set cut_pitch_m7_m8 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set place_seed 1
+set lockup_master DLLx1_ASAP7_75t_L
+set sync_first_stage {\.stage1(\[[0-9]+\])?(\$|_reg|$)}
+set scan_chains 16
+set chain_length_tolerance 0.05
+set scan_twins {
+  DFFHQNx1 SDFHx1_ASAP7_75t_L
+  DFFHQNx2 SDFHx2_ASAP7_75t_L
+  DFFHQNx3 SDFHx3_ASAP7_75t_L
+}
+
+# rough drop estimate
+set supply_volts 0.63
+set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
+set bump_pitch 50.0
+set bump_size 16.0
+set macro_power {fakeram_256x64 2e-3 fakeram_256x128 2e-3 fakeregfile_128x64 1e-3 fakeregfile_64x64 1e-3 fakeregfile_32x46 1e-3}
+
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_kit_lefs {} {
+  read_lef -tech $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef -library $lef
+  }
+  foreach master $::macro_masters {
+    read_lef -library $::platform_dir/lef/$master.lef
+  }
+}
+
+proc stage_path {name} {
+  return [file join $::build_dir $name]
+}
+
+proc write_stage {name} {
+  write_db [stage_path $name.odb]
+  write_def [stage_path $name.def]
+}
