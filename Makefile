@@ -50,6 +50,7 @@ layout:
 endif
 
 include tools/tools.mk
+include tools/checks.mk
 
 # sign-off configuration
 SIGNOFF = signoff run $(CONFIG) -j $(THREADS) $(if $(LAYOUT_DIR),-D layout=$(LAYOUT_DIR))
@@ -115,7 +116,7 @@ $(POWER_INCLUDE): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # targets
-.PHONY: all synth equiv bench early signoff ci clean
+.PHONY: all synth equiv bench early gate signoff ci clean
 all: synth layout equiv
 
 synth: $(SYNTH_NETLIST)
@@ -132,7 +133,13 @@ early: $(EARLY_INPUT) $(POWER_INCLUDE)
 signoff: all $(POWER_INCLUDE)
 	$(SIGNOFF)
 
-ci: bench synth layout equiv early
+# the last layout the flow wrote, held to the checks that CI makes: slack, constrained endpoints, placement,
+# supplies, macros and, once routed, wiring and router violations; misses must stand in signoff/pending
+gate: layout
+	openroad -no_splash -exit -threads $(THREADS) scripts/flow_gate.tcl > $(BUILD)/gate.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|GATE)' $(BUILD)/gate.log; exit $$status
+
+ci: bench synth layout equiv early gate checks
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff

@@ -14,7 +14,7 @@ SETTINGS = [
 ]
 
 NORTH_PINS = re.compile(r"^(s_axi_.*|clk|axi_clk|rst_n|axi_rst_n)$")
-BUFFERS = re.compile(r"^(BUF|HB|INV)")
+BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)")
 EDGE_TOLERANCE = 1.0
 
 

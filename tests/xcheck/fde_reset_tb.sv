@@ -46,9 +46,10 @@ module fde_reset_tb;
   end
 
   // control outputs must be known whenever no reset is being applied
+  // scan_out is left out, because in a netlist it shows the last flop of a chain, often a datapath register without reset
   always @(negedge clk) begin
     if (checking) begin
-      if ($isunknown({sym_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, scan_out})) begin
+      if ($isunknown({sym_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
         errors++;
         if (errors < 10) begin
           $display("unknown control output at %0t: sym_valid=%b awready=%b wready=%b bvalid=%b arready=%b rvalid=%b",

@@ -1,0 +1,120 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# the last layout the flow wrote, timed in the functional mode with scan_en held low
+set layout [setting_from_env FDE_GATE_DEF [stage_path 3_place.def]]
+set pending_file [setting_from_env FDE_PENDING signoff/pending]
+set routed [setting_from_env FDE_GATE_ROUTED 0]
+
+read_kit_lefs
+read_libraries
+read_def $layout
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set failures {}
+proc judge {key ok figure} {
+  global failures
+  if {$ok} {
+    puts "PASS $key: $figure"
+  } else {
+    puts "FAIL $key: $figure"
+    lappend failures $key
+  }
+}
+
+# timing
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set tns [sta::total_negative_slack -max]
+judge flow_setup [expr {$setup >= 0}] [format "worst setup slack %.1f ps, total %.1f ps" $setup $tns]
+judge flow_hold [expr {$hold >= 0}] [format "worst hold slack %.1f ps" $hold]
+
+with_output_to_variable setup_report {
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+}
+set unconstrained 0
+foreach line [split $setup_report "\n"] {
+  if {[string trim $line] ne "" && ![regexp -nocase {^\s*(warning|unconstrained endpoints|unclocked)} $line]} {
+    incr unconstrained
+  }
+}
+judge flow_unconstrained [expr {$unconstrained == 0}] "$unconstrained lines from check_setup (unconstrained, unclocked, loops)"
+
+# placement and supplies
+set unplaced 0
+set unpowered 0
+set macro_faults 0
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr unpowered
+    }
+  }
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] &&
+                      [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+    set orient [$inst getOrient]
+    if {!$inside || ($orient ne "R0" && $orient ne "MY")} {
+      incr macro_faults
+    }
+  }
+}
+judge flow_unplaced [expr {$unplaced == 0}] "$unplaced unplaced instances"
+judge flow_supply [expr {$unpowered == 0}] "$unpowered unconnected supply pins"
+judge flow_macros [expr {$macro_faults == 0}] "$macro_faults macros outside the die or not N or FN"
+
+# wiring, once routed
+if {$routed} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  judge flow_unrouted [expr {$unrouted == 0}] "$unrouted unrouted nets"
+  set drc_file [setting_from_env FDE_GATE_DRC [stage_path reports/drc_count.txt]]
+  if {![file exists $drc_file]} {
+    judge flow_drc 0 "no router violation count at $drc_file"
+  } else {
+    set count [string trim [read [open $drc_file]]]
+    judge flow_drc [expr {[string is integer -strict $count] && $count == 0}] "$count router violations"
+  }
+}
+
+# misses listed in the pending file stand open; any other fails the gate
+set listed {}
+if {[file exists $pending_file]} {
+  foreach line [split [read [open $pending_file]] "\n"] {
+    if {[regexp {^\s*([A-Za-z0-9_]+)\s} $line -> key]} {
+      lappend listed $key
+    }
+  }
+}
+set unlisted {}
+foreach key $failures {
+  if {$key ni $listed} {
+    lappend unlisted $key
+  }
+}
+if {[llength $unlisted]} {
+  puts "GATE FAIL: not in $pending_file: $unlisted"
+  exit 1
+}
+puts "GATE PASS ([llength $failures] open items listed)"
