@@ -18,11 +18,25 @@ their interfaces are described in Parsnip-FDE units.
 Sizing parameter
 ----------------
 
-``LANES`` in the package ``fde_pkg`` sets the number of transform lanes. It is 2 in the
-signed-off design and the RTL accepts 1 to 3. The rated block period is
-``2560 / LANES`` cycles (1280 cycles, 0.3 samples a cycle, at two lanes). At the rated
-rate every lane is busy all the time: each block needs four forward transforms and one
-inverse, 2560 lane cycles.
+``LANES`` in the package ``fde_pkg`` sets the number of transform lanes. The RTL accepts 1
+to 3, and 1 is the signed-off size. The rated block period is ``2560 / LANES`` cycles
+(2560 cycles, 0.15 samples a cycle, at one lane; 1280 at two). At the rated rate every lane
+is busy all the time: each block needs four forward transforms and one inverse, 2560 lane
+cycles.
+
+The size was chosen at the first synthesis, as the count that comes nearest the planned
+85,000 placed instances:
+
+=====  =========  ======  =====
+lanes  instances  flops   macros
+=====  =========  ======  =====
+1      121,013    21,850  28
+2      154,220    28,071  32
+=====  =========  ======  =====
+
+Each lane adds about 31,000 instances. Both counts lie above the plan, mostly in the weight
+engine (about 43,000 instances) and the combiner (about 18,000), whose products are split
+into 8 x 8 stages.
 
 Numbers and formats
 -------------------
@@ -192,7 +206,9 @@ hold, and otherwise dropped whole:
 * at least 128 samples arrived between the end of the core reset and the block's first new
   sample, so that its window holds no unwritten word;
 * the block completes no sooner than ``2560/LANES`` cycles after the previous accepted
-  block (at three lanes the limit follows the pattern 853, 853, 854).
+  block, rounded down (853 at three lanes), and at three lanes also no sooner than 2560
+  cycles after the third accepted block before it, so that at most three blocks are
+  accepted in any 2560 cycles.
 
 A ``br_sof`` that comes at any sample other than exactly 6144 samples (16 blocks) after the
 previous one restarts the frame: the partly received block is dropped and the new sample
@@ -229,15 +245,19 @@ noise predictor                           4608 + p   5000 + p + q
 ========================================  =========  ==========
 
 p is the lane pipeline beyond 512 cycles and q that of the weight engine or combiner, each
-budgeted at 64. Pilot to weights is then at most 1928 cycles at two lanes (limit 2560) and
-1672 at three (limit 1706, so ``p + q < 160`` there).
+budgeted at 64; the lane has p = 32 and the weight pass q = 28. Pilot to weights is then at
+most 1928 cycles at two lanes (limit 2560) and 1672 at three (limit 1706, so ``p + q < 160``
+there). At one lane the forward transforms run one after another, the last forward output
+ends 2560 + p cycles after the block, and the limit is 5120 cycles.
 
 Weight banks
 ~~~~~~~~~~~~
 
-Weights from pilot P are written to the bank that is not current and become current at the
-start of the combine of block P+2. ``sym_valid`` stays low, and the block is discarded,
-until the first block combined with a bank written since the last core reset.
+Weights from pilot P are written to the bank that is not current. They become current at
+the start of the first combine of block 2 or later of the pilot's frame, or of any block
+of a later frame, whichever comes first, so a dropped block 1 does not delay them. A later
+pilot takes over a switch that is still pending. ``sym_valid`` stays low, and the block is
+discarded, until the first block combined with a bank written since the last core reset.
 
 Predictor buffers
 ~~~~~~~~~~~~~~~~~

@@ -67,7 +67,8 @@ Signals between units
 Input buffers (``fde_inbuf``)
   In: ``wr_valid``, ``wr_index[9:0]`` (sample number modulo 1024, from the scheduler),
   ``wr_sample[23:0]`` (``{q, i}`` 12-bit, from the branch port registers).
-  ``rd_start``, ``rd_base[9:0]`` (sample number of window position 0, even),
+  ``rd_start``, ``rd_base[9:0]`` (sample number of window position 0, odd where ``br_sof`` came at an odd
+  sample),
   ``rd_pilot`` (zero positions outside 96 to 415).
   Out: ``rd_valid``, ``rd_first``, ``rd_data[31:0]`` (16-bit I/Q, sample times 16).
   Samples are packed two to a word, the word of sample ``s`` is ``s[9:1]``, in ``u_sram0``
