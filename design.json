@@ -85,7 +85,8 @@
    "+test=slow",
    "+test=sof",
    "+test=stall",
-   "+test=settings"
+   "+test=settings",
+   "+test=window"
   ],
   "timescale": "1ns/1ps"
  },

@@ -38,7 +38,10 @@ function                                    step
 first block boundary, keeps the estimates and both weight banks, and answers register reads.
 An accepted block is processed at once, so the model gives the order and content of the
 output blocks and every counter, but no latency. Time enters only through the cycle number of
-each sample, for the rule on early blocks.
+each sample, for the rule on early blocks. That rule follows the lane count given to ``Fde``,
+and at three lanes it keeps the last three accepted blocks, so that a block is also dropped
+when it completes less than 2560 cycles after the third of them. Weights become current as
+the specification says (Parsnip-FDE specification, Weight banks).
 
 Model figures
 -------------
@@ -131,6 +134,11 @@ marked as lost in flight at a core reset, as one that a busy predictor buffer ma
 having a second copy under the other settings of an ambiguous commit, or as the start or end of
 the steady state measured for ``block_cycles``.
 
+One set of case files serves every lane count. The generator builds each run three times,
+with the model at one, two and three lanes and the sample times that the bench will produce
+at each. It stops unless all three give the same blocks, drops, register values and commands.
+The flags of a block are those of any of the three, and the watchdog is the longest.
+
 Testbench
 ---------
 
@@ -142,16 +150,20 @@ the design. ``scan_en`` and ``scan_in`` are held at 0.
 
 Two threads walk the run's command list. The sender owns the branch port, both resets and
 pauses. It paces samples at a fixed number of cycles per 384 samples or with random gaps from
-its own xorshift generator, scaled by ``2 / LANES`` as read from ``CONFIG``. The interpreter
-waits for sample counts, reset events or pauses, and performs register accesses and checks.
-The model computes the same sample times, so the decisions on early blocks agree. The bench
-uses no ``$urandom``, and every variable is set at time 0.
+its own xorshift generator. The interpreter waits for sample counts, reset events or pauses,
+and performs register accesses and checks. Pace, gaps and the time that ``sym_ready`` is held
+low are given for two lanes and scaled by ``2 / LANES``, with ``LANES`` read from ``CONFIG``,
+so every run keeps the same load at any lane count. The model computes the same sample
+times, so the decisions on early blocks agree. The bench uses no ``$urandom``, and every
+variable is set at time 0.
 
 Each output block is collected whole and compared with the next expected block. A block may
 be passed over only when its header allows it. A block passed over as discarded is counted,
 and the count must equal ``NP_DISCARDS``. ``ERR_POWER`` must equal the error power of the last
-block that came out. ``sym_last`` must be high exactly on the 384th
-symbol. The bench fails on an unknown ``sym_valid`` or AXI valid or ready after the reset has
+block that came out since the last core reset, or 0 where none has. ``sym_last`` must be high
+exactly on the 384th symbol. A read and a write presented in the same cycle must be answered
+one after the other, in the order of the interface (Parsnip-FDE interface, Where requests
+meet). The bench fails on an unknown ``sym_valid`` or AXI valid or ready after the reset has
 acted, on unknown data while its valid is high, on ``sym_valid`` during a core reset, on a
 write response or read data during an AXI reset, and on a response before its request was
 taken. Every failure is printed with the cycle and the command being run. A watchdog set from
@@ -160,7 +172,8 @@ the run's length ends a run that hangs. The last line is ``BENCH PASS`` or ``BEN
 The workload run prints three figures. ``block_cycles`` is the number of cycles between the
 last symbols of two output blocks in steady state, divided by the number of input blocks
 between them. ``pilot_weights_cycles`` is ``PILOT_MAX`` as read at the end. Every run reads
-``PILOT_MAX`` and ``PILOT_LAST`` and requires ``0 < PILOT_LAST <= PILOT_MAX <= 5120 / LANES``.
+``PILOT_MAX`` and ``PILOT_LAST`` and requires ``0 < PILOT_LAST <= PILOT_MAX <= 5120 / LANES``,
+or both at 0 where no pilot was accepted since the last core reset.
 
 Runs
 ----
@@ -176,10 +189,11 @@ run             drives and checks                                        finding
                 counter and the three figures
 ``startup``     register defaults after power-up, unmapped addresses,    R4, R11
                 byte strobes, the whole pilot reference written and
-                read back, a commit that waits for the first
-                ``br_sof``. No output before block 2 of the first
-                frame. All 2048 estimates read back after the first
-                pilot
+                read back, a register read presented with a pilot
+                reference write after a read and after a write, a
+                commit that waits for the first ``br_sof``. No
+                output before block 2 of the first frame. All 2048
+                estimates read back after the first pilot
 ``core_reset``  a core reset of 150 samples in mid-frame, with           R4
                 accesses during it (``STATUS``, SLVERR on the pilot
                 reference and estimates, a refused write) and a
@@ -207,11 +221,95 @@ run             drives and checks                                        finding
                 boundary, an order change while ``sym_ready`` holds a
                 block in the predictor, enable off for four blocks
                 and back on. The next pilot takes Hn outright
+``window``      two core resets released 128 and 127 samples before      R4
+                a ``br_sof``. The first pilot is accepted and its
+                frame comes out, the second is dropped, its frame
+                stays silent with empty weight banks, and
+                ``DROP_WINDOW`` is 1
 ==============  =======================================================  ==========
 
-Finding R1 is also covered by the RTL assertions on the combined spectrum, and R5 at one and
-three lanes needs a build with another ``LANES``. The bench paces itself from ``CONFIG`` and
-so runs unchanged at any lane count.
+Finding R1 is also covered by the RTL assertions on the combined spectrum. The nine runs take
+8.0 s together in Verilator at one lane, after a build of about 40 s.
+
+Other lane counts
+-----------------
+
+``tests/lanes/run_lanes.sh`` builds the bench in Verilator with ``FDE_LANES`` at 2 and at 3
+(or the counts given as arguments) and runs every run of the design's list. It ends with the
+line ``N passed, M failed`` and exits non-zero on a failure. Output goes to ``build/lanes``
+unless ``LANES_BUILD`` names another directory.
+
+=====  ==============  ============  ========================  ==============
+lanes  runs passed     block_cycles  pilot_weights_cycles      run time (s)
+=====  ==============  ============  ========================  ==============
+1      9 of 9          2560          2660 (limit 5120)         8.0
+2      9 of 9          1280          1891 (limit 2560)         5.2
+3      9 of 9          853           1636 (limit 1706)         5.2
+=====  ==============  ============  ========================  ==============
+
+The one-lane row is from the sign-off bench. Finding R5 is covered by the three-lane row.
+
+Mutants
+-------
+
+The figures below come from ``signoff run signoff/fde.toml --only lock,design,bench,mutants
+-j 4``, at one lane. ``fde_weight`` is simulated as written, with no mutant inside, because
+the netlist that the mutation front end writes for its byte-strobe merge of pilot reference
+writes is misread by Verilator (every byte but the first is lost, and no run passes with no
+mutant on). Icarus reads the same netlist correctly.
+
+=========  ===============  ==========
+draw       caught           at least
+=========  ===============  ==========
+all        28 of 30         26
+control    16 of 20         14
+=========  ===============  ==========
+
+A register read that starts while a pilot reference write still holds the core
+(``u_axi.start_read``) is caught by the read and write pairs of ``startup``, and a miscount
+of the samples since the core reset (``u_sched.warm_count``) by ``window``. The survivors are
+not reached by any input in a short run and stand in ``tb/pending``. Each was also written into a copy of the RTL and run at
+one, two and three lanes.
+
+=============  ===========================  ==========================================
+mutant         place                        why it survives
+=============  ===========================  ==========================================
+1, 91, 98      ``u_sched.bank_clear``       no forward transform reaches a spectra
+                                            bank within 61 cycles of the start of its
+                                            combine or weight pass, and every run
+                                            passes at every lane count with the hold
+                                            removed
+90             ``u_spec.cb_hit``            the extra reads of the odd macro could
+                                            only matter while a lane writes the bank
+                                            being combined, which never happens
+107            ``u_combine.inverse_word``   at one lane the combined spectrum is never
+                                            written between two inverse reads. The
+                                            mutant fails every run with output at two
+                                            and three lanes
+19             lane 0 clock enable          the lane clock never stops, which costs
+                                            only power, and every run passes at every
+                                            lane count with all lane clocks running
+=============  ===========================  ==========================================
+
+Coverage
+--------
+
+``signoff run signoff/fde.toml --only coverage -j 4`` gives 99.1% of lines (2087 of 2107)
+and 98.2% of branches (1111 of 1131) over the nine runs, with no exclusion. The 20 points
+not reached are listed below.
+
+==============  ==========================================================================
+unit            not reached
+==============  ==========================================================================
+AXI             a core access cut short by a core reset, a commit written while another
+                waits, a response that the master is not ready to take, a ``CTRL`` write
+                without byte 0, a write to an unused register word, the second entry of a
+                request buffer
+datapath        saturation of a butterfly, of the twiddle rounding and of the error power,
+                a pilot reference write that waits for a weight pass
+scheduler       two combines waiting at once, a weight pass held back, the condition of
+                the assertion that no lane writes a bank being read for another block
+==============  ==========================================================================
 
 Readings of the specification
 -----------------------------
@@ -224,8 +322,6 @@ reading.
   frame.
 * The first ``br_sof`` is a block boundary, so a commit made before the input starts applies
   to the first pilot.
-* Weights from pilot P become current at the first combine of a block numbered 2 or more in
-  the frame of P, or of any block in a later frame.
 * The error power saturates at 2^32 - 1.
 * Bits outside the defined fields of ``CTRL``, ``MODE`` and ``TAPS`` read 0.
 * The status counters are read only when the input is stopped and the output has drained.
@@ -235,11 +331,11 @@ What is not checked
 
 * The latencies. Output timing is judged only through the ``block_cycles`` and
   ``pilot_weights_cycles`` figures and the limit on ``PILOT_MAX``.
-* The order of a read and a write that arrive together, accesses to the pilot reference or
-  the estimates during a weight pass, and writes to read-only registers. The interface
-  document leaves them open.
+* Accesses to the pilot reference or the estimates during a weight pass, and writes to
+  read-only registers.
 * Whether the sample in the first cycle after a core reset is dropped, the value of ``STATUS``
   and ``CTRL`` in the first cycles after a reset, and the estimates before any pilot.
 * Which blocks are lost at a core reset while in flight. Blocks that come out must still be
   right and in order.
-* Lane counts other than the one built, scan shift and clock gating.
+* Scan shift and clock gating. A lane clock that never stops would pass every run.
+* The mutants listed below as not reached.

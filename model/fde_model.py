@@ -485,7 +485,7 @@ class Fde:
         self.banks = [None, None]
         self.current_bank = 0
         self.pending_switch = None
-        self.last_accepted_cycle = None
+        self.accepted_cycles = []
         self.blocks = 0
         self.drop_early = 0
         self.sof_errors = 0
@@ -638,10 +638,15 @@ class Fde:
         self.block_settings = self.datapath
         self.block_start_written = self.written - 1
 
-    def _early_limit(self):
-        if self.lanes == 3:
-            return (853, 853, 854)[self.blocks % 3]
-        return 2560 // self.lanes
+    def _early(self, cycle):
+        """Whether a block completing at cycle comes too soon after the accepted ones."""
+        if not self.accepted_cycles:
+            return False
+        since = [cycle - c for c in reversed(self.accepted_cycles)]
+        if since[0] < 2560 // self.lanes:
+            return True
+        # three lanes also take at most three blocks in any 2560 cycles
+        return self.lanes == 3 and len(since) == 3 and since[2] < 2560
 
     def _form_block(self, index, cycle, tag):
         settings = self.block_settings
@@ -652,14 +657,14 @@ class Fde:
         elif self.block_start_written < OVERLAP:
             self.drop_window += 1
             reason = "window"
-        elif self.last_accepted_cycle is not None and cycle - self.last_accepted_cycle < self._early_limit():
+        elif self._early(cycle):
             self.drop_early += 1
             reason = "early"
         self.formed.append(Formed(self.frame_number, index, tag, cycle, reason))
         if reason is not None:
             return
         self.blocks += 1
-        self.last_accepted_cycle = cycle
+        self.accepted_cycles = self.accepted_cycles[-2:] + [cycle]
 
         slots = [(self.written - WINDOW + n) % 1024 for n in range(WINDOW)]
         window = [(self.history_re[slots, b], self.history_im[slots, b]) for b in range(BRANCHES)]

@@ -52,8 +52,17 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "core and AXI resets are asserted asynchronously and released through fde_reset_sync on clk and on axi_clk"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch, clocked by the flop before it, stands where a scan chain changes clock, so shift holds across the clk and axi_clk trees"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the 16 scan chains are stitched by placement after the first global placement"
+
+[[mutants.keep]]
+module = "fde_weight"
+reason = "the mutation front end writes the byte-strobe merge of a pilot reference write as part-selects at negative offsets, which Verilator reads as zero, so with no mutant on every byte but the first is lost and no run passes (Icarus reads the same netlist correctly)"

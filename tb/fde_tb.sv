@@ -187,6 +187,8 @@ module fde_tb;
   logic [1:0] last_bresp = 2'b00;
   logic [1:0] last_rresp = 2'b00;
   logic [31:0] last_rdata = 32'h0;
+  longint last_b_cycle = 0;
+  longint last_r_cycle = 0;
 
   function automatic logic [31:0] xorshift(input logic [31:0] state);
     logic [31:0] x;
@@ -478,6 +480,8 @@ module fde_tb;
       if (symbol_count != 0)
         $display("note: core reset cut an output block after %0d symbols", symbol_count);
       symbol_count = 0;
+      last_errpow = 32'd0;
+      errpow_known = 1'b1;
     end else if (xcheck_on && sym_valid === 1'b1 && sym_ready === 1'b1) begin
       block_buffer[symbol_count] = sym_data;
       if (sym_last !== (symbol_count == SYMBOLS - 1))
@@ -523,6 +527,7 @@ module fde_tb;
       if (aw_count <= b_count || w_count <= b_count)
         fail("write response without an accepted write address and data");
       last_bresp = s_axi_bresp;
+      last_b_cycle = cycle;
       b_count++;
     end
     if (xcheck_on && s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) begin
@@ -530,6 +535,7 @@ module fde_tb;
         fail("read data without an accepted read address");
       last_rdata = s_axi_rdata;
       last_rresp = s_axi_rresp;
+      last_r_cycle = cycle;
       r_count++;
     end
     if (xcheck_on && s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1)
@@ -683,7 +689,8 @@ module fde_tb;
       fail($sformatf("%0d of %0d channel estimates differ", wrong, 4 * BINS));
   endtask
 
-  task automatic probe(input logic [13:0] read_address, input logic [31:0] want,
+  // a read and a write presented together are served one after the other
+  task automatic probe(input logic [13:0] read_address, input logic [31:0] want, input bit write_first,
                        input logic [13:0] write_address, input logic [31:0] write_data);
     logic [31:0] data;
     logic [1:0] read_resp;
@@ -693,20 +700,25 @@ module fde_tb;
       axi_read(read_address, data, read_resp);
     join
     if (write_resp !== RESP_OKAY)
-      fail($sformatf("write to 0x%04h in the first cycle after a reset answered %b", write_address, write_resp));
+      fail($sformatf("write to 0x%04h presented with a read answered %b", write_address, write_resp));
     if (read_resp !== RESP_OKAY || data !== want)
-      fail($sformatf("read of 0x%04h in the first cycle after a reset gave 0x%08h (%b), expected 0x%08h",
+      fail($sformatf("read of 0x%04h presented with a write gave 0x%08h (%b), expected 0x%08h",
                      read_address, data, read_resp, want));
+    if (write_first ? last_b_cycle >= last_r_cycle : last_r_cycle >= last_b_cycle)
+      fail($sformatf("write to 0x%04h answered at cycle %0d and read of 0x%04h at %0d, expected the %s first",
+                     write_address, last_b_cycle, read_address, last_r_cycle, write_first ? "write" : "read"));
   endtask
 
-  task automatic check_pilot_times();
+  task automatic check_pilot_times(input bit any_pilot);
     logic [31:0] longest;
     logic [31:0] latest;
     int limit;
     limit = 5120 / lanes;
     read_value(REG_PILOT_MAX, longest);
     read_value(REG_PILOT_LAST, latest);
-    if (latest == 0 || latest > longest || longest > limit)
+    if (!any_pilot && (latest != 0 || longest != 0))
+      fail($sformatf("PILOT_LAST %0d and PILOT_MAX %0d with no pilot since the core reset", latest, longest));
+    else if (any_pilot && (latest == 0 || latest > longest || longest > limit))
       fail($sformatf("PILOT_LAST %0d and PILOT_MAX %0d break 0 < last <= max <= %0d", latest, longest, limit));
   endtask
 
@@ -774,10 +786,10 @@ module fde_tb;
           probe_address = a[13:0];
           probe_data = b;
         end
-        OP_PROBE: probe(a[13:0], b, probe_address, probe_data);
+        OP_PROBE: probe(a[13:0], b, a[16], probe_address, probe_data);
         OP_READY: begin
           ready_mode = int'(a);
-          ready_low_left = int'(b);
+          ready_low_left = (2 * int'(b) + lanes - 1) / lanes;
           if (int'(a) == READY_LOW && b != 0)
             ready_mode = READY_HIGH;
         end
@@ -791,7 +803,7 @@ module fde_tb;
           if (errpow_known && data !== last_errpow)
             fail($sformatf("ERR_POWER reads %0d, the last block sent had %0d", data, last_errpow));
         end
-        OP_CHECK_PILOT: check_pilot_times();
+        OP_CHECK_PILOT: check_pilot_times(a[0]);
         OP_FIGURES: print_figures();
         OP_END: break;
         default: fail($sformatf("unknown command code %02h", code));

@@ -14,6 +14,7 @@ RATED = 1280
 PAUSE = 10 ** 6
 SYMBOLS = fm.BLOCK_NEW
 STREAM_IDS = {"main": 0, "frames": 1, "change": 2}
+LANE_COUNTS = (1, 2, 3)
 
 # command codes, shared with tb/fde_tb.sv
 OP_HEADER = 0x01
@@ -124,10 +125,11 @@ def write_stream(name, stream):
 class Run:
     """One bench run: its command list and, through the model, its expected output."""
 
-    def __init__(self, name, stream_name, stream, seed=1, ready_seed=7):
+    def __init__(self, name, stream_name, stream, lanes, seed=1, ready_seed=7):
         self.name = name
         self.stream = stream
-        self.model = fm.Fde(lanes=2)
+        self.lanes = lanes
+        self.model = fm.Fde(lanes=lanes)
         if ready_seed >> 24 or not ready_seed or not seed:
             raise ValueError("the ready seed must fit 24 bits and no seed may be 0")
         self.ops = [(OP_HEADER, STREAM_IDS[stream_name], 0), (OP_SEED, ready_seed, seed)]
@@ -144,6 +146,7 @@ class Run:
                                            EVENT_AXI_ASSERT, EVENT_AXI_RELEASE)}
         self.reset_cycle = None
         self.axi_ops = 0
+        self.last_access = None
         self.quiet_waits = 0
         self.flags = {}
         self.stalls = []
@@ -155,6 +158,10 @@ class Run:
 
     def op(self, code, a=0, b=0):
         self.ops.append((code, a & 0xFFFFFF, b & 0xFFFFFFFF))
+
+    def scaled(self, cycles):
+        """Cycles given at two lanes, as the bench stretches them for its own lane count."""
+        return (2 * cycles + self.lanes - 1) // self.lanes
 
     # sender side
 
@@ -172,11 +179,11 @@ class Run:
             for n in range(first, last):
                 if gaps is None:
                     self.phase += 2 * pace
-                    self.cycle += self.phase // 768
-                    self.phase %= 768
+                    self.cycle += self.phase // (SYMBOLS * self.lanes)
+                    self.phase %= SYMBOLS * self.lanes
                 else:
                     self.lfsr = xorshift(self.lfsr)
-                    self.cycle += gaps[0] + self.lfsr % gaps[1]
+                    self.cycle += self.scaled(gaps[0] + self.lfsr % gaps[1])
                 self.pending.append(("sample", n, bool(sof) and n == first, self.cycle))
         self.queued = end
 
@@ -235,6 +242,7 @@ class Run:
             self.model.core_release()
         elif kind == EVENT_AXI_ASSERT:
             self.model.axi_reset()
+            self.last_access = None
 
     def feed(self, count=None):
         """Apply queued sender steps to the model, up to the count-th sample."""
@@ -279,6 +287,7 @@ class Run:
         resp = self.model.write(address, data, strobe)
         self.op(OP_WRITE, address | strobe << 16 | resp << 20, data)
         self.axi_ops += 1
+        self.last_access = "write"
 
     def read(self, address, expect=None, mask=0xFFFFFFFF):
         data, resp = self.model.read(address)
@@ -289,19 +298,27 @@ class Run:
         check = int(expect is not None)
         self.op(OP_READ, address | resp << 20 | check << 22, (expect or 0) & mask)
         self.axi_ops += 1
+        self.last_access = "read"
 
     def read_range(self, address, low, high):
         self.op(OP_HIGH, 0, high)
         self.op(OP_READ_RANGE, address, low)
         self.axi_ops += 1
+        self.last_access = "read"
 
     def probe(self, read_address, write_address, write_data):
-        """A read and a write presented together in the first AXI cycle after a reset."""
+        """A read and a write presented together. The write goes first unless the last
+        access was a write."""
+        write_first = self.last_access != "write"
+        if write_first:
+            self.model.write(write_address, write_data)
         data, _ = self.model.read(read_address)
-        self.model.write(write_address, write_data)
+        if not write_first:
+            self.model.write(write_address, write_data)
         self.op(OP_PROBE_WRITE, write_address, write_data)
-        self.op(OP_PROBE, read_address, data)
+        self.op(OP_PROBE, read_address | int(write_first) << 16, data)
         self.axi_ops += 2
+        self.last_access = "read" if write_first else "write"
 
     def configure(self, settings, commit=True):
         self.write(fm.REG_MODE, settings.mode)
@@ -315,15 +332,18 @@ class Run:
         self.model.set_reference(*self.stream.reference)
         self.op(OP_WRITE_REF)
         self.axi_ops += fm.WINDOW
+        self.last_access = "write"
 
     def check_reference(self):
         self.op(OP_CHECK_REF)
         self.axi_ops += fm.WINDOW
+        self.last_access = "read"
 
     def check_estimates(self, pilot):
         self.estimate_pilot = pilot
         self.op(OP_CHECK_EST)
         self.axi_ops += 4 * fm.WINDOW
+        self.last_access = "read"
 
     def ready(self, mode, cycles=0):
         self.op(OP_READY, mode, cycles)
@@ -339,8 +359,9 @@ class Run:
             self.read_range(fm.REG_RESET_DROPS, *reset_drops)
         self.op(OP_CHECK_DISCARDS)
         self.op(OP_CHECK_ERRPOW)
-        self.op(OP_CHECK_PILOT)
+        self.op(OP_CHECK_PILOT, int(self.model.estimates is not None))
         self.axi_ops += 11
+        self.last_access = "read"
 
     # stream positions
 
@@ -366,7 +387,7 @@ class Run:
 
     def optional_before_reset(self, window=6500):
         for n, out in enumerate(self.model.outputs):
-            if self.reset_cycle - window <= out.cycle < self.reset_cycle:
+            if self.reset_cycle - self.scaled(window) <= out.cycle < self.reset_cycle:
                 self.flags[n] = self.flags.get(n, 0) | FLAG_OPTIONAL
 
     def stall(self, cycles=None):
@@ -377,17 +398,18 @@ class Run:
         else:
             self.ready(READY_LOW, cycles)
             if cycles > 2000:
-                self.stalls.append((self.fed_cycle, self.fed_cycle + cycles))
+                self.stalls.append((self.fed_cycle, self.fed_cycle + self.scaled(cycles)))
 
     def discardable(self, first_cycle, last_cycle):
         """Blocks whose inverse may find a predictor buffer busy in a stall.
 
         The inverse of a block starts writing its buffer about 4096 cycles after the
-        block's last sample at the rated rate, and a buffer drains in about 400 cycles
-        once sym_ready returns; the margins cover the lane and engine pipelines.
+        block's last sample at the rated rate with two lanes, which scales with the lane
+        count, and a buffer drains in about 400 cycles once sym_ready returns. The margins
+        cover the lane and engine pipelines.
         """
         for n, out in enumerate(self.model.outputs):
-            write = out.cycle + 4096
+            write = out.cycle + self.scaled(4096)
             if first_cycle - 600 <= write <= last_cycle + 1200:
                 self.flags[n] = self.flags.get(n, 0) | FLAG_DISCARDABLE
 
@@ -416,9 +438,9 @@ class Run:
             if code == OP_SAMPLES:
                 count = a & 0xFFFFF
                 if a >> 22 & 1:
-                    total += count * ((b >> 8) + (b & 0xFF))
+                    total += count * self.scaled((b >> 8) + (b & 0xFF))
                 else:
-                    total += count * b // SYMBOLS + 1
+                    total += count * 2 * b // (SYMBOLS * self.lanes) + 1
             elif code == OP_IDLE:
                 total += b
         return total
@@ -430,14 +452,14 @@ class Run:
     def watchdog(self):
         return int(1.5 * (self.sender_cycles() + 20 * self.axi_ops + 8000 * self.quiet_waits) + 20000)
 
-    def save(self):
+    def finish(self):
         self.feed()
         for first_cycle, last_cycle in self.stalls:
             self.discardable(first_cycle, last_cycle)
         self.op(OP_END)
         dropped = [(f.frame, f.index, f.dropped) for f in self.model.formed if f.dropped]
         if dropped != self.planned_drops:
-            raise AssertionError(f"{self.name}: drops {dropped}, planned {self.planned_drops}")
+            raise AssertionError(f"{self.name} at {self.lanes} lanes: drops {dropped}, planned {self.planned_drops}")
         entry_of = [0]
         for n in range(len(self.model.outputs)):
             entry_of.append(entry_of[-1] + (2 if n in self.alternatives else 1))
@@ -446,6 +468,20 @@ class Run:
         if self.estimate_pilot is not None:
             a |= 1 << 23
         self.ops[0] = (code, a, self.watchdog())
+        return self
+
+    def absorb(self, other):
+        """Take in the same run at another lane count, which must give the same blocks."""
+        blocks = [(o.frame, o.index, o.tag, o.errpow) for o in self.model.outputs]
+        other_blocks = [(o.frame, o.index, o.tag, o.errpow) for o in other.model.outputs]
+        if blocks != other_blocks or self.ops[1:] != other.ops[1:]:
+            raise AssertionError(f"{self.name}: {other.lanes} lanes differ from {self.lanes}")
+        for n, flags in other.flags.items():
+            self.flags[n] = self.flags.get(n, 0) | flags
+        if other.ops[0][2] > self.ops[0][2]:
+            self.ops[0] = other.ops[0]
+
+    def save(self):
         folder = HERE / self.name
         write_hex(folder / "run.hex", [c << 56 | a << 32 | b for c, a, b in self.ops], 16,
                   "bench commands: code in 63:56, a in 55:32, b in 31:0")
@@ -463,8 +499,8 @@ class Run:
 WORKLOAD = fm.Settings(enable=1, order=3, avg_shift=2, sigma2=0x800, taps=(40, -24, 12))
 
 
-def run_workload(all_streams):
-    run = Run("workload", "main", all_streams["main"])
+def run_workload(all_streams, lanes):
+    run = Run("workload", "main", all_streams["main"], lanes)
     run.write_reference()
     run.configure(WORKLOAD)
     run.go(run.hold())
@@ -473,11 +509,11 @@ def run_workload(all_streams):
     run.mark_steady()
     run.counters()
     run.op(OP_FIGURES)
-    return run.save()
+    return run.finish()
 
 
-def run_startup(all_streams):
-    run = Run("startup", "main", all_streams["main"])
+def run_startup(all_streams, lanes):
+    run = Run("startup", "main", all_streams["main"], lanes)
 
     # defaults after power-up
     for address in (fm.REG_ID, fm.REG_CTRL, fm.REG_MODE, fm.REG_SIGMA2, fm.REG_TAPS, fm.REG_STATUS,
@@ -507,7 +543,12 @@ def run_startup(all_streams):
 
     run.write_reference()
     run.check_reference()
+
+    # a register read presented with a pilot reference write, in both orders
+    r_re, r_im = run.stream.reference
+    run.probe(fm.REG_SIGMA2, fm.PILOT_REF_BASE + 4 * 9, int(fm.pack_pair(r_re[9], r_im[9])))
     run.configure(fm.Settings(enable=1, order=3, avg_shift=1, sigma2=0x1800, taps=(32, -16, 8)))
+    run.probe(fm.REG_MODE, fm.PILOT_REF_BASE + 4 * 300, int(fm.pack_pair(r_re[300], r_im[300])))
     run.read(fm.REG_CTRL)
     run.go(run.hold())
     run.send_to(run.block_end(0, 3))
@@ -522,11 +563,11 @@ def run_startup(all_streams):
     run.send_to(run.block_end(0, 5))
     run.wait_done()
     run.counters()
-    return run.save()
+    return run.finish()
 
 
-def run_core_reset(all_streams):
-    run = Run("core_reset", "change", all_streams["change"])
+def run_core_reset(all_streams, lanes):
+    run = Run("core_reset", "change", all_streams["change"], lanes)
     run.write_reference()
     run.configure(fm.Settings(enable=1, order=3, avg_shift=2, sigma2=0x1000, taps=(24, -12, 6)))
     run.go(run.hold())
@@ -560,11 +601,11 @@ def run_core_reset(all_streams):
     run.wait_done()
     run.optional_before_reset()
     run.counters(reset_drops=(during, during + 1))
-    return run.save()
+    return run.finish()
 
 
-def run_axi_reset(all_streams):
-    run = Run("axi_reset", "main", all_streams["main"])
+def run_axi_reset(all_streams, lanes):
+    run = Run("axi_reset", "main", all_streams["main"], lanes)
     run.write_reference()
     run.configure(fm.Settings(enable=1, order=3, avg_shift=3, sigma2=0x3000, taps=(-20, 30, 5)))
     run.go(run.hold())
@@ -574,7 +615,7 @@ def run_axi_reset(all_streams):
     run.send_to(run.queued + 60)
     run.axi_reset(False)
     run.probe_sample()
-    run.idle(4)
+    run.idle(12)
     run.send_to(run.block_end(1, 5))
     pause = run.hold()
     run.axi_reset(True)
@@ -599,11 +640,39 @@ def run_axi_reset(all_streams):
     run.read(fm.REG_MODE)
     run.wait_done()
     run.counters()
-    return run.save()
+    return run.finish()
 
 
-def run_slow(all_streams):
-    run = Run("slow", "main", all_streams["main"], seed=0x2545F491)
+def run_window(all_streams, lanes):
+    run = Run("window", "main", all_streams["main"], lanes)
+    run.write_reference()
+    run.configure(fm.Settings(enable=1, order=3, avg_shift=2, sigma2=0x1000, taps=(12, -6, 3)))
+    run.go(run.hold())
+
+    # released 128 samples before the br_sof of frame 1, whose pilot is then accepted,
+    # and 127 before that of frame 2, whose pilot is dropped
+    for frame, before, margin in ((1, 128, 4), (2, 127, 3)):
+        run.send_to(run.block_start(frame, 0) - margin * fm.BLOCK_NEW)
+        run.idle(12)
+        run.core_reset(True)
+        run.idle(12)
+        run.send_to(run.block_start(frame, 0) - before)
+        run.idle(12)
+        run.core_reset(False)
+        run.idle(12)
+    run.send_to(run.stream.length)
+    run.planned_drops = [(2, 0, "window")]
+
+    for resets in (1, 2):
+        run.wait_event(EVENT_CORE_ASSERT, resets)
+        run.optional_before_reset()
+    run.wait_done()
+    run.counters()
+    return run.finish()
+
+
+def run_slow(all_streams, lanes):
+    run = Run("slow", "main", all_streams["main"], lanes, seed=0x2545F491)
     run.write_reference()
     run.configure(fm.Settings(enable=1, order=3, avg_shift=2, sigma2=0x1000, taps=(16, 0, -8)))
     run.go(run.hold())
@@ -611,11 +680,11 @@ def run_slow(all_streams):
     run.send_to(run.block_start(1, 9) + 200, gaps=(2, 6))
     run.wait_done()
     run.counters()
-    return run.save()
+    return run.finish()
 
 
-def run_sof(all_streams):
-    run = Run("sof", "frames", all_streams["frames"])
+def run_sof(all_streams, lanes):
+    run = Run("sof", "frames", all_streams["frames"], lanes)
     run.write_reference()
     run.configure(fm.Settings(enable=1, order=3, avg_shift=1, sigma2=0x1000, taps=(0, 0, 0)))
     run.go(run.hold())
@@ -633,11 +702,11 @@ def run_sof(all_streams):
     run.read(fm.REG_STATUS, expect=4, mask=4)
     run.wait_done()
     run.counters()
-    return run.save()
+    return run.finish()
 
 
-def run_stall(all_streams):
-    run = Run("stall", "main", all_streams["main"], ready_seed=0x872B41)
+def run_stall(all_streams, lanes):
+    run = Run("stall", "main", all_streams["main"], lanes, ready_seed=0x872B41)
     run.write_reference()
     run.configure(fm.Settings(enable=1, order=3, avg_shift=2, sigma2=0x1000, taps=(8, 8, 8)))
     run.go(run.hold())
@@ -651,11 +720,11 @@ def run_stall(all_streams):
     run.wait_done()
     run.ready(READY_HIGH)
     run.counters()
-    return run.save()
+    return run.finish()
 
 
-def run_settings(all_streams):
-    run = Run("settings", "main", all_streams["main"])
+def run_settings(all_streams, lanes):
+    run = Run("settings", "main", all_streams["main"], lanes)
     run.write_reference()
     first = fm.Settings(enable=1, order=3, avg_shift=2, sigma2=0x1000, taps=(0, 0, 0))
     run.configure(first)
@@ -706,11 +775,11 @@ def run_settings(all_streams):
     for boundary, old in ambiguous:
         run.alternatives[run.output_at(boundary)] = old
     run.counters()
-    return run.save()
+    return run.finish()
 
 
 RUNS = (run_workload, run_startup, run_core_reset, run_axi_reset, run_slow, run_sof, run_stall,
-        run_settings)
+        run_settings, run_window)
 
 
 def main():
@@ -718,7 +787,11 @@ def main():
     for name, stream in all_streams.items():
         write_stream(name, stream)
     for make in RUNS:
-        run = make(all_streams)
+        runs = [make(all_streams, lanes) for lanes in LANE_COUNTS]
+        run = runs[LANE_COUNTS.index(2)]
+        for other in runs:
+            run.absorb(other)
+        run.save()
         print(run.report())
 
 
