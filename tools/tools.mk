@@ -76,3 +76,9 @@ tool-versions:
 
 # layout stages run their OpenROAD scripts in the place-and-route tool, with a fixed thread count so runs repeat
 PNR = laypnr -exit -no_splash -threads $(THREADS)
+
+# the router's version, which the layout stages count among their inputs
+PNR_VERSION := $(shell laypnr -version)
+
+# the router's own setting for wire estimates, sourced by the layout stages after the kit's RC
+export FDE_ESTIMATE_HOOK := tools/layout_rc.tcl
