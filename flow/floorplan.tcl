@@ -22,6 +22,8 @@ proc dbu {microns} {
 }
 
 # keep-out in the southwest corner
+# Rows beside it start one site clear of its edge: a row that starts on the edge has its M2 rail
+# touch the M2 routing blockage, which the router's checker reads as a short.
 lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -30,7 +32,7 @@ foreach row [$block getRows] {
   }
   set row_site [$row getSite]
   set step [$row_site getWidth]
-  set skip [expr {int(ceil(double([dbu $keepout_x2] - [$box xMin]) / $step))}]
+  set skip [expr {int(ceil(double([dbu $keepout_x2] - [$box xMin]) / $step)) + 1}]
   set name [$row getName]
   set orient [$row getOrient]
   set count [$row getSiteCount]
@@ -157,10 +159,11 @@ foreach lane {0 1} from {north south} {
   stack_macros $second_column $rf_second_x R0 $from
 }
 
-# spectra store flush south, leaving the north strip to the AXI4-Lite slave
+# spectra store flush south, leaving the north strip to the AXI4-Lite slave. Both columns face
+# east, so the channel stands between them: back to back, the western column's pins were walled in.
 set half [expr {[llength $spectra] / 2}]
 stack_macros [lrange $spectra 0 [expr {$half - 1}]] $spectra_x MY south
-stack_macros [lrange $spectra $half end] [expr {$spectra_x + $wide_width}] MY south
+stack_macros [lrange $spectra $half end] [expr {$spectra_x + $wide_width + $macro_channel}] MY south
 
 # weight banks back to back, then estimates and the pilot reference
 set half [expr {[llength $weights] / 2}]

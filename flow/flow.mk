@@ -2,30 +2,41 @@ FDE_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/fde.v)
 FDE_SDC ?= $(or $(SYNTH_SDC),constraints/func.sdc)
 FDE_BUILD ?= $(or $(BUILD),build)/fde
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 PYTHON ?= python3
-export FDE_NETLIST FDE_SDC FDE_BUILD
+FDE_THREADS := $(THREADS)
+export FDE_NETLIST FDE_SDC FDE_BUILD FDE_THREADS
 
 # repair in the layout also sees the shift paths, with scan_en left free by the functional SDC
 export FDE_SCAN_EN_FREE := 1
 
+LAYOUT_DIR := $(FDE_BUILD)
 PLACED_DEF := $(FDE_BUILD)/3_place.def
+ROUTED_NETLIST := $(FDE_BUILD)/fde.v
 
 fde_logs := $(FDE_BUILD)/logs
-fde_settings := flow/settings.tcl flow/outline.tcl
+fde_reports := $(FDE_BUILD)/reports
+fde_settings = flow/settings.tcl flow/outline.tcl $(FDE_ESTIMATE_HOOK)
 fde_pnr = $(or $(PNR),$(error PNR, the command that runs a layout script, is not set))
 
-# stage script first among the prerequisites, log and run time beside the databases
+# Every stage rebuilds when the content of its inputs changes: scripts, settings, the database of the
+# stage before and, where it reads them, netlist and constraints. A stage that writes the same
+# database again stops the rebuild there. The words hold what is not a file.
+fde_words = $(FDE_THREADS) $(FDE_SCAN_EN_FREE) $(KIT_BANNED_CELLS) $(FLOW_HOME) $(PNR_VERSION)
+
+# $(call fde_stage,SCRIPT): run a stage script, with its log and run time beside the databases
 define fde_stage
 	@mkdir -p $(fde_logs)
-	@echo "$(notdir $(basename $@)): $<"
+	@echo "$(notdir $(basename $@)): $(1)"
 	@/usr/bin/time -f '$(notdir $(basename $@)) %e s %M kB' -a -o $(fde_logs)/times.txt \
-	  $(fde_pnr) $< < /dev/null > $(fde_logs)/$(notdir $(basename $@)).log 2>&1 \
+	  $(fde_pnr) $(1) < /dev/null > $(fde_logs)/$(notdir $(basename $@)).log 2>&1 \
 	  || (tail -n 20 $(fde_logs)/$(notdir $(basename $@)).log; exit 1)
 endef
 
-.PHONY: layout fde-outline fde-floorplan fde-place fde-pictures check-floorplan check-floorplan-bad
+.PHONY: layout fde-outline fde-floorplan fde-place fde-cts fde-route fde-final fde-gds fde-pictures \
+	check-floorplan check-routed check-floorplan-bad
 
-layout: fde-place fde-pictures check-floorplan check-floorplan-bad
+layout: fde-final fde-gds fde-pictures check-floorplan check-routed check-floorplan-bad
 
 # sizing is run by hand and its result committed, since the outline is frozen with the RTL
 fde-outline: flow/sizing.tcl $(FDE_NETLIST)
@@ -35,27 +46,79 @@ fde-outline: flow/sizing.tcl $(FDE_NETLIST)
 
 fde-floorplan: $(FDE_BUILD)/2_floorplan.odb
 fde-place: $(FDE_BUILD)/3_place.odb
-fde-pictures: $(FDE_BUILD)/2_floorplan.png $(FDE_BUILD)/3_place.png
+fde-cts: $(FDE_BUILD)/4_cts.odb
+fde-route: $(FDE_BUILD)/5_route.odb
+fde-final: $(FDE_BUILD)/6_final.odb
+fde-gds: $(FDE_BUILD)/fde.gds
+fde-pictures: $(addprefix $(FDE_BUILD)/,2_floorplan.png 3_place.png 4_cts.png 5_route.png 6_final.png)
 
-$(FDE_BUILD)/2_1_floorplan.odb: flow/floorplan.tcl $(fde_settings) $(FDE_NETLIST) $(FDE_SDC)
-	$(fde_stage)
+# floorplan
+$(FDE_BUILD)/2_1_floorplan.sha: $(FDE_NETLIST) FORCE
+	$(call digest,flow/floorplan.tcl $(fde_settings) $(FDE_NETLIST) $(FDE_SDC),$(fde_words))
+$(FDE_BUILD)/2_1_floorplan.odb: $(FDE_BUILD)/2_1_floorplan.sha
+	$(call fde_stage,flow/floorplan.tcl)
 
-$(FDE_BUILD)/2_2_scan_swap.odb: flow/scan_swap.tcl $(FDE_BUILD)/2_1_floorplan.odb
-	$(fde_stage)
+$(FDE_BUILD)/2_2_scan_swap.sha: $(FDE_BUILD)/2_1_floorplan.odb FORCE
+	$(call digest,flow/scan_swap.tcl $(fde_settings) $<,$(fde_words))
+$(FDE_BUILD)/2_2_scan_swap.odb: $(FDE_BUILD)/2_2_scan_swap.sha
+	$(call fde_stage,flow/scan_swap.tcl)
 
-$(FDE_BUILD)/2_floorplan.odb: flow/pdn.tcl $(FDE_BUILD)/2_2_scan_swap.odb
-	$(fde_stage)
+$(FDE_BUILD)/2_floorplan.sha: $(FDE_BUILD)/2_2_scan_swap.odb FORCE
+	$(call digest,flow/pdn.tcl $(fde_settings) $<,$(fde_words))
+$(FDE_BUILD)/2_floorplan.odb: $(FDE_BUILD)/2_floorplan.sha
+	$(call fde_stage,flow/pdn.tcl)
 
-$(FDE_BUILD)/3_1_global.odb: flow/global_place.tcl $(FDE_BUILD)/2_floorplan.odb
-	$(fde_stage)
+# placement
+$(FDE_BUILD)/3_1_global.sha: $(FDE_BUILD)/2_floorplan.odb FORCE
+	$(call digest,flow/global_place.tcl $(fde_settings) $(FDE_SDC) $<,$(fde_words))
+$(FDE_BUILD)/3_1_global.odb: $(FDE_BUILD)/3_1_global.sha
+	$(call fde_stage,flow/global_place.tcl)
 
-$(FDE_BUILD)/3_2_scan.odb: flow/scan_stitch.tcl $(FDE_BUILD)/3_1_global.odb
-	$(fde_stage)
+$(FDE_BUILD)/3_2_scan.sha: $(FDE_BUILD)/3_1_global.odb FORCE
+	$(call digest,flow/scan_stitch.tcl $(fde_settings) $<,$(fde_words))
+$(FDE_BUILD)/3_2_scan.odb: $(FDE_BUILD)/3_2_scan.sha
+	$(call fde_stage,flow/scan_stitch.tcl)
 
-$(FDE_BUILD)/3_place.odb: flow/place.tcl $(FDE_BUILD)/3_2_scan.odb
-	$(fde_stage)
+$(FDE_BUILD)/3_place.sha: $(FDE_BUILD)/3_2_scan.odb FORCE
+	$(call digest,flow/place.tcl flow/reports.tcl flow/ir_estimate.tcl flow/path_summary.py \
+	  $(fde_settings) $(FDE_SDC) $<,$(fde_words))
+$(FDE_BUILD)/3_place.odb: $(FDE_BUILD)/3_place.sha
+	$(call fde_stage,flow/place.tcl)
+	@$(PYTHON) flow/path_summary.py $(fde_reports)/place_paths.json --count 30 \
+	  --title "placement, setup at SS with ideal clocks" -o $(fde_reports)/place_paths.txt
 
 $(PLACED_DEF): $(FDE_BUILD)/3_place.odb ;
+
+# clock tree
+$(FDE_BUILD)/4_cts.sha: $(FDE_BUILD)/3_place.odb FORCE
+	$(call digest,flow/cts.tcl flow/clock_report.tcl flow/reports.tcl flow/path_summary.py \
+	  $(fde_settings) $(FDE_SDC) $<,$(fde_words))
+$(FDE_BUILD)/4_cts.odb: $(FDE_BUILD)/4_cts.sha
+	$(call fde_stage,flow/cts.tcl)
+	@$(PYTHON) flow/path_summary.py $(fde_reports)/cts_paths.json --count 30 \
+	  --title "clock tree, setup at SS with propagated clocks" -o $(fde_reports)/cts_paths.txt
+
+# routing
+$(FDE_BUILD)/5_route.sha: $(FDE_BUILD)/4_cts.odb FORCE
+	$(call digest,flow/route.tcl flow/clock_report.tcl flow/reports.tcl $(fde_settings) $(FDE_SDC) $<,$(fde_words))
+$(FDE_BUILD)/5_route.odb: $(FDE_BUILD)/5_route.sha
+	$(call fde_stage,flow/route.tcl)
+
+$(FDE_BUILD)/6_final.sha: $(FDE_BUILD)/5_route.odb FORCE
+	$(call digest,flow/finish.tcl flow/clock_report.tcl flow/reports.tcl flow/ir_estimate.tcl \
+	  $(fde_settings) $(FDE_SDC) $<,$(fde_words))
+$(FDE_BUILD)/6_final.odb: $(FDE_BUILD)/6_final.sha
+	$(call fde_stage,flow/finish.tcl)
+
+$(FDE_BUILD)/fde.def $(ROUTED_NETLIST): $(FDE_BUILD)/6_final.odb ;
+
+# the register files have no layout in the kit, and neither do the fakeram macros
+fde_gds_cells := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
+$(FDE_BUILD)/fde.gds: flow/stream.py $(FDE_BUILD)/fde.def
+	@echo "fde.gds: flow/stream.py"
+	@$(KLAYOUT) -zz -r flow/stream.py -rd def=$(FDE_BUILD)/fde.def -rd out=$@ -rd design=fde \
+	  -rd settings=flow/settings.tcl -rd cells="$(fde_gds_cells)" -rd allow_empty='fake(ram|regfile)_.*' \
+	  > $(fde_logs)/fde_gds.log 2>&1 || (tail -n 20 $(fde_logs)/fde_gds.log; exit 1)
 
 $(FDE_BUILD)/%.png: flow/picture.tcl $(FDE_BUILD)/%.odb
 	QT_QPA_PLATFORM=offscreen FDE_STAGE=$* $(OPENROAD) -no_splash -exit $< < /dev/null > $(fde_logs)/$*_picture.log 2>&1
@@ -63,6 +126,11 @@ $(FDE_BUILD)/%.png: flow/picture.tcl $(FDE_BUILD)/%.odb
 check-floorplan: $(FDE_BUILD)/2_floorplan.odb $(FDE_BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --start $(FDE_BUILD)/2_floorplan.def $(FDE_BUILD)/3_place.def
+
+# the routed layout keeps the same rules, the keep-out free of signal wires on M1 to M3 among them
+check-routed: $(FDE_BUILD)/2_floorplan.odb $(FDE_BUILD)/fde.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --start $(FDE_BUILD)/2_floorplan.def $(FDE_BUILD)/fde.def
 
 # every planted fault must be reported, and the check must fail
 fde_bad_case := tests/cases/floorplan_bad

@@ -1,15 +1,12 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
+source [file join [file dirname [info script]] reports.tcl]
 
 read_libraries
 read_db [stage_path 3_2_scan.odb]
-read_sdc $sdc_file
+read_constraints
 
-# scan_en changes only in shift, at 10 ns, where the shift mode times it. Held to the functional
-# period, its tree to every scan flop would be built for speed.
-set_false_path -setup -from [get_ports scan_en]
-
-source $platform_dir/setRC.tcl
+set_wire_estimates
 set_dont_use [concat $banned_cells $layout_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -17,58 +14,36 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 
+# a buffer at every port, which sign-off asks for where a port switches
+buffer_ports
+
 # scan_en gets its buffer tree here, also where the SDC holds it by case analysis
-repair_design -case_ports
-global_connect
+repair_design -case_ports -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+
+# legalization moves cells by up to 20 um next to the macros, so the worst ends are repaired again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
+global_connect
 estimate_parasitics -placement
 
 # timing at the slow corner, clocks still ideal
+file mkdir [stage_path reports]
 report_checks -path_delay max -group_path_count 5 -format full_clock -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3
 report_wns
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack \
+  -format json > [stage_path reports/place_paths.json]
 
-# utilization and cell mix
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-set cells 0
-set slvt 0
-set banned {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set name [$master getName]
-  if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  incr cells
-  if {[string match *_SL $name]} {
-    incr slvt
-  }
-  foreach pattern $banned_cells {
-    if {[string match $pattern $name]} {
-      lappend banned [$inst getName]
-      break
-    }
-  }
-}
-set usable [expr {$core_width * $core_height - $keepout_side * $keepout_side}]
-puts [format "placed: %d cells, %.1f um2 of cells, %.1f um2 of macros" $cells $cell_area $macro_area]
-puts [format "placed: utilization %.1f%% of the core less the keep-out" [expr {100 * ($cell_area + $macro_area) / $usable}]]
-puts [format "placed: SLVT %.1f%% of cells" [expr {100.0 * $slvt / max(1, $cells)}]]
-puts "placed: [llength $banned] banned cells [lrange $banned 0 9]"
+report_cell_mix place
 
 # scan_en tree
+set block [ord::get_db_block]
 proc buffer_tree {net depth} {
   set buffers 0
   set sinks 0
@@ -98,36 +73,5 @@ puts "placed: scan_en reaches $sinks pins through $buffers buffers in $depth lev
 
 write_stage 3_place
 
-# rough drop: bumps on every other M9 strap of each rail, 50 um apart, at the macros' planned power
-foreach {layer resistance} $upper_layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance
-}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $macro_power $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
-  }
-}
-set m9 [[[ord::get_db] getTech] findLayer M9]
-foreach {net volts shift} [list VDD $supply_volts 0.0 VSS 0.0 [expr {$bump_pitch / 2}]] {
-  set straps {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach wire [$swire getWires] {
-      if {![$wire isVia] && [$wire getTechLayer] eq $m9} {
-        lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-      }
-    }
-  }
-  set straps [lsort -real -unique $straps]
-  set sources [stage_path bumps_$net.src]
-  set fd [open $sources w]
-  set step [expr {max(1, int(round($bump_pitch / ([lindex $straps 1] - [lindex $straps 0]))))}]
-  for {set index 0} {$index < [llength $straps]} {incr index $step} {
-    for {set y [expr {$core_margin + $bump_pitch / 4 + $shift}]} {$y < $core_margin + $core_height} {set y [expr {$y + $bump_pitch}]} {
-      puts $fd [format "%.3f, %.3f, %.1f, %.3f" [lindex $straps $index] $y $bump_size $volts]
-    }
-  }
-  close $fd
-  set_pdnsim_net_voltage -net $net -voltage $volts
-  analyze_power_grid -net $net -vsrc $sources
-}
+set ir_stage place
+source [file join [file dirname [info script]] ir_estimate.tcl]

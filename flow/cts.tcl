@@ -1,0 +1,193 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+
+read_corner_libraries
+read_db [stage_path 3_place.odb]
+read_constraints
+set_wire_estimates
+set_dont_use [concat $banned_cells $layout_dont_use]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# macro clock pins
+# The tree builder would give the macros a tree of their own, clocked well before the registers
+# around them, so their clock pins are taken off while the trees are built.
+proc is_repeater {inst} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getName] in $macro_clock_pins && [$pin getNet] ne "NULL"} {
+      lappend macro_clocks [list $pin [$pin getNet]]
+      $pin disconnect
+    }
+  }
+}
+
+# trees
+set_max_transition -clock_path $cts_sink_slew [all_clocks]
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter
+
+# nets of a branch below net that reach flip-flop or latch clock pins, through the tree's repeaters
+# only. Clock gates stand high in the tree and do not make a leaf.
+proc leaf_nets {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    set registers 0
+    foreach pin [$current getITerms] {
+      if {[$pin isOutputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+# a clock buffer from net to the given sinks, placed at x y (dbu) for legalization to settle
+proc insert_clock_buffer {net sinks master name x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $output
+  }
+  return $inst
+}
+
+# Each macro clock pin gets a buffer of its own, fed from the net above the nearest leaf buffer of
+# its branch, so it is clocked at the depth of the registers around it. A macro clock pin loads
+# as much as 40 register clock pins, and hung on a leaf net it slowed that leaf by 100 ps.
+set hung 0
+foreach entry $macro_clocks {
+  lassign $entry pin net
+  lassign [$pin getAvgXY] found x y
+  set feed $net
+  set best_distance inf
+  foreach leaf [leaf_nets $net] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+      set best_distance $distance
+    }
+  }
+  insert_clock_buffer $feed [list $pin] $macro_clock_buffer macro_clkbuf_$hung $x $y
+  incr hung
+}
+puts "clock tree: $hung macro clock pins joined to the register tree"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_trees 4_cts_tree
+
+# axi_clk latency
+# Paths between clk and axi_clk are timed as synchronous, so axi_clk, whose tree is shallower, gets
+# buffers at its root until its mean register latency at the slow corner is that of clk.
+proc mean_latency {clock corner} {
+  set values {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock] {
+    if {[get_property [$pin instance] ref_name] ni $::macro_masters} {
+      set latency [sink_latency $pin $clock $corner]
+      if {$latency ne ""} {
+        lappend values $latency
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set target [mean_latency clk slow]
+set port [$block findBTerm axi_clk]
+lassign [$port getFirstPinLocation] found port_x port_y
+set step $latency_match
+for {set added 0} {$added < $latency_buffers_max} {incr added} {
+  set gap [expr {$target - [mean_latency axi_clk slow]}]
+  if {$added > 0} {
+    set step [expr {$last_gap - $gap}]
+  }
+  if {$gap < $step / 2} {
+    break
+  }
+  set last_gap $gap
+  set root [$port getNet]
+  insert_clock_buffer $root [$root getITerms] $latency_buffer axi_clk_delay_$added \
+    $port_x [expr {$port_y - round(2 * [$block getDbUnitsPerMicron])}]
+  estimate_parasitics -placement
+}
+puts [format "clock tree: %d buffers at the root of axi_clk, %.1f ps from the latency of clk" $added \
+  [expr {$target - [mean_latency axi_clk slow]}]]
+
+# constraints again, now with port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair at both corners
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+
+# hold repair leaves weak delay cells on long nets into the macros, so slew is mended and hold
+# checked again
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+# reports at both corners
+report_clock_trees 4_cts
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock -fields {slew cap fanout}
+report_wns
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -sort_by_slack \
+  -format json > [stage_path reports/cts_paths.json]
+report_cell_mix cts
+
+write_stage 4_cts
