@@ -124,7 +124,7 @@ synth: $(SYNTH_NETLIST)
 equiv: $(EQUIV_PASS)
 
 bench: $(POWER_INCLUDE)
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 early: $(EARLY_INPUT) $(POWER_INCLUDE)

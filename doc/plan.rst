@@ -123,6 +123,12 @@ twiddle 4    22              22
 The lane output is ``sat16(rnd(x, 4))`` of the 23-bit result. A forward transform of input
 samples therefore gives ``Y(k) = DFT(sample)(k) / 4`` up to rounding.
 
+With inputs up to half of full scale, the lane's output lies within 1.73 LSB (forward)
+and 5.36 LSB (inverse) of a floating-point transform. At full scale the first twiddle
+saturates in about 5% of random frames, and the error of such a frame reaches several
+hundred LSB, so the input level must leave 6 dB of headroom (Parsnip-FDE verification,
+Model figures).
+
 The inverse swaps I and Q at the lane's input and again at its output, so it computes
 ``sat16(rnd(IDFT(Z) / 4, 4))`` with the unnormalised inverse DFT, that is eight times the
 normalised inverse transform.

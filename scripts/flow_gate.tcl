@@ -1,19 +1,43 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # the last layout the flow wrote, timed in the functional mode with scan_en held low
-set layout [setting_from_env FDE_GATE_DEF [stage_path 3_place.def]]
+set layout ""
+foreach stage {fde 4_cts 3_place} {
+  if {$layout eq "" && [file exists [stage_path $stage.def]]} {
+    set layout [stage_path $stage.def]
+    set last_stage $stage
+  }
+}
+set layout [setting_from_env FDE_GATE_DEF $layout]
+if {$layout eq "" || ![file exists $layout]} {
+  puts "GATE FAIL: no layout in [stage_path {}]"
+  exit 1
+}
+set routed [expr {[file tail $layout] eq "fde.def"}]
+set clock_built [expr {$routed || [file tail $layout] eq "4_cts.def"}]
 set pending_file [setting_from_env FDE_PENDING signoff/pending]
-set routed [setting_from_env FDE_GATE_ROUTED 0]
+puts "gate on $layout"
 
 read_kit_lefs
 read_libraries
 read_def $layout
+if {$clock_built} {
+  set ::clock_tree_built 1
+}
+# the functional mode as sign-off times it, with scan_en held low, whatever the flow's setting
+unset -nocomplain ::env(FDE_SCAN_EN_FREE)
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-if {$routed} {
+if {$clock_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# a routed layout is timed on the flow's extracted wires, an earlier one on placement estimates
+set spef [stage_path 6_final.spef]
+if {$routed && [file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set failures {}
@@ -89,12 +113,18 @@ if {$routed} {
     }
   }
   judge flow_unrouted [expr {$unrouted == 0}] "$unrouted unrouted nets"
-  set drc_file [setting_from_env FDE_GATE_DRC [stage_path reports/drc_count.txt]]
+  # the router writes one entry per violation, and an empty report when there is none
+  set drc_file [setting_from_env FDE_GATE_DRC [stage_path reports/route_drc.rpt]]
   if {![file exists $drc_file]} {
-    judge flow_drc 0 "no router violation count at $drc_file"
+    judge flow_drc 0 "no router violation report at $drc_file"
   } else {
-    set count [string trim [read [open $drc_file]]]
-    judge flow_drc [expr {[string is integer -strict $count] && $count == 0}] "$count router violations"
+    set report [read [open $drc_file]]
+    set count [regexp -all -line {^\s*violation type:} $report]
+    if {$count == 0 && [string trim $report] ne ""} {
+      judge flow_drc 0 "unread lines in $drc_file"
+    } else {
+      judge flow_drc [expr {$count == 0}] "$count router violations in $drc_file"
+    }
   }
 }
 

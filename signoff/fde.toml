@@ -5,9 +5,10 @@ patience = 3
 
 [vars]
 layout = "build/fde"
+synth = "build/synth/fde.v"
 
 [files]
-synth = "build/synth/fde.v"
+synth = "$synth"
 def = "$layout/fde.def"
 gds = "$layout/fde.gds"
 
@@ -66,3 +67,8 @@ reason = "the 16 scan chains are stitched by placement after the first global pl
 [[mutants.keep]]
 module = "fde_weight"
 reason = "the mutation front end writes the byte-strobe merge of a pilot reference write as part-selects at negative offsets, which Verilator reads as zero, so with no mutant on every byte but the first is lost and no run passes (Icarus reads the same netlist correctly)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register and memory word is 32 bits wide, so the two low address bits select nothing and are ignored, as the interface states"
