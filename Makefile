@@ -116,7 +116,7 @@ $(POWER_INCLUDE): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # targets
-.PHONY: all synth equiv bench early gate signoff ci clean
+.PHONY: all synth equiv bench early gate kit kit-timing signoff ci clean
 all: synth layout equiv
 
 synth: $(SYNTH_NETLIST)
@@ -139,7 +139,19 @@ gate: layout
 	openroad -no_splash -exit -threads $(THREADS) scripts/flow_gate.tcl > $(BUILD)/gate.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|GATE)' $(BUILD)/gate.log; exit $$status
 
-ci: bench synth layout equiv early gate checks
+# the updated kit, made from the installed one, and the routed layout timed on it
+KIT_UPDATE_DIR := $(BUILD)/kit
+kit: $(KIT_UPDATE_DIR)/banned_cells.txt
+
+$(KIT_UPDATE_DIR)/banned_cells.txt: scripts/kit_update.py
+	python3 $< --platform $(KIT_DIR) --out $(KIT_UPDATE_DIR)
+
+kit-timing: kit layout
+	FDE_KIT=$(KIT_UPDATE_DIR) openroad -no_splash -exit -threads $(THREADS) scripts/kit_update_timing.tcl \
+		> $(BUILD)/kit_timing.log 2>&1 || { tail -20 $(BUILD)/kit_timing.log; exit 1; }
+	@grep '^KIT TIMING' $(BUILD)/kit_timing.log
+
+ci: bench synth layout equiv early gate checks kit-timing
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff

@@ -321,3 +321,37 @@ registers have one.
 
 In the ``shift`` mode both clocks run at 10 ns in phase with ``scan_en`` high, and 16 scan
 chains of about equal length are shifted.
+
+Floorplan
+---------
+
+The block is a rectangle 1.5 times as wide as it is high, sized so that the synthesized
+standard cells (with the growth of the scan swap) and the macros fill 63% of the core less
+the keep-out. With the core height ``H`` the usable area is ``1.5 H^2 - (H/5)^2 = 1.46 H^2``.
+For the frozen RTL (15,477 um2 of cells, 1,592 um2 of scan growth, 24,025 um2 of macros):
+
+===============================  ======================================
+figure                           value
+===============================  ======================================
+core (W x H)                     317.142 x 211.410 um
+die (core plus 2.16 um a side)   321.462 x 215.730 um, 69,349 um2
+keep-out (southwest corner)      42.282 um square, a fifth of the core height
+utilization at the start         63.0%
+===============================  ======================================
+
+The keep-out holds no cells or macros and no signal wiring on M1 to M3. The macros stand in
+columns in data-flow order from west to east (input buffers, the lane's register files, the
+spectra store, the weights and estimates with the pilot reference, the combined spectrum and
+predictor buffers), in orientation N or FN with their pins towards the logic that uses them.
+Branch pins are on the west edge above the keep-out, symbol pins on the east edge, AXI4-Lite,
+clocks and resets in the middle of the north edge, and scan pins on the south edge east of
+the keep-out. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps
+that join M6 to M8, and M8 and M9 straps that the chip feeds from bumps 50 um apart for each
+rail, each bump a 16 um footprint. The sizes and margins are derived in the layout flow's
+document (Layout flow of fde, sections Outline, Macros and Power grid).
+
+RTL freeze
+----------
+
+The RTL is frozen at one lane. From here an RTL change needs a reason from a report, a
+review finding or a failing test, and the outline above is fixed.

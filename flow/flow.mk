@@ -142,3 +142,9 @@ check-floorplan-bad:
 	  grep -q "^FAIL $$fault:" $(FDE_BUILD)/check_floorplan_bad.txt || { echo "not caught: $$fault"; exit 1; }; \
 	done
 	@echo "check_floorplan fails on $(fde_bad_case)/placed.def as expected"
+
+# the small picture of the routed layout that the README shows, committed with its run records
+.PHONY: readme-picture
+readme-picture: flow/picture.tcl $(FDE_BUILD)/fde.def
+	QT_QPA_PLATFORM=offscreen FDE_STAGE=fde FDE_PICTURE_WIDTH=900 FDE_PICTURE=runs/fde_layout.png \
+	  $(OPENROAD) -no_splash -exit $< < /dev/null > $(fde_logs)/readme_picture.log 2>&1

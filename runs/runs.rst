@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at SS with 5% derates; hold is the
+worst over the corners timed. Figures come from the flow's own reports unless the row says
+sign-off. Area is the standard-cell area (macros take another 24,025 um2). The record named
+in the last column gives the cause, the fix and the commit.
+
+=====  ============================  ==========  ========  ========  ========  ====  =========  =======  ======  =====  ==========
+run    stage reached                 WNS         TNS       hold      overflow  DRC   area um2   cells    SLVT    ban    record
+=====  ============================  ==========  ========  ========  ========  ====  =========  =======  ======  =====  ==========
+S2     synthesis, two lanes          -           -         -         -         -     20,074     154,220  23.5%   0      01
+S1     synthesis, one lane           -168 (1)    -77 ns    -         -         -     14,971     121,013  25.8%   0      01
+P0     placement                     -158        -3.6 ns   -8 (2)    -         -     17,635     129,053  12.3%   0      02
+P2     placement, setup repair       0           0         -9 (2)    -         -     17,629     128,495  13.7%   0      03
+C5     clock tree                    0           0         +5.6      -         -     18,124     133,637  13.3%   0      04
+R6     global route (detail fails)   0           0         +5.0      0         -     -          134,916  22.1%   0      05
+R7     detailed route                0           0         +7.0      0         0     -          135,576  23.7%   0      05
+R9     routed, sign-off timing       +28.3       0         -1.0      0         0     -          134,813  23.4%   0      06
+R11    routed, sign-off timing       +17.0       0         +7.6      0         0     18,231     135,599  17.7%   0      06
+=====  ============================  ==========  ========  ========  ========  ====  =========  =======  ======  =====  ==========
+
+(1) Ideal clocks and fan-out wires before any repair; synthesis's own layout estimate met
+0.714 ns with 23 ps to spare. (2) Ideal clocks, before hold repair, which follows the clock
+tree.
+
+The routed runs before R11 were not timed with the updated kit. R11 reads +15.0 ps setup
+and +8.8 ps hold on it (record 06).
