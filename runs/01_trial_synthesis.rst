@@ -6,12 +6,12 @@ its own name and no cell that the kit update bans, once with two lanes and once 
 (same RTL as commit e446656, ``FDE_LANES`` set on the command line). The specification plans
 about 85,000 placed instances.
 
-=====  =========  ======  ======  ====================  =========  ======
+=====  =========  ======  ======  =====================  =========  ======
 lanes  instances  flops   macros  area (cells + macros)  SLVT       banned
-=====  =========  ======  ======  ====================  =========  ======
-2      154,220    28,071  32      44,410 um2            23.5%      0
-1      121,013    21,850  28      38,996 um2            25.8%      0
-=====  =========  ======  ======  ====================  =========  ======
+=====  =========  ======  ======  =====================  =========  ======
+2      154,220    28,071  32      44,410 um2             23.5%      0
+1      121,013    21,850  28      38,996 um2             25.8%      0
+=====  =========  ======  ======  =====================  =========  ======
 
 One lane comes nearer the plan, so ``LANES`` is 1. Both counts lie well above it. The
 weight engine alone has about 43,000 instances and the combiner 18,000, because their
