@@ -268,7 +268,7 @@ control    16 of 20         14
 A register read that starts while a pilot reference write still holds the core
 (``u_axi.start_read``) is caught by the read and write pairs of ``startup``, and a miscount
 of the samples since the core reset (``u_sched.warm_count``) by ``window``. The survivors are
-not reached by any input in a short run and stand in ``tb/pending``. Each was also written into a copy of the RTL and run at
+not reached by any input in a short run and stand in ``signoff/pending``. Each was also written into a copy of the RTL and run at
 one, two and three lanes.
 
 =============  ===========================  ==========================================
