@@ -41,12 +41,23 @@ clocks        PASS   16 of 16 items passed                       4262
 sdc           PASS   21 of 21 items passed                       4262
 gatesim       PASS   18 of 18 items passed                       4908
 macros        PASS   23 of 23 items passed                       5006
+routing       PASS   5 of 5 items passed                         5512
+mutants       PASS   3 of 3 items passed                         6599
+drc           PASS   3 of 3 items passed                         6822
+levels        N/A    no macro is a hardened block                -
+goals         PASS   2 of 2 items passed                         -
+faults        N/A    no [[fault]] is listed for this run         -
+record        ERROR  0 of 1 items passed                         -
 ============  =====  ==========================================  ========
 
-The checks drc, routing, goals, faults and record were still running when this record was
-written; their results are not in it.
+The run took 114 minutes at four jobs and ended ``SIGNOFF FAIL fde (not signed off): 26
+passed; failed: structure, ir, record``. Its main figures: 135,599 placed cells, 18,231 um2
+of cells, utilization 63.5%, die 69,349 um2, 959,005 um of signal wire, 189 mW, setup slack
++17.0 ps, hold slack +7.6 ps, clock skew 39.6 ps, ``lane_block_cycles`` 2560 and
+``pilot_weights_over_cycles`` -2460.
 
-Two checks failed:
+Three checks failed. ``record`` found no ``runs/signoff.csv``, since a run must be made with
+``--record`` to write it; the next whole run is. The other two:
 
 ::
 
