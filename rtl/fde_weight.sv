@@ -479,13 +479,17 @@ module fde_weight
   logic [63:0] access_rdata;
   logic [31:0] access_old;
   logic [63:0] access_merged;
+  logic [31:0] access_strobe_mask;
+  logic [63:0] access_byte_mask;
 
   assign access_position = reverse9(ca_addr[8:0]);
   assign access_reference_read = access == ACCESS_IDLE && ca_req && !ca_sel && !pass_reference_read;
   assign access_reference_write = access == ACCESS_WRITE && !pass_reference_read;
   assign access_estimate_read = access == ACCESS_IDLE && ca_req && ca_sel && !busy;
   assign access_rdata = ca_sel ? estimate_rdata[ca_addr[10:9]] : reference_rdata;
-  assign access_old = access_rdata[32 * access_position[0] +: 32];
+  assign access_old = access_position[0] ? access_rdata[63:32] : access_rdata[31:0];
+  assign access_strobe_mask = {{8{ca_wstrb[3]}}, {8{ca_wstrb[2]}}, {8{ca_wstrb[1]}}, {8{ca_wstrb[0]}}};
+  assign access_byte_mask = access_position[0] ? {access_strobe_mask, 32'd0} : {32'd0, access_strobe_mask};
   assign ca_ack = access == ACCESS_DONE;
 
   always_ff @(posedge clk) begin
@@ -519,12 +523,7 @@ module fde_weight
   always_ff @(posedge clk) begin
     if (access == ACCESS_READ) begin
       ca_rdata <= access_old;
-      access_merged <= access_rdata;
-      for (int i = 0; i < 4; i++) begin
-        if (ca_wstrb[i]) begin
-          access_merged[32 * access_position[0] + 8 * i +: 8] <= ca_wdata[8 * i +: 8];
-        end
-      end
+      access_merged <= (access_rdata & ~access_byte_mask) | ({ca_wdata, ca_wdata} & access_byte_mask);
     end
   end
 

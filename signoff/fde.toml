@@ -64,10 +64,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the 16 scan chains are stitched by placement after the first global placement"
 
-[[mutants.keep]]
-module = "fde_weight"
-reason = "the mutation front end writes the byte-strobe merge of a pilot reference write as part-selects at negative offsets, which Verilator reads as zero, so with no mutant on every byte but the first is lost and no run passes (Icarus reads the same netlist correctly)"
-
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
