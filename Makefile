@@ -55,65 +55,25 @@ include tools/checks.mk
 # sign-off configuration
 SIGNOFF = signoff run $(CONFIG) -j $(THREADS) $(if $(LAYOUT_DIR),-D layout=$(LAYOUT_DIR))
 
-# power enters from the chip's bumps, 50 um apart for each rail, with the second rail half a pitch off the first in
-# both directions. A bump column stands on the M9 strap of its rail nearest to the nominal column, since the chip's
-# bump map follows the block's straps. Each bump is fed as its 16 um footprint (points 4 um apart along every strap
-# of its rail under the pad), not as a single point. The straps come from the latest layout, and pitch and size
-# from the flow's settings where it has them
-define POWER_SOURCES
-/^UNITS DISTANCE MICRONS/ { dbu = $4 }
-/^DIEAREA/ { die_x = $7 / dbu; die_y = $8 / dbu }
-/^SPECIALNETS/ { special = 1 }
-/^END SPECIALNETS/ { special = 0 }
-special && $1 == "-" { net = $2 }
-special && / USE (POWER|GROUND)/ { if (!(net in straps)) { rails[++rail_count] = net; straps[net] = 0 } }
-special && / M9 / {
-    for (i = 1; i < NF; i++) if ($i == "(") break
-    x = $(i + 1) / dbu; low = $(i + 2) / dbu; high = $(i + 6) / dbu
-    if ($(i + 5) != "*" && $(i + 5) / dbu != x) next
-    n = ++straps[net]
-    strap_x[net, n] = x
-    strap_low[net, n] = (low < high) ? low : high
-    strap_high[net, n] = (low < high) ? high : low
-}
-function abs(value) { return value < 0 ? -value : value }
-END {
-    if (!rail_count) exit
-    print "[power]"
-    for (r = 1; r <= rail_count; r++) {
-        net = rails[r]
-        offset = (r == 1) ? pitch / 2 : pitch
-        line = "sources." net " = ["
-        last = -1
-        for (column = offset; column + pad / 2 <= die_x; column += pitch) {
-            bump_x = -1
-            for (n = 1; n <= straps[net]; n++)
-                if (bump_x < 0 || abs(strap_x[net, n] - column) < abs(bump_x - column)) bump_x = strap_x[net, n]
-            if (bump_x < 0 || bump_x == last) continue
-            last = bump_x
-            for (bump_y = offset; bump_y + pad / 2 <= die_y; bump_y += pitch)
-                for (n = 1; n <= straps[net]; n++) {
-                    if (abs(strap_x[net, n] - bump_x) > pad / 2) continue
-                    for (y = bump_y - pad / 2; y <= bump_y + pad / 2; y += step)
-                        if (y >= strap_low[net, n] && y <= strap_high[net, n])
-                            line = line sprintf("%s[\"M9\", %.3f, %.3f]", (line ~ /\[$/) ? "" : ", ", strap_x[net, n], y)
-                }
-        }
-        print line "]"
-    }
-}
-endef
-
-flow_setting = $(or $(shell awk '$$1 == "set" && $$2 == "$(1)" { print $$3 }' flow/settings.tcl 2>/dev/null),$(2))
-BUMP_PITCH := $(call flow_setting,bump_pitch,50)
-BUMP_SIZE := $(call flow_setting,bump_size,16)
+# the bump feed points that sign-off reads, from the last layout's grid (flow/bumps.py); with no
+# layout yet the include is empty, which serves the checks that read no layout
 POWER_INCLUDE := $(BUILD)/signoff/fde.power.toml
-POWER_DEF = $(firstword $(wildcard $(LAYOUT_DIR)/fde.def $(PLACED_DEF)))
 
 $(POWER_INCLUDE): FORCE
-	$(shell mkdir -p $(@D))$(file >$@.awk,$(value POWER_SOURCES))
-	@awk -v pitch=$(BUMP_PITCH) -v pad=$(BUMP_SIZE) -v step=4 -f $@.awk $(or $(POWER_DEF),/dev/null) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D)
+	@if [ -f $(FDE_BUILD)/2_floorplan.def ]; then \
+	  python3 flow/bumps.py --def $(FDE_BUILD)/2_floorplan.def --toml $@; \
+	else \
+	  echo "# no layout yet" > $@; \
+	fi
+
+# the workload power map for the flow's drop estimate, from a sign-off run that measured power on the
+# current layout; made by hand after such a run, and committed
+POWER_RUN ?= $(BUILD)/signoff/fde
+.PHONY: power-map
+power-map:
+	python3 scripts/power_map.py --instances $(POWER_RUN)/power/instances.tsv --def $(LAYOUT_DIR)/fde.def \
+	  --source "$(POWER_RUN_NAME)" -o flow/workload_power.csv
 
 # targets
 .PHONY: all synth equiv bench early gate kit kit-timing signoff ci clean

@@ -68,6 +68,13 @@ $(FDE_BUILD)/2_floorplan.sha: $(FDE_BUILD)/2_2_scan_swap.odb FORCE
 $(FDE_BUILD)/2_floorplan.odb: $(FDE_BUILD)/2_floorplan.sha
 	$(call fde_stage,flow/pdn.tcl)
 
+# bump feed points on the grid's M9 straps, and the workload power map of the last sign-off power
+# run (made by the target power-map), for the drop estimates
+FDE_BUMPS := $(FDE_BUILD)/bumps.csv
+FDE_POWER_TABLE := flow/workload_power.csv
+$(FDE_BUMPS): flow/bumps.py flow/settings.tcl $(FDE_BUILD)/2_floorplan.odb
+	@$(PYTHON) flow/bumps.py --def $(FDE_BUILD)/2_floorplan.def --csv $@
+
 # placement
 $(FDE_BUILD)/3_1_global.sha: $(FDE_BUILD)/2_floorplan.odb FORCE
 	$(call digest,flow/global_place.tcl $(fde_settings) $(FDE_SDC) $<,$(fde_words))
@@ -79,9 +86,9 @@ $(FDE_BUILD)/3_2_scan.sha: $(FDE_BUILD)/3_1_global.odb FORCE
 $(FDE_BUILD)/3_2_scan.odb: $(FDE_BUILD)/3_2_scan.sha
 	$(call fde_stage,flow/scan_stitch.tcl)
 
-$(FDE_BUILD)/3_place.sha: $(FDE_BUILD)/3_2_scan.odb FORCE
+$(FDE_BUILD)/3_place.sha: $(FDE_BUILD)/3_2_scan.odb $(FDE_BUMPS) FORCE
 	$(call digest,flow/place.tcl flow/reports.tcl flow/ir_estimate.tcl flow/path_summary.py \
-	  $(fde_settings) $(FDE_SDC) $<,$(fde_words))
+	  $(fde_settings) $(FDE_SDC) $(FDE_BUMPS) $(FDE_POWER_TABLE) $<,$(fde_words))
 $(FDE_BUILD)/3_place.odb: $(FDE_BUILD)/3_place.sha
 	$(call fde_stage,flow/place.tcl)
 	@$(PYTHON) flow/path_summary.py $(fde_reports)/place_paths.json --count 30 \
@@ -104,9 +111,9 @@ $(FDE_BUILD)/5_route.sha: $(FDE_BUILD)/4_cts.odb FORCE
 $(FDE_BUILD)/5_route.odb: $(FDE_BUILD)/5_route.sha
 	$(call fde_stage,flow/route.tcl)
 
-$(FDE_BUILD)/6_final.sha: $(FDE_BUILD)/5_route.odb FORCE
+$(FDE_BUILD)/6_final.sha: $(FDE_BUILD)/5_route.odb $(FDE_BUMPS) FORCE
 	$(call digest,flow/finish.tcl flow/clock_report.tcl flow/reports.tcl flow/ir_estimate.tcl \
-	  $(fde_settings) $(FDE_SDC) $<,$(fde_words))
+	  $(fde_settings) $(FDE_SDC) $(FDE_BUMPS) $(FDE_POWER_TABLE) $<,$(fde_words))
 $(FDE_BUILD)/6_final.odb: $(FDE_BUILD)/6_final.sha
 	$(call fde_stage,flow/finish.tcl)
 
@@ -143,8 +150,22 @@ check-floorplan-bad:
 	done
 	@echo "check_floorplan fails on $(fde_bad_case)/placed.def as expected"
 
-# the small picture of the routed layout that the README shows, committed with its run records
+# the README pictures, committed with the run records: the floorplan by unit and the routed layout.
+# PICTURE_DIR points them at another copy of the routed DEF.
+PICTURE_DIR ?= $(LAYOUT_DIR)
+readme_floorplan := runs/fde_floorplan.png
+readme_routed := runs/fde_routed.png
+readme_picture_limit := 307200
+
+# labels and unit colours are drawn only in the GUI, so the floorplan picture runs it offscreen
 .PHONY: readme-picture
-readme-picture: flow/picture.tcl $(FDE_BUILD)/fde.def
-	QT_QPA_PLATFORM=offscreen FDE_STAGE=fde FDE_PICTURE_WIDTH=900 FDE_PICTURE=runs/fde_layout.png \
-	  $(OPENROAD) -no_splash -exit $< < /dev/null > $(fde_logs)/readme_picture.log 2>&1
+readme-picture: flow/picture_floorplan.tcl flow/picture.tcl $(PICTURE_DIR)/fde.def
+	@mkdir -p $(fde_logs)
+	QT_QPA_PLATFORM=offscreen FDE_PICTURE_DEF=$(PICTURE_DIR)/fde.def FDE_PICTURE_WIDTH=900 FDE_PICTURE=$(readme_floorplan) \
+	  $(OPENROAD) -no_splash -gui -exit -threads $(FDE_THREADS) flow/picture_floorplan.tcl \
+	  < /dev/null > $(fde_logs)/readme_floorplan.log 2>&1 || (tail -n 20 $(fde_logs)/readme_floorplan.log; exit 1)
+	@test $$(stat -c %s $(readme_floorplan)) -le $(readme_picture_limit) \
+	  || { echo "$(readme_floorplan) is larger than $(readme_picture_limit) bytes"; exit 1; }
+	QT_QPA_PLATFORM=offscreen FDE_BUILD=$(PICTURE_DIR) FDE_STAGE=fde FDE_PICTURE_WIDTH=900 FDE_PICTURE=$(readme_routed) \
+	  $(OPENROAD) -no_splash -exit -threads $(FDE_THREADS) flow/picture.tcl \
+	  < /dev/null > $(fde_logs)/readme_routed.log 2>&1 || (tail -n 20 $(fde_logs)/readme_routed.log; exit 1)

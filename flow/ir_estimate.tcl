@@ -1,4 +1,4 @@
-# static drop on both rails, fed at the bumps, with the macros at their planned power
+# static drop on both rails, fed at the bumps
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -9,65 +9,93 @@ foreach {layer ohms} $upper_layer_ohms {
   [$tech findLayer $layer] setResistance $ohms
 }
 
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $macro_power $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
-  }
-}
-
-# vertical M9 straps of a net, as {x width low high} in um
-proc m9_straps {net} {
-  set straps {}
-  set m9 [$::tech findLayer M9]
-  foreach swire [[$::block findNet $net] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [$wire getTechLayer] ne $m9} {
-        continue
-      }
-      lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $::dbu}] \
-        [expr {double([$wire xMax] - [$wire xMin]) / $::dbu}] \
-        [expr {double([$wire yMin]) / $::dbu}] [expr {double([$wire yMax]) / $::dbu}]]
-    }
-  }
-  return [lsort -real -index 0 $straps]
-}
-
-# Each bump column stands on the strap of its rail nearest the nominal column, and each bump feeds
-# every strap of its rail under its footprint at points 4 um apart. VDD starts half a pitch in, VSS a
-# whole pitch, so the two rails are half a pitch apart both ways. This is how sign-off reads the bumps.
-set die [$block getDieArea]
-set die_x [expr {double([$die xMax]) / $dbu}]
-set die_y [expr {double([$die yMax]) / $dbu}]
-set ir_summary {}
-foreach net {VDD VSS} volts [list $supply_volts 0.0] offset [list [expr {$bump_pitch / 2}] $bump_pitch] {
-  set straps [m9_straps $net]
-  set sources [stage_path reports/${ir_stage}_bumps_$net.src]
-  set stream [open $sources w]
-  set last -1
-  set points 0
-  for {set column $offset} {$column + $bump_size / 2 <= $die_x} {set column [expr {$column + $bump_pitch}]} {
-    set bump_x [lindex [lsort -real -index 1 [lmap strap $straps {list [lindex $strap 0] [expr {abs([lindex $strap 0] - $column)}]}]] 0 0]
-    if {$bump_x eq "" || $bump_x == $last} {
+# power from the workload map of a sign-off power run: macros by name, standard cells by bin,
+# each bin's power shared among the cells placed in it by area
+set map_bins {}
+set map_macros {}
+if {[file exists $power_map]} {
+  set stream [open $power_map]
+  while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line] || [string match "kind,*" $line]} {
       continue
     }
-    set last $bump_x
-    for {set bump_y $offset} {$bump_y + $bump_size / 2 <= $die_y} {set bump_y [expr {$bump_y + $bump_pitch}]} {
-      foreach strap $straps {
-        lassign $strap x width low high
-        if {abs($x - $bump_x) > $bump_size / 2} {
-          continue
-        }
-        for {set y [expr {$bump_y - $bump_size / 2}]} {$y <= $bump_y + $bump_size / 2} {set y [expr {$y + $bump_point_step}]} {
-          if {$y >= $low && $y <= $high} {
-            puts $stream [format "%.3f, %.3f, %.3f, %.3f" $x $y $width $volts]
-            incr points
-          }
-        }
-      }
+    lassign [split $line ,] kind name x y size power
+    if {$kind eq "macro"} {
+      dict set map_macros $name $power
+    } else {
+      dict set map_bins [expr {int(round($x / $size))}],[expr {int(round($y / $size))}] $power
+      set bin_size $size
     }
   }
   close $stream
+}
+
+set cell_area {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock]} {
+    set plain [string map {\\ {}} $name]
+    if {[dict exists $map_macros $plain]} {
+      set_pdnsim_inst_power -inst $name -power [dict get $map_macros $plain]
+    } else {
+      set_pdnsim_inst_power -inst $name -power [dict get $macro_power [$master getName]]
+    }
+    continue
+  }
+  if {[dict size $map_bins] == 0 || [lsearch -exact $netlist_physical_cells [$master getName]] >= 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set key [expr {int($x / $dbu / $bin_size)}],[expr {int($y / $dbu / $bin_size)}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  dict lappend cells $key [list $name $area]
+  dict set cell_area $key [expr {[dict exists $cell_area $key] ? [dict get $cell_area $key] + $area : $area}]
+}
+set placed_power 0.0
+dict for {key power} $map_bins {
+  if {![dict exists $cell_area $key]} {
+    continue
+  }
+  set area [dict get $cell_area $key]
+  foreach cell [dict get $cells $key] {
+    lassign $cell name cell_share
+    set_pdnsim_inst_power -inst $name -power [expr {$power * $cell_share / $area}]
+  }
+  set placed_power [expr {$placed_power + $power}]
+}
+if {[dict size $map_bins] > 0} {
+  set map_power 0.0
+  dict for {key power} $map_bins {
+    set map_power [expr {$map_power + $power}]
+  }
+  puts [format "ir: workload map %s, %.1f of %.1f mW of cell power placed on cells" \
+    [file tail $power_map] [expr {1e3 * $placed_power}] [expr {1e3 * $map_power}]]
+}
+
+
+# bump feed points, as flow/bumps.py writes them for sign-off too
+set bumps [stage_path bumps.csv]
+if {![file exists $bumps]} {
+  error "no bump feed points in $bumps"
+}
+set ir_summary {}
+foreach net {VDD VSS} volts [list $supply_volts 0.0] {
+  set sources [stage_path reports/${ir_stage}_bumps_$net.src]
+  set stream [open $bumps]
+  set points {}
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] point_net x y width
+    if {$point_net eq $net} {
+      lappend points [format "%s, %s, %s, %.3f" $x $y $width $volts]
+    }
+  }
+  close $stream
+  set stream [open $sources w]
+  puts $stream [join $points \n]
+  close $stream
+  set points [llength $points]
 
   set voltages [stage_path reports/${ir_stage}_ir_$net.csv]
   set_pdnsim_net_voltage -net $net -voltage $volts

@@ -85,17 +85,40 @@ def summarize(check):
     }
 
 
+def write_table(paths, title, output):
+    rows = [("slack (ps)", "start", "end", "levels", "wire share")]
+    for path in paths:
+        delay = path["cells"] + path["wire"]
+        share = 100 * path["wire"] / delay if delay > 0 else 0.0
+        rows.append((f"{path['slack']:.1f}", path["start"], path["end"].rsplit("/", 1)[0],
+                     f"{path['stages']} ({path['depth']} logic)", f"{share:.0f}%"))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [title, "", rule, "  ".join(text.ljust(width) for text, width in zip(rows[0], widths)).rstrip(), rule]
+    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows[1:]]
+    lines.append(rule)
+    with open(output, "w", encoding="utf-8") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="JSON from report_checks -format json")
     parser.add_argument("--count", type=int, default=30)
     parser.add_argument("--title", default="worst setup paths")
+    parser.add_argument("--table", action="store_true",
+                        help="write the paths as a table: slack, start, end, logic levels and wire share")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
     paths = [summarize(check) for check in load_checks(args.report) if check.get("type") == "check"]
+    if not paths:
+        raise SystemExit(f"{args.report}: no path")
     paths.sort(key=lambda path: path["slack"])
     paths = paths[:args.count]
+    if args.table:
+        write_table(paths, args.title, args.output)
+        return
 
     by_unit = defaultdict(list)
     for path in paths:

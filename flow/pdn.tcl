@@ -26,10 +26,22 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# macros: supply pins on M4, reached from the M5 straps above them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_.* fakeregfile_.*} \
+# SRAMs: supply pins on M4, reached from the M5 straps above them
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_.*} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# register files: straps of their own from M5 to M7, tied into the core grid's M8
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_.*} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+foreach {layer strap} [list M5 $register_file_m5_strap M6 $register_file_m6_strap M7 $register_file_m7_strap] {
+  add_pdn_stripe -grid register_files -layer $layer -width [dict get $strap width] \
+    -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid register_files -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 
 pdngen
 check_power_grid -net VDD

@@ -100,6 +100,12 @@ set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m7_m8 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
 
+# register files draw their whole current through a few M4 pins, so each gets M5 to M7 straps
+# of its own, tied into the M8 straps above
+set register_file_m5_strap {width 0.12 spacing 0.072 pitch 1.2 offset 0.3}
+set register_file_m6_strap {width 0.288 spacing 0.096 pitch 2.4 offset 0.6}
+set register_file_m7_strap {width 0.544 spacing 0.956 pitch 3.0 offset 0.5}
+
 # placement
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -151,8 +157,10 @@ foreach flavor {R L SL} {
 }
 set netlist_physical_cells [concat TAPCELL_ASAP7_75t_L $fill_cells]
 
-# drop estimate
-set supply_volts 0.63
+# drop estimate, at the typical corner's supply as sign-off judges it, with the workload's power
+# map from the last sign-off power run (scripts/power_map.py)
+set supply_volts 0.70
+set power_map [file join [file dirname [info script]] workload_power.csv]
 set upper_layer_ohms {M8 0.401 M9 0.401}
 set bump_pitch 50.0
 set bump_size 16.0

@@ -1,0 +1,128 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set width [setting_from_env FDE_PICTURE_WIDTH 900]
+set picture [file normalize [setting_from_env FDE_PICTURE [stage_path fde_floorplan.png]]]
+set def_file [setting_from_env FDE_PICTURE_DEF [stage_path fde.def]]
+read_kit_lefs
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# cells as a density shading, wires hidden
+gui::set_display_controls Layers/* visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Shape Types/Special Routing/*" visible false
+gui::set_display_controls Instances/Physical/* visible false
+gui::set_display_controls Misc/Instances/Names visible false
+gui::set_display_controls Misc/Instances/Pins visible false
+gui::set_display_controls Misc/Instances/Blockages visible false
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_heatmap Placement GridX 5
+gui::set_heatmap Placement GridY 5
+gui::set_heatmap Placement Alpha 60
+gui::set_heatmap Placement rebuild
+
+# pins on M4 and M5, and the supply pins, which are the M9 straps
+gui::set_display_controls Layers/M4 visible true
+gui::set_display_controls Layers/M5 visible true
+gui::set_display_controls Layers/M9 visible true
+gui::set_display_controls Layers/M9 color "#ffffff18"
+
+# macros coloured and named by unit
+set unit_groups {inbuf 0 lane 1 spec 2 weight 3 combine 4 np 7}
+set boxes [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set path [string map {\\ ""} [$inst getName]]
+  if {[regexp {^g_branch\[(\d+)\]\.u_inbuf\.} $path -> branch]} {
+    set unit inbuf
+    set text [list inbuf $branch]
+  } elseif {[regexp {^g_lane\[\d+\]\.u_lane\.u_(rf\d+)\.} $path -> file]} {
+    set unit lane
+    set text [list lane $file]
+  } elseif {[regexp {^u_spec\.u_sram_b(\d+)_p(\d+)\.} $path -> bank page]} {
+    set unit spec
+    set text [list spec "b$bank p$page"]
+  } elseif {[regexp {^u_weight\.u_sram_est(\d+)\.} $path -> estimate]} {
+    set unit weight
+    set text [list weight "est $estimate"]
+  } elseif {[regexp {^u_weight\.u_sram_ref\.} $path]} {
+    set unit weight
+    set text [list weight ref]
+  } elseif {[regexp {^u_weight\.u_sram_wt_b(\d+)_p(\d+)\.} $path -> bank page]} {
+    set unit weight
+    set text [list weight "b$bank p$page"]
+  } elseif {[regexp {^u_combine\.} $path]} {
+    set unit combine
+    set text [list combine]
+  } elseif {[regexp {^u_np\.u_sram(\d+)\.} $path -> index]} {
+    set unit np
+    set text [list "np $index"]
+  } else {
+    error "no unit for macro $path"
+  }
+  gui::highlight_inst [$inst getName] [dict get $unit_groups $unit]
+
+  set box [$inst getBBox]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[dict exists $boxes $text]} {
+    lassign [dict get $boxes $text] x0 y0 x1 y1
+    set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                   [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+  dict set boxes $text $corners
+}
+
+# two-line names stand either side of the middle of the macro
+dict for {text corners} $boxes {
+  lassign $corners x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+  set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+  if {[llength $text] == 1} {
+    add_label -position [list $x $y] -anchor center -color white -size 8 [lindex $text 0]
+  } else {
+    add_label -position [list $x $y] -anchor "bottom center" -color white -size 8 [lindex $text 0]
+    add_label -position [list $x $y] -anchor "top center" -color white -size 8 [lindex $text 1]
+  }
+}
+
+# AXI slave, named at the middle of its own cells
+set axi_x 0
+set axi_y 0
+set axi_count 0
+foreach inst [$block getInsts] {
+  if {[string match u_axi* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set axi_x [expr {$axi_x + $x}]
+    set axi_y [expr {$axi_y + $y}]
+    incr axi_count
+    gui::highlight_inst [$inst getName] 6
+  }
+}
+if {$axi_count == 0} {
+  error "no cells of the AXI slave"
+}
+add_label -position [list [expr {$axi_x / $axi_count / $dbu}] [expr {$axi_y / $axi_count / $dbu}]] \
+  -anchor center -color white -size 8 "AXI slave"
+
+# keep-out
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -anchor center -color white -size 8 keep-out
+}
+
+# The offscreen window has no size, so the area is given: the die and the pin markers around it. A save
+# that fails is only a warning, which the check of the file turns into an error.
+set die [$block getDieArea]
+set margin 6.0
+set area [list [expr {[$die xMin] / $dbu - $margin}] [expr {[$die yMin] / $dbu - $margin}] \
+           [expr {[$die xMax] / $dbu + $margin}] [expr {[$die yMax] / $dbu + $margin}]]
+file delete $picture
+save_image -width $width -area $area $picture
+if {![file exists $picture]} {
+  error "no picture written to $picture"
+}
