@@ -15,8 +15,8 @@ The block is implemented flat on ASAP7 at 1.4 GHz as the level ``fde``. Ports an
 are specified in the interface document (Parsnip-FDE interface). The internal units and
 their interfaces are described in Parsnip-FDE units.
 
-Sizing parameter
-----------------
+Size
+----
 
 ``LANES`` in the package ``fde_pkg`` sets the number of transform lanes. The RTL accepts 1
 to 3, and 1 is the signed-off size. The rated block period is ``2560 / LANES`` cycles
@@ -24,19 +24,23 @@ to 3, and 1 is the signed-off size. The rated block period is ``2560 / LANES`` c
 is busy all the time: each block needs four forward transforms and one inverse, 2560 lane
 cycles.
 
-The size was chosen at the first synthesis, as the count that comes nearest the planned
-85,000 placed instances:
+The first plan estimated 85,000 placed instances. That figure was an estimate made before
+the arithmetic was fixed, and the first synthesis showed it could not hold at any lane
+count:
 
-=====  =========  ======  =====
-lanes  instances  flops   macros
-=====  =========  ======  =====
-1      121,013    21,850  28
-2      154,220    28,071  32
-=====  =========  ======  =====
+=====  ==========================  ======  ======
+lanes  instances after synthesis   flops   macros
+=====  ==========================  ======  ======
+1      121,013                     21,850  28
+2      154,220                     28,071  32
+=====  ==========================  ======  ======
 
-Each lane adds about 31,000 instances. Both counts lie above the plan, mostly in the weight
-engine (about 43,000 instances) and the combiner (about 18,000), whose products are split
-into 8 x 8 stages.
+Each lane adds about 31,000 instances. The size of the block is therefore the one-lane
+design: 121,013 instances after synthesis and about 135,600 placed, with scan, clock
+trees, timing repair and taps. The units that exceed their planned share are the weight
+engine (about 43,000 instances) and the combiner (about 18,000), whose complex products
+are split into 8 x 8 stages. The sign-off limits give 150,000 cells as the planned size,
+and the sign-off size check holds the synthesized netlist to at most 1.5 times that.
 
 Numbers and formats
 -------------------

@@ -82,3 +82,9 @@ max = 2560
 figure = "pilot_weights_over_cycles"
 value = "bench_pilot_weights_cycles - 2 * bench_block_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 321.462 x 215.730 um die, 63% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+min = 69300
+max = 69400
