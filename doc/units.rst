@@ -83,6 +83,18 @@ Scheduler (``fde_sched``)
   stream's first cycle and held through the frame; ``wp_*`` and ``cb_*`` commands;
   ``np_info``; the status counters.
 
+  A branch-0 forward may take a spectra bank only when no forward of another block owns it
+  and its reader (a combine or a weight pass) has finished or has run for ``HOLD`` cycles.
+  ``HOLD`` is 61: a reader is done within 576 cycles of its start, and the first lane write
+  of a forward comes ``RD_LAT + 512`` cycles or more after its issue. At one lane the hold is
+  never reached. The next forward into a bank that is read belongs to the block two later,
+  and the lane takes it only after the five transforms of the block in between (2560 lane
+  cycles), long after the reader's 576 cycles. Measured over the nine runs,
+  the closest such forward comes 2523 cycles after its reader started at one lane and 731 at
+  two, and none is issued while the bank is read. At three lanes the forward often comes
+  while the bank is read, but never sooner than 133 cycles after the reader started, 72
+  cycles beyond the hold.
+
 Transform lane (``fde_lane``)
   In: ``in_valid``, ``in_first``, ``in_data``, ``in_tag``. Out: ``out_valid``,
   ``out_first``, ``out_data``, ``out_tag``. The output is in bit-reversed order, ``out_data``
@@ -106,6 +118,14 @@ Frequency-domain units (``fde_spec_store``, ``fde_weight``, ``fde_combine``)
   ``ca_req`` falls), ``ca_rdata[31:0]``. Bin ``k`` is stored at lane output position
   ``bitrev9(k)``. The datapath has priority: an access waits while the weight pass uses
   the same macro.
+
+  In the spectra store a lane write wins a macro over the weight pass and the combine. A lane
+  never writes a bank while the combine reads it, so the combine read of the other macro of
+  the pair is never displaced. The forwards of a block write their bank before its combine
+  starts (the combine waits for all four spectra), and the scheduler's bank rule above holds
+  the first write of a later block until after the reader's last read. The
+  closest lane write after a combine read of the same bank, over the nine runs, is 2564
+  cycles at one lane, 772 at two and 174 at three.
 
 Noise predictor (``fde_np``)
   From every lane: the output stream; frames with ``inverse = 1`` are taken.

@@ -234,10 +234,10 @@ Finding R1 is also covered by the RTL assertions on the combined spectrum. The n
 Other lane counts
 -----------------
 
-``tests/lanes/run_lanes.sh`` builds the bench in Verilator with ``FDE_LANES`` at 2 and at 3
+``tests/lanes/run_lanes.sh`` builds the bench in Verilator with ``FDE_LANES`` at 1, 2 and 3
 (or the counts given as arguments) and runs every run of the design's list. It ends with the
 line ``N passed, M failed`` and exits non-zero on a failure. Output goes to ``build/lanes``
-unless ``LANES_BUILD`` names another directory.
+unless ``LANES_BUILD`` names another directory, and ``LANES_JOBS`` sets the build threads (3).
 
 =====  ==============  ============  ========================  ==============
 lanes  runs passed     block_cycles  pilot_weights_cycles      run time (s)
@@ -249,54 +249,149 @@ lanes  runs passed     block_cycles  pilot_weights_cycles      run time (s)
 
 The one-lane row is from the sign-off bench. Finding R5 is covered by the three-lane row.
 
+These builds also compile ``tests/lanes/fde_lanes_bind.sv``, which binds two checkers into
+the RTL. They name signals inside the units, so they are kept out of the sign-off benches and
+are not run on netlists.
+
+* ``fde_sched_hold_check`` in ``fde_sched`` fails if the spectra bank hold is ever reached:
+  a branch-0 forward at the head of the queue, with a lane free and its bank not owned,
+  whose bank has been read for fewer than ``HOLD`` cycles.
+* ``fde_spec_conflict_check`` in ``fde_spec_store`` fails if a lane writes either macro of
+  the bank that the combine reads in the same cycle.
+
+Each prints a ``MARGIN`` line at the end of a run, and the script fails a run that lacks
+either line. The table holds the smallest margin over the nine runs.
+
+=====  ===============================  ====================  ===============================
+lanes  closest branch-0 forward after   forwards issued       closest lane write after a
+       its bank's reader started        while the bank is     combine read of its bank
+                                        read (workload)
+=====  ===============================  ====================  ===============================
+1      2523 cycles (hold 61)            0 of 43               2564 cycles
+2      731                              0 of 43               772
+3      133                              40 of 43              174
+=====  ===============================  ====================  ===============================
+
+The 27 runs pass, in 173 s with the three builds on one thread each. Both checks were seen to
+fail on a fault planted in a copy of the RTL, in the three-lane ``workload`` run: with
+``HOLD`` set to 255 the hold check fails at a forward held back 133 cycles after its reader
+started, and with the combine sent to the other spectra bank (``cb_bank`` loaded with the
+inverted pick) the conflict check fails at the first lane write into the bank being read.
+At one lane the second fault only corrupts the output.
+
+Clock gating
+------------
+
+The clock gates are part of the function. A second bench, ``fde_gating_tb`` in
+``tests/gating/fde_gating_tb.sv``, is an extra bench of the sign-off configuration, so it
+counts for the bench and mutant checks but not at a release. It binds a monitor to every
+instance of the kit clock gate ``ICGx1_ASAP7_75t_L``. That cell keeps its name, module and
+pins in the RTL and in the flat netlist of the mutant runs, while the RTL modules around it
+do not. Each monitor counts the rising edges that its gate lets through and records the last
+one. Gates are told apart by their instance path (``%m``), and a path through ``g_lane``
+marks a lane gate.
+
+The bench drives the block through its normal use with the ``main`` stream. Both resets are
+released, the block stays quiet for 256 cycles, and then the pilot reference, ``MODE``,
+``SIGMA2``, ``TAPS`` and a commit with ``enable = 1`` are written. Samples follow at the rated
+pace of the lane count read from ``CONFIG``, with ``sym_ready`` high. A drain waits until no
+port event has been seen for two rated block periods, two transforms of 512 + 576 cycles and
+1024 more (8320 cycles at one lane), which is longer than the flush of the last inverses.
+
+Two rules are checked.
+
+* Idle. A port event is the release of a reset, a sample, an AXI4-Lite response or an output
+  symbol. No gate may pass an edge later than 16 cycles after the last port event. The rule
+  is checked 256 cycles after the power-up reset, 65 cycles after the setup writes (where the
+  lane gates must also have stayed shut through the writes), after a core reset and at the end
+  of every drain.
+* Busy. Each accepted block (``BLOCKS``) needs at most five transforms of 512 input words,
+  and each stretch of lane work ends with the lane pipeline, at most 576 cycles, and 2 more
+  for the gate's latch. One lane takes the transforms queued with a block back to back, so a
+  stretch starts only with an accepted block or with one of the two inverses flushed at each
+  stop. With more lanes every transform may start one. The lane gates together may not pass
+  more edges than this allows, plus the length of each core reset times the lane count,
+  since the lanes are clocked through a reset.
+
+==========  ==================================================  ================  ========
+run         drives                                              lane gate edges   time (s)
+                                                                (bound)
+==========  ==================================================  ================  ========
+``rated``   448 samples and one frame of 16 blocks              43,095 (51,364)   0.33
+``pause``   the same frame stopped for a drain after 8 blocks   45,207 (52,520)   0.34
+``reset``   a 40-cycle core reset 6 blocks and 100 samples      56,606 (70,248)   0.53
+            into the frame, then 128 samples and a whole frame
+==========  ==================================================  ================  ========
+
+The figures are from a Verilator build at one lane. Every run gives 14 output blocks and
+``sym_last`` on each 384th symbol, and the three runs also pass at three lanes. With the
+lane's clock enable stuck at 1 in a copy of the RTL, every run fails at the first idle
+check, the lane gate still passing edges 256 cycles after the reset, and again at the busy
+rule (65,877 edges against 51,364 in ``rated``).
+
 Mutants
 -------
 
-The figures below come from ``signoff run signoff/fde.toml --only lock,design,bench,mutants
--j 4``, at one lane. ``fde_weight`` is simulated as written, with no mutant inside, because
-the netlist that the mutation front end writes for its byte-strobe merge of pilot reference
-writes is misread by Verilator (every byte but the first is lost, and no run passes with no
-mutant on). Icarus reads the same netlist correctly.
+The figures below come from ``signoff run signoff/fde.toml --only
+lock,design,bench,mutants,coverage -j 3``, at one lane, on commit 934a4b2 with the pilot
+reference merge of ``fde_weight`` written as a byte mask. Every unit is in the draw. The merge was rewritten with constant selects
+because the mutation front end wrote the earlier loop as part-selects at negative offsets, which
+Verilator reads as zero, and with the mask every run passes with no mutant on.
 
 =========  ===============  ==========
 draw       caught           at least
 =========  ===============  ==========
 all        28 of 30         26
-control    16 of 20         14
+control    17 of 20         14
 =========  ===============  ==========
+
+Three mutants of the whole draw lie in the estimate, energy and scale submodules of the weight
+engine and are caught by ``startup``. One in ``fde_weight`` itself, the write enable of the pilot
+reference macro stuck high, was proved to change no output and was redrawn. The control draw holds
+two in ``fde_weight``, a lost ``wp_start`` and an address bit of the weight pass's pilot
+reference read stuck high, which ``stall`` and ``startup`` catch.
 
 A register read that starts while a pilot reference write still holds the core
 (``u_axi.start_read``) is caught by the read and write pairs of ``startup``, and a miscount
-of the samples since the core reset (``u_sched.warm_count``) by ``window``. The survivors are
-not reached by any input in a short run and stand in ``signoff/pending``. Each was also written into a copy of the RTL and run at
-one, two and three lanes.
+of the samples since the core reset (``u_sched.warm_count``) by ``window``. The survivors below
+stand in ``signoff/pending``. None of them changes what leaves the ports under any input the
+specification allows, and the design's bench may only look at the ports, since the sign-off
+rejects a bench that names a signal inside ``dut`` or binds a checker into it. The mutants are
+also simulated as one flat netlist, in which no inner signal keeps its name.
 
 =============  ===========================  ==========================================
 mutant         place                        why it survives
 =============  ===========================  ==========================================
-1, 91, 98      ``u_sched.bank_clear``       no forward transform reaches a spectra
+1, 91, 100     ``u_sched.bank_clear``       no forward transform reaches a spectra
                                             bank within 61 cycles of the start of its
-                                            combine or weight pass, and every run
-                                            passes at every lane count with the hold
-                                            removed
+                                            combine or weight pass. Without the hold
+                                            such a forward would only be issued up to
+                                            61 cycles earlier, and its first word
+                                            still arrives 548 cycles after the issue
 90             ``u_spec.cb_hit``            the extra reads of the odd macro could
                                             only matter while a lane writes the bank
                                             being combined, which never happens
-107            ``u_combine.inverse_word``   at one lane the combined spectrum is never
-                                            written between two inverse reads. The
-                                            mutant fails every run with output at two
-                                            and three lanes
-19             lane 0 clock enable          the lane clock never stops, which costs
-                                            only power, and every run passes at every
-                                            lane count with all lane clocks running
+25             lane 0 clock enable          the lane clock never stops, which costs
+                                            only power
 =============  ===========================  ==========================================
+
+With the gating bench added as an extra bench, the sign-off run h5_bench (``--only
+lock,design,bench,mutants,coverage -j 3``, on the working tree over commit 934a4b2) catches
+29 of 30 mutants of the whole draw and 17 of 20 of the control draw. The lane clock enable
+(mutant 25) is caught by the ``rated`` run of the gating bench. The design's own bench alone
+catches 28 of 30 and 17 of 20. Mutants 1, 91, 100 and 90 survive as before. They cannot be
+reached at the ports, and the hold and bank-conflict checks of the lane-count runs show that
+the conditions they change never arise at one, two or three lanes (Other lane counts).
+
+The three changes were also written together into a copy of the RTL (no hold, the odd macro read
+with every combine read, every lane clock running), and all nine runs pass with them at one, two
+and three lanes.
 
 Coverage
 --------
 
-``signoff run signoff/fde.toml --only coverage -j 4`` gives 99.1% of lines (2087 of 2107)
-and 98.2% of branches (1111 of 1131) over the nine runs, with no exclusion. The 20 points
-not reached are listed below.
+The run above gives 99.1% of lines (2086 of 2106) and 98.2% of branches (1113 of 1133) over
+the nine runs, with no exclusion. The 20 points not reached are listed below.
 
 ==============  ==========================================================================
 unit            not reached
@@ -337,5 +432,7 @@ What is not checked
   and ``CTRL`` in the first cycles after a reset, and the estimates before any pilot.
 * Which blocks are lost at a core reset while in flight. Blocks that come out must still be
   right and in order.
-* Scan shift and clock gating. A lane clock that never stops would pass every run.
+* Scan shift, and the gates' test enable, which every run holds at 0.
+* The busy time of each lane on its own. The busy rule of the gating bench bounds the lanes
+  together.
 * The mutants listed below as not reached.

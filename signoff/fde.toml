@@ -64,6 +64,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the 16 scan chains are stitched by placement after the first global placement"
 
+# clock gating is part of the function, checked by a bench that binds to the kit clock gate
+[[extra_bench]]
+top = "fde_gating_tb"
+files = ["tests/gating/fde_gating_tb.sv"]
+plusargs = ["+test=rated", "+test=pause", "+test=reset"]
+
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
