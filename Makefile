@@ -43,6 +43,7 @@ FORCE:
 # flow/flow.mk gives the target layout (through detailed routing and its own checks) and sets LAYOUT_DIR,
 # PLACED_DEF and ROUTED_NETLIST. The routed views are LAYOUT_DIR/fde.def and fde.gds, as signoff/fde.toml reads them.
 -include flow/flow.mk
+-include eco/eco.mk
 -include flow/handoff.mk
 ifeq ($(wildcard flow/flow.mk),)
 .PHONY: layout

@@ -5,6 +5,7 @@ import argparse
 import gzip
 import pathlib
 import re
+import shutil
 
 CAP_SCALE = 1.08
 SCALED_LAYERS = range(1, 8)
@@ -18,7 +19,7 @@ def banned(cell, library_name):
     if match and "3" in match.group(2):
         return True
     sequential = re.match(r"(DFF|SDF|ICG|DHL|DLL)", base)
-    return bool(sequential) and "_SLVT_" in library_name
+    return bool(sequential) and re.search(r"_(SLVT|SL)_", library_name) is not None
 
 
 def read_text(path):
@@ -37,7 +38,22 @@ def cell_spans(text):
         yield name, start, end
 
 
-def filter_library(source, target, removed):
+def pin_functions(text):
+    """Input pins and output functions of one cell's Liberty text."""
+    inputs, outputs = [], {}
+    pins = list(re.finditer(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text, re.M))
+    for index, pin in enumerate(pins):
+        body = text[pin.end():pins[index + 1].start() if index + 1 < len(pins) else len(text)]
+        direction = re.search(r"direction\s*:\s*(\w+)", body)
+        function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", body)
+        if direction and direction.group(1) == "input":
+            inputs.append(pin.group(1))
+        elif function:
+            outputs[pin.group(1)] = function.group(1)
+    return inputs, outputs
+
+
+def filter_library(source, target, removed, functions):
     text = read_text(source)
     kept = []
     position = 0
@@ -46,7 +62,26 @@ def filter_library(source, target, removed):
             kept.append(text[position:start])
             position = end
             removed.append(name)
+            inputs, outputs = pin_functions(text[start:end])
+            if len(outputs) == 1:
+                output, function = next(iter(outputs.items()))
+                functions[name] = f"{name}\t{' '.join(sorted(inputs))}\t{output}\t{function}"
     kept.append(text[position:])
+    target.write_text("".join(kept))
+
+
+def filter_lef(source, target, removed):
+    kept = []
+    skipping = None
+    for line in source.read_text().splitlines(keepends=True):
+        start = re.match(r"MACRO\s+(\S+)", line)
+        if start and banned(start.group(1), source.name):
+            skipping = start.group(1)
+            removed.append(skipping)
+        if skipping is None:
+            kept.append(line)
+        elif re.match(rf"END\s+{re.escape(skipping)}\s*$", line):
+            skipping = None
     target.write_text("".join(kept))
 
 
@@ -97,12 +132,25 @@ def main():
     (out / "lib").mkdir(parents=True, exist_ok=True)
 
     removed = []
+    functions = {}
     for source in sorted((platform / "lib" / "NLDM").glob("asap7sc7p5t_*")):
         name = source.name.removesuffix(".gz")
-        filter_library(source, out / "lib" / name, removed)
+        filter_library(source, out / "lib" / name, removed, functions)
+
+    # cell LEFs without the banned macros, and the technology LEF as it is
+    (out / "lef").mkdir(exist_ok=True)
+    lef_removed = []
+    for source in sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_*.lef")):
+        filter_lef(source, out / "lef" / source.name, lef_removed)
+    for source in (platform / "lef").glob("asap7_tech_*.lef"):
+        shutil.copyfile(source, out / "lef" / source.name)
+    if not set(lef_removed) <= set(removed):
+        raise SystemExit(f"LEF views drop cells that no Liberty drops: {sorted(set(lef_removed) - set(removed))}")
 
     scale_layer_rc(platform / "setRC.tcl", out / "setRC.tcl")
     scale_rules(platform / "rcx_patterns.rules", out / "rcx_patterns.rules")
+    # the ECO needs the function of a removed gate to check what stands in for it
+    (out / "removed_functions.tsv").write_text("".join(f"{functions[name]}\n" for name in sorted(functions)))
     (out / "banned_cells.txt").write_text("\n".join(sorted(set(removed))) + "\n")
 
 
