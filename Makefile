@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
-THREADS ?= 3
+THREADS ?= 6
 CONFIG := signoff/fde.toml
 
 # design, as design.json lists it
@@ -92,8 +92,25 @@ EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 early: $(EARLY_INPUT) $(POWER_INCLUDE)
 	$(SIGNOFF) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
 
-signoff: all $(POWER_INCLUDE)
-	$(SIGNOFF)
+# Whole sign-off runs, of the closed layout and of the ECO's layout on the updated kit, each with the
+# project's own checks on its routed netlist, and with their figures recorded in runs/signoff.csv.
+# Both runs are made even if the first fails. A whole run of this block needs up to 36 GB at four jobs.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CLOSED = signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(LAYOUT_DIR) --record
+SIGNOFF_ECO = signoff run signoff/fde_eco.toml -j $(SIGNOFF_JOBS) -D eco=$(ECO_DIR) -D start=$(LAYOUT_DIR) \
+	-D kit=$(ECO_KIT) --record
+
+.PHONY: own-checks-closed own-checks-eco
+own-checks-closed: layout
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(LAYOUT_DIR)/fde.def CHECKS_DIR=$(BUILD)/sc_closed
+
+own-checks-eco: layout eco
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_DIR)/fde.def CHECKS_DIR=$(BUILD)/sc_eco
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --start $(FDE_BUILD)/2_floorplan.def \
+	  $(ECO_DIR)/fde.def
+
+signoff: all eco own-checks-closed own-checks-eco $(POWER_INCLUDE)
+	$(SIGNOFF_CLOSED); closed=$$?; $(SIGNOFF_ECO); eco=$$?; test $$closed -eq 0 && test $$eco -eq 0
 
 # the last layout the flow wrote, held to the checks that CI makes: slack, constrained endpoints, placement,
 # supplies, macros and, once routed, wiring and router violations; misses must stand in signoff/pending
@@ -113,7 +130,11 @@ kit-timing: kit layout
 		> $(BUILD)/kit_timing.log 2>&1 || { tail -20 $(BUILD)/kit_timing.log; exit 1; }
 	@grep '^KIT TIMING' $(BUILD)/kit_timing.log
 
-ci: bench synth layout equiv early gate checks kit-timing
+# the ECO and its hand-off follow the closed layout; the ECO's hand-off waits for its database
+ci: bench synth layout equiv early gate checks kit-timing eco eco-replace-test handoff-closed handoff-eco \
+	handoff-check-bad
+
+$(HANDOFF_DIR)/eco/inputs.sha: $(ECO_DIR)/6_final.odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff

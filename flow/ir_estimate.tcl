@@ -36,12 +36,13 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   if {[$master isBlock]} {
+    # the specified macro power comes on top of what the macro's Liberty gives, as in sign-off
     set plain [string map {\\ {}} $name]
+    set power [dict get $macro_power [$master getName]]
     if {[dict exists $map_macros $plain]} {
-      set_pdnsim_inst_power -inst $name -power [dict get $map_macros $plain]
-    } else {
-      set_pdnsim_inst_power -inst $name -power [dict get $macro_power [$master getName]]
+      set power [expr {$power + [dict get $map_macros $plain]}]
     }
+    set_pdnsim_inst_power -inst $name -power $power
     continue
   }
   if {[dict size $map_bins] == 0 || [lsearch -exact $netlist_physical_cells [$master getName]] >= 0} {
