@@ -54,13 +54,12 @@ foreach inst [$block getInsts] {
   dict lappend cells $key [list $name $area]
   dict set cell_area $key [expr {[dict exists $cell_area $key] ? [dict get $cell_area $key] + $area : $area}]
 }
+# a cell in a bin that held no power in that run gets none, not the timer's default activity
 set placed_power 0.0
-dict for {key power} $map_bins {
-  if {![dict exists $cell_area $key]} {
-    continue
-  }
+dict for {key bin_cells} $cells {
+  set power [expr {[dict exists $map_bins $key] ? [dict get $map_bins $key] : 0.0}]
   set area [dict get $cell_area $key]
-  foreach cell [dict get $cells $key] {
+  foreach cell $bin_cells {
     lassign $cell name cell_share
     set_pdnsim_inst_power -inst $name -power [expr {$power * $cell_share / $area}]
   }
