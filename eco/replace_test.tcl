@@ -33,8 +33,16 @@ set swaps {
   INVx1_ASAP7_75t_SL INVxp67_ASAP7_75t_SL INVx1_ASAP7_75t_SL
   SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_L
   DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_SL DFFASRHQNx1_ASAP7_75t_L
-  ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL ICGx2_ASAP7_75t_L
   DLLx1_ASAP7_75t_L DLLx1_ASAP7_75t_SL DLLx1_ASAP7_75t_L
+}
+
+# the clock gates' drive strengths follow the layout, so the gate swap takes the first one found
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICGx*_ASAP7_75t_L $master]} {
+    lappend swaps $master [regsub {_L$} $master _SL] $master
+    break
+  }
 }
 set splits {
   AOI31xp33_ASAP7_75t_R {AO31x2_ASAP7_75t_R INVx1_ASAP7_75t_R}
