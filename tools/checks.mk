@@ -12,7 +12,7 @@ checks: scan-shift scan-shift-broken xcheck xcheck-placed xcheck-bad cell-report
 # netlist of the layout
 SCAN_NETLIST := $(CHECKS_DIR)/fde_placed.v
 
-$(CHECKS_DIR)/netlist.sha: FORCE
+$(CHECKS_DIR)/netlist.sha: $(CHECK_DEF) FORCE
 	$(call digest,tests/scan/write_netlist.tcl $(CHECK_DEF),$(CHECK_DEF))
 
 $(SCAN_NETLIST): tests/scan/write_netlist.tcl $(CHECK_DEF) $(CHECKS_DIR)/netlist.sha
