@@ -130,10 +130,11 @@ kit-timing: kit layout
 		> $(BUILD)/kit_timing.log 2>&1 || { tail -20 $(BUILD)/kit_timing.log; exit 1; }
 	@grep '^KIT TIMING' $(BUILD)/kit_timing.log
 
-# the ECO and its hand-off follow the closed layout; the ECO's hand-off waits for its database
+# the ECO and the hand-offs follow the layouts they are made from, also when make runs targets side by side
 ci: bench synth layout equiv early gate checks kit-timing eco eco-replace-test handoff-closed handoff-eco \
 	handoff-check-bad
 
+$(HANDOFF_DIR)/closed/inputs.sha: $(LAYOUT_DIR)/6_final.odb
 $(HANDOFF_DIR)/eco/inputs.sha: $(ECO_DIR)/6_final.odb
 
 clean:
