@@ -145,3 +145,89 @@ Second review
      - A committed set, kept apart from the writable registers and reset only by the AXI
        reset, is reloaded into the datapath after every core reset.
      - Bench run ``core_reset``.
+
+Closure review
+--------------
+
+The third review read the first whole sign-off run (layout R11) and its records. Its
+findings concern the layout, the checks and the records, not the function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Static drop of 4.54% on VDD and 4.35% on VSS against 3%, at the lane's register
+       files. A register file draws about 7.9 mW through a few M4 pins, and only two thin
+       M5 straps of each rail crossed the smallest one.
+     - high
+     - Each register file has its own M5, M6 and M7 straps over its outline, tied into the
+       core grid's M8 straps. The core grid elsewhere is unchanged.
+     - Flow estimate at placement (runs, record 08) and the sign-off ``ir`` check of the
+       closing run (record 09).
+   * - C2
+     - The flow's drop estimate (85 mW at placement, 390 mW after routing) did not predict
+       sign-off's 189 mW, and missed the hot spot.
+     - medium
+     - The estimate takes the workload's power of the last sign-off power run
+       (``flow/workload_power.csv``, macros by name and cells in 5 um bins) and adds the
+       specified macro power.
+     - Record 08: the estimate finds sign-off's hot spot and reads it a third higher;
+       record 09 sets its figure beside sign-off's.
+   * - C3
+     - The bump feed points were derived by an awk program inside the Makefile, although
+       they are the bump map that the chip follows.
+     - low
+     - ``flow/bumps.py`` writes them from the M9 straps and the flow's bump settings, for
+       the estimate and for sign-off, and the layout flow's document describes the bump
+       map (Power grid, Bump map).
+     - Its points equal the awk program's on layout R12 (360 a rail); the ``ir`` check of
+       the closing run reads them.
+   * - C4
+     - The whole run was made without ``--record``.
+     - low
+     - ``make signoff`` records both whole runs.
+     - ``runs/signoff.csv``.
+   * - C5
+     - The open list held a row for the planned size, which states no miss.
+     - low
+     - The specification's Size section gives the one-lane size, and the locked cell count
+       is the planned size that the size check applies. The row is removed.
+     - Sign-off ``size`` check.
+   * - C6
+     - The weight engine was kept out of the mutant draw because the mutation front end
+       misread its byte-strobe merge.
+     - medium
+     - The merge is written with a byte mask and constant selects, which changes no
+       function, and the unit is back in the draw.
+     - Unit bench of the frequency-domain units, the bench runs, ``equiv`` and ``rtl`` of
+       the closing run; mutants 28 of 30 and 17 of 20 with the unit drawn.
+   * - C7
+     - Survivors of the mutant draw stood with reasons instead of tests.
+     - medium
+     - An extra bench binds a monitor to every kit clock gate and counts the edges each
+       passes against the work seen at the ports; checkers bound into the scheduler and
+       the spectra store run at one, two and three lanes and fail if the bank hold or a
+       bank conflict is ever reached.
+     - The lane clock enable stuck at 1 is caught (29 of 30); the four survivors that no
+       input reaches stay listed with the checkers' margins (Parsnip-FDE verification).
+   * - C8
+     - The run records showed no worst paths, though the ECO adds 8% of capacitance to
+       them.
+     - low
+     - The closing record lists the ten worst setup paths at SS and hold paths at FF with
+       logic levels and wire share (``flow/worst_paths.tcl``).
+     - Record 09.
+   * - C9
+     - The README's figures did not all name their run, the utilization at the start was
+       given without where it was measured, and the picture was a wall of signal routing.
+     - low
+     - Every figure names its run and commit; the utilization row gives the floorplan's
+       own cell report at placement beside sign-off's figure; the picture is a labelled
+       floorplan, and the routed view stays in ``runs/``.
+     - README.
