@@ -134,8 +134,8 @@ kit-timing: kit layout
 ci: bench synth layout equiv early gate checks kit-timing eco eco-replace-test handoff-closed handoff-eco \
 	handoff-check-bad
 
-$(HANDOFF_DIR)/closed/inputs.sha: $(LAYOUT_DIR)/6_final.odb
-$(HANDOFF_DIR)/eco/inputs.sha: $(ECO_DIR)/6_final.odb
+$(HANDOFF_DIR)/closed/inputs.sha: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/fde.gds
+$(HANDOFF_DIR)/eco/inputs.sha: $(ECO_DIR)/6_final.odb $(ECO_DIR)/fde.gds
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff
