@@ -149,86 +149,73 @@ that uses a cell they lack, so every check that reads the layout fails. On the p
 of the replacement test, ``--only routing`` failed with ``unknown library cell referenced
 (INVxp33_ASAP7_75t_R)``. The ECO itself stops if a removed cell is left after replacement.
 
-Results on the current closed layout
-------------------------------------
+Change record
+-------------
 
-These runs were made on a copy of the closed layout that the flow built at commit 934a4b2
-with uncommitted changes (run R11, 135,599 standard cells). The ECO scripts are those of this
-change, E2 and KE2 ran on the working tree at commit be56a01, and all runs used
-``THREADS=4``, the sign-off runs ``-j 2``.
+The ECO of release 1.0 is run E13, ``make eco THREADS=6`` with the scripts of commit
+806c4c0 on the closed layout R13 (the layout flow at commit be56a01, signed off by its own
+whole run). It took about one minute and 3.5 GB.
 
 ======  =====================================================================================
 run     what
 ======  =====================================================================================
-K11     ``scripts/kit_update_timing.tcl`` on the closed layout (OpenROAD, ``scan_en`` held at
-        0 as in sign-off)
-E2      ``make eco``: figures before repair (start) and at the end, from the router's own
-        extraction with ``scan_en`` free. 64 s and 3.5 GB, detailed routing 3 s
-KE2     ``make eco-timing`` on the layout of E2
-F1      ``signoff run signoff/fde_eco.toml --only frozen,placement,goals``, 10 minutes
-T1      ``signoff run signoff/fde_eco.toml --only corners,parasitics,slack,electrical``,
-        25 minutes
+S13     whole sign-off of R13 on the installed kit, ``signoff run signoff/fde.toml -j 4
+        --record`` at commit 7174a1a: SIGNOFF PASS
+K13     ``make kit-timing``: R13 timed on the updated kit by the project's script
+E13     ``make eco THREADS=6`` on R13
+KE13    ``make eco-timing`` on E13
+O13     ``make own-checks-eco``: scan shift, reset X check, cell report and floorplan check on
+        the routed netlist of E13
+SE13    whole sign-off of E13 on the updated kit, ``signoff run signoff/fde_eco.toml -j 4
+        --record`` at commit dcb5d89: SIGNOFF PASS
 ======  =====================================================================================
 
-F1 and T1 read the layout of an earlier ECO run whose scripts differed from E2's only in
-what they report. It had the same cells added, resized and rerouted, and the same slack.
-
-The closed layout already meets timing on the updated kit, so the ECO found no removed cell
-and no failing endpoint. All it changed came from hold repair, which pads endpoints that meet
-hold by only a few picoseconds: 75 hold buffers and 6 cells resized. 162 nets were routed
-again with no router violation, and no cell that kept its master was moved.
-
-========================================  ==========  ==============  =========
-figure                                    before      after the ECO   run
-========================================  ==========  ==============  =========
-setup slack at SS, sign-off               -           +13.6 ps        T1
-hold slack at SS, sign-off                -           +24.0 ps        T1
-setup slack at FF, sign-off               -           +187.0 ps       T1
-hold slack at FF, sign-off                -           +8.3 ps         T1
-slew and capacitance misses, sign-off     -           0               T1
-setup slack at SS, OpenROAD               +15.0 ps    +15.0 ps        K11, KE2
-hold slack over SS and FF, OpenROAD       +8.8 ps     +8.8 ps         K11, KE2
-setup slack at SS, router                 +3.7 ps     +3.7 ps         E2
-hold slack at SS, router                  +24.2 ps    +24.2 ps        E2
-setup slack at FF, router                 +190.5 ps   +190.5 ps       E2
-hold slack at FF, router                  +8.7 ps     +8.7 ps         E2
-slew and capacitance misses, router       0           0               E2
-drop on VDD                               6.02%       6.02%           E2
-drop on VSS                               6.23%       6.23%           E2
-SLVT share of cells                       17.7%       17.7%           E2
-removed cells in the layout               0           0               E2
-instances touched                         -           81 (0.060%)     F1
-========================================  ==========  ==============  =========
-
-Sign-off's worst hold at FF is the scan path from
-``u_weight.g_branch[1].u_estimate.real_real_1[40]`` to the ``SI`` pin of ``imag_real_1[38]``.
-The router's own extraction reads setup at SS about 10 ps lower than OpenROAD and sign-off
-do. It also times the shift paths with ``scan_en`` free, and which path sets its worst slack
-was not traced.
-
-The drop is the flow's estimate at 0.70 V with the workload's power map, worst at the
-register file ``g_lane[0].u_lane.u_rf32``. The estimate's inputs changed while these runs
-were made (an earlier ECO run read 5.26% and 5.45%), and the ECO does not touch the grid, so
-it gives the same drop before and after. Both rails are over the 3% limit, for the reason
-that the closed layout's open item gives.
+The closed layout holds no removed cell and already met timing on the updated kit by the
+project's script (K13), so the ECO replaced nothing and had no failing endpoint to repair.
+All it changed came from hold repair, which pads endpoints that meet hold by only a few
+picoseconds under the updated capacitance. No cell that kept its master was moved, and the
+router connected the 183 touched nets with no violation.
 
 ===========  =====  ==================================================================
 kind         count  cause
 ===========  =====  ==================================================================
-added        75     hold buffers at endpoints that met hold narrowly
-removed      0
-resized      6      hold repair
+added        87     hold buffers at endpoints that met hold narrowly
+removed      0      no removed cell in the closed layout
+resized      7      hold repair
 moved        0      every unchanged cell locked during legalization
 ===========  =====  ==================================================================
 
-Sign-off's frozen check found the same counts (``cells_added=75 cells_removed=0
-cells_resized=6 cells_moved=0``, ``nets_rerouted=159``), kept logic, pins, pin order and
-outline, and gave ``eco_touched_pct`` as 0.060 against the bound of 8.
+==================================================  ===========================  ======================  =========
+figure                                              closed, installed kit (R13)  ECO, updated kit (E13)  runs
+==================================================  ===========================  ======================  =========
+setup slack at SS, sign-off                         +15.7 ps                     +12.0 ps                S13, SE13
+hold slack at SS, sign-off                          +22.4 ps                     +22.1 ps                S13, SE13
+setup slack at FF, sign-off                         +209.5 ps                    +198.1 ps               S13, SE13
+hold slack at FF, sign-off                          +5.5 ps                      +7.7 ps                 S13, SE13
+slew and capacitance misses, sign-off               0                            0                       S13, SE13
+static drop VDD, sign-off                           1.73%                        1.75%                   S13, SE13
+static drop VSS, sign-off                           1.53%                        1.53%                   S13, SE13
+setup at SS on the updated kit, own script          +15.2 ps                     +15.2 ps                K13, KE13
+hold over SS and FF on the updated kit, own script  +6.9 ps                      +9.0 ps                 K13, KE13
+SLVT share of standard cells                        19.7%                        19.7%                   O13
+banned instances                                    0                            0                       O13, E13
+standard cells                                      134,485                      134,572                 O13
+instances touched                                   \-                           94 (0.070%)             SE13
+==================================================  ===========================  ======================  =========
 
-Not yet checked
----------------
+The closed column is timed on the installed kit and the ECO column on the updated one, so
+the two differ by the kit as well as by the ECO. The drop does not depend on wire
+capacitance, and the ECO leaves the grid as it is. The router's own figures (E13 report,
++3.9 ps setup at SS before and after) read about 10 ps lower than OpenROAD and sign-off. The
+router also times the shift paths with ``scan_en`` free, and which path sets its figure was
+not traced.
 
-Sign-off's routing, antenna, clock, power, drop, equivalence and deck checks have not been
-run on the ECO's layout, and neither has a whole sign-off run. Sign-off timed the layout on
-the updated kit (T1), so the project's kit timing script is only a second opinion here. The
-closing runs fill the table above again, on the closed layout of the day.
+The whole run SE13 took 113 minutes and ended ``SIGNOFF PASS fde_eco: 29 passed; not
+applicable: antenna, rebuilt, levels, faults, record``. Its ``frozen`` check found logic,
+pins, pin order and outline unchanged against R13, with ``cells_added`` 87,
+``cells_removed`` 0, ``cells_resized`` 7, ``cells_moved`` 0 and ``nets_rerouted`` 181, and
+the goal ``eco_touched_pct`` read 0.070 against 8. Timing, parasitics and the drop were
+taken on the updated Liberty and extraction rules (``corners``: each corner takes the
+project's own updated files as given), and the layout was read with the updated LEFs. Its
+mutant draw includes the gating bench: 29 of 30 and 17 of 20 caught. The figures are
+recorded in ``runs/signoff.csv`` under ``fde_eco``, and the run record is ``runs/`` record 10.

@@ -18,6 +18,9 @@ R6     global route (detail fails)   0           0         +5.0      0         -
 R7     detailed route                0           0         +7.0      0         0     -          135,576  23.7%   0      05
 R9     routed, sign-off timing       +28.3       0         -1.0      0         0     -          134,813  23.4%   0      06
 R11    routed, sign-off timing       +17.0       0         +7.6      0         0     18,231     135,599  17.7%   0      06
+R12    R11 rebuilt, power and drop   +17.0       0         +7.6      0         0     18,231     135,599  17.7%   0      08
+R13    whole sign-off, PASS          +15.7       0         +5.5      0         0     18,237     134,485  19.7%   0      09
+E13    ECO of R13, updated kit       +12.0       0         +7.7      0         0     18,242     134,572  19.7%   0      10
 =====  ============================  ==========  ========  ========  ========  ====  =========  =======  ======  =====  ==========
 
 (1) Ideal clocks and fan-out wires before any repair; synthesis's own layout estimate met
@@ -25,4 +28,6 @@ R11    routed, sign-off timing       +17.0       0         +7.6      0         0
 tree.
 
 The routed runs before R11 were not timed with the updated kit. R11 reads +15.0 ps setup
-and +8.8 ps hold on it (record 06).
+and +8.8 ps hold on it (record 06), and R13 +15.2 ps and +6.9 ps (record 10). R12 repeats
+R11's sign-off power and drop to the last digit, and its row gives R11's figures. The rows
+of R13 and E13 are sign-off figures, R13 on the installed kit and E13 on the updated kit.
