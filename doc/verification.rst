@@ -371,13 +371,15 @@ mutant         place                        why it survives
 90             ``u_spec.cb_hit``            the extra reads of the odd macro could
                                             only matter while a lane writes the bank
                                             being combined, which never happens
-25             lane 0 clock enable          the lane clock never stops, which costs
-                                            only power
 =============  ===========================  ==========================================
 
-With the gating bench added as an extra bench, the sign-off run h5_bench (``--only
-lock,design,bench,mutants,coverage -j 3``, on the working tree over commit 934a4b2) catches
-29 of 30 mutants of the whole draw and 17 of 20 of the control draw. The lane clock enable
+The lane clock enable stuck at 1 (mutant 25) survived the design's bench as well, since the
+lane clock never stopping costs only power. With the gating bench added as an extra bench,
+the sign-off run h5_bench (``--only lock,design,bench,mutants,coverage -j 3``, on the
+working tree over commit 934a4b2) catches 29 of 30 mutants of the whole draw and 17 of 20
+of the control draw, and so does the whole sign-off run of the ECO's layout (SE13, commit
+dcb5d89). The whole run of the closed layout (S13, commit 7174a1a) was made before the
+gating bench was added and gives the design bench's 28 of 30 and 17 of 20. The lane clock enable
 (mutant 25) is caught by the ``rated`` run of the gating bench. The design's own bench alone
 catches 28 of 30 and 17 of 20. Mutants 1, 91, 100 and 90 survive as before. They cannot be
 reached at the ports, and the hold and bank-conflict checks of the lane-count runs show that
