@@ -18,11 +18,8 @@ set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
 
 # functional mode
-# the layout flow sets FDE_SCAN_EN_FREE=1, so that repair also sees the shift paths and pads their hold
-if {![info exists ::env(FDE_SCAN_EN_FREE)] || $::env(FDE_SCAN_EN_FREE) ne "1"} {
-    # shift enable held low, so scan flops load functional data and clock gates follow their enables
-    set_case_analysis 0 [get_ports scan_en]
-}
+# shift enable held low, so scan flops load functional data and clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -6,6 +6,7 @@ read_libraries
 read_verilog $netlist
 link_design $design
 read_sdc $sdc_file
+release_scan_enable
 
 # outline
 set die_width [expr {$core_width + 2 * $core_margin}]

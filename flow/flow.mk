@@ -7,9 +7,6 @@ PYTHON ?= python3
 FDE_THREADS := $(THREADS)
 export FDE_NETLIST FDE_SDC FDE_BUILD FDE_THREADS
 
-# repair in the layout also sees the shift paths, with scan_en left free by the functional SDC
-export FDE_SCAN_EN_FREE := 1
-
 LAYOUT_DIR := $(FDE_BUILD)
 PLACED_DEF := $(FDE_BUILD)/3_place.def
 ROUTED_NETLIST := $(FDE_BUILD)/fde.v
@@ -22,7 +19,7 @@ fde_pnr = $(or $(PNR),$(error PNR, the command that runs a layout script, is not
 # Every stage rebuilds when the content of its inputs changes: scripts, settings, the database of the
 # stage before and, where it reads them, netlist and constraints. A stage that writes the same
 # database again stops the rebuild there. The words hold what is not a file.
-fde_words = $(FDE_THREADS) $(FDE_SCAN_EN_FREE) $(KIT_BANNED_CELLS) $(FLOW_HOME) $(PNR_VERSION)
+fde_words = $(FDE_THREADS) $(KIT_BANNED_CELLS) $(FLOW_HOME) $(PNR_VERSION)
 
 # $(call fde_stage,SCRIPT): run a stage script, with its log and run time beside the databases
 define fde_stage

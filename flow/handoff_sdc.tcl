@@ -29,7 +29,6 @@ foreach corner {slow fast} {
 
 # the mode's own constraints, driving cells included, as the timer reads them after the tree
 set ::clock_tree_built 1
-unset -nocomplain ::env(FDE_SCAN_EN_FREE)
 read_sdc [file join constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 write_sdc [stage_path fde_$mode.sdc]

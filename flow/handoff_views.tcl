@@ -33,7 +33,6 @@ read_spef [stage_path fde_$corner.spef]
 # Port budgets count from the built tree, and scan_en is held low as in sign-off's functional
 # mode. The constraints have no driving cell, which the model would add to every arc.
 set ::clock_tree_built 1
-unset -nocomplain ::env(FDE_SCAN_EN_FREE)
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 

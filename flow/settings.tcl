@@ -183,10 +183,18 @@ proc read_corner_libraries {} {
   }
 }
 
+# The functional constraints hold scan_en low, as sign-off times that mode. The layout releases it
+# after reading them, so that placement, the tree and repair also see the shift paths: each scan
+# connection then gets its hold repaired at every stage, not only where the shift mode is timed.
+proc release_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # scan_en changes only in shift, at 10 ns, where the shift mode times it. Held to the functional
 # period, its tree to every scan flop would be built for speed.
 proc read_constraints {} {
   read_sdc $::sdc_file
+  release_scan_enable
   set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -24,8 +24,7 @@ read_def $layout
 if {$clock_built} {
   set ::clock_tree_built 1
 }
-# the functional mode as sign-off times it, with scan_en held low, whatever the flow's setting
-unset -nocomplain ::env(FDE_SCAN_EN_FREE)
+# the functional mode as sign-off times it, with scan_en held low
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 if {$clock_built} {

@@ -30,7 +30,6 @@ foreach lib $fast_libs {
 read_kit_lefs
 read_def $layout
 set ::clock_tree_built 1
-unset -nocomplain ::env(FDE_SCAN_EN_FREE)
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
