@@ -231,3 +231,135 @@ findings concern the layout, the checks and the records, not the function.
        own cell report at placement beside sign-off's figure; the picture is a labelled
        floorplan, and the routed view stays in ``runs/``.
      - README.
+
+Sign-off from make
+------------------
+
+The first ``make signoff`` from a clean checkout, after release 1.0, rebuilt both layouts
+and passed the project's own checks, but both whole sign-off runs failed ``slack`` and
+``clocks`` in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The layout's make include exported ``FDE_SCAN_EN_FREE=1`` to every recipe, and the
+       functional constraints dropped the case analysis of ``scan_en`` when it was set. The
+       sign-off runs of ``make signoff`` therefore timed ``scan_en`` as a functional input
+       to 21,842 scan-enable pins (setup -1.24 ns at SS) and held every scan flop to the
+       port-skew budget (58.9 ps against 35.7). The runs of release 1.0 were started
+       outside make and did not see it.
+     - high
+     - The functional constraints hold ``scan_en`` low wherever they are read. The layout
+       scripts release the case analysis after reading them (``release_scan_enable``), and
+       nothing that the flow exports changes what the constraints say. The layout moved
+       from the clock tree on and is recorded as run R14.
+     - The whole runs of one ``make signoff`` from a clean checkout (runs, record 11).
+
+Area recovery at one lane
+-------------------------
+
+The change that builds the weight engine and the combiner half as wide at one lane
+(Parsnip-FDE specification, Unit widths) was reviewed twice before its RTL: once on the
+plan, whose first draft took four cycles a bin (A1 to A5), and once on the changed
+specification by a reviewer who had only the requirements and the specification (R11-1 to
+R11-5). The runs named below were made on the narrowed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - At four cycles a bin, a data block accepted one cycle after the time-out that queues
+       the inverses of the two blocks before it had its combine run until 13,408, while the
+       next time-out could queue its inverse at 12,801.
+     - high
+     - Two cycles a bin: in the same case the combine ends by 4703 cycles after the block,
+       417 before its inverse can be queued. The scheduler also issues an inverse only
+       after its combine has written its last word.
+     - Run ``timeout_data`` at one lane, bit for bit. The combine checker's smallest
+       margins at one lane are 2130 cycles to the inverse and 1029 to the next lane write
+       of the bank (Parsnip-FDE verification, Other lane counts).
+   * - A2
+     - At four cycles a bin, a pilot accepted one cycle after a time-out had its last
+       weight written 5223 cycles after its last sample, over two block periods.
+     - high
+     - Two cycles a bin, about 4200 cycles in the same case.
+     - Run ``timeout_pilot``: the bound pilot checker measures 4194 cycles at one lane
+       (limit 5120) and agrees with ``PILOT_LAST`` to the cycle.
+   * - A3
+     - The weight pass and the combine overlap, so they cannot share a multiplier.
+     - medium
+     - No sharing: each unit keeps its own multipliers.
+     - The unit benches of the frequency-domain units at one, two and three lanes.
+   * - A4
+     - The spectra-bank hold assumed a reader done within 576 cycles of its start.
+     - medium
+     - ``HOLD`` is derived from the reader's length at each lane count: 573 at one lane,
+       61 at two and three. At one lane it lies beyond the 8-bit bank age, so a forward
+       waits there for the reader to end.
+     - The hold and bank-conflict checkers at one, two and three lanes; the closest
+       branch-0 forward after its reader started is 1500 cycles at one lane.
+   * - A5
+     - An access to the pilot reference or the estimates that meets a pass waits up to
+       1024 + q cycles at one lane, twice as long as before.
+     - low
+     - The interface states the bound, and that a pilot reference access is served in a
+       cycle the pass leaves free, with the outcome for each bin.
+     - Run ``pass_access`` at one lane, and the unit bench's pilot reference writes during
+       a pass (one bin before and one after the pass reads it).
+   * - R11-1
+     - The time-out case was worked only at one lane. At two lanes a pilot accepted one
+       cycle after a time-out has its weights 2658 cycles after its last sample, over 2560,
+       because the second owed inverse waits for the combined spectrum's read port at the
+       head of the queue. At three lanes a reviewed case reaches about 1810 against 1706.
+     - medium
+     - None in the RTL: two and three lanes are outside sign-off. The specification states
+       the miss, and the runs stay in as listed misses.
+     - Run ``timeout_pilot`` fails at two lanes (``PILOT_MAX`` 2658 against 2560). No run
+       yet builds the three-lane case.
+   * - R11-2
+     - The Size section and the outline did not reflect the narrowed units.
+     - medium
+     - The RTL is frozen again and the outline sized anew at 63% at the start.
+     - Synthesis figures in the specification (Size); the floorplan check.
+   * - R11-3
+     - The stated reason for separate multipliers does not hold at one lane, where the pass
+       and the combine are at least 456 cycles apart.
+     - low
+     - The specification gives the real reason: they overlap at two and three lanes, and
+       sharing would put a multiplexer in front of every multiplier.
+     - None needed.
+   * - R11-4
+     - The parity of a spectra bank was not defined. Read as the index in the frame, blocks
+       2560 cycles apart at one lane would all use one bank.
+     - low
+     - The parity is that of the count of accepted blocks, as the scheduler keeps it.
+     - Run ``sof``: with its 1200-cycle blocks at two lanes every other block is dropped,
+       so consecutive accepted blocks share their index parity. It passes at one, two and
+       three lanes.
+   * - R11-5
+     - The predictor buffers' allowance for ``sym_ready`` held low was given only at two and
+       three lanes.
+     - low
+     - The specification gives 4213 cycles at one lane, and 2677 when the input stops.
+     - Not run: ``stall`` holds ``sym_ready`` low for whole block periods only.
+   * - R11-6
+     - At two lanes, after a time-out, a branch-0 forward reaches the bank hold up to 60
+       cycles after the combine of its bank started (``timeout_data``). The hold mutants
+       of the scheduler therefore describe a reachable condition at two lanes.
+     - low
+     - None: the hold works as specified, the run passes with 101 cycles to the next lane
+       write, and a copy of the RTL without the hold gives the same output with 41.
+     - Run ``timeout_data`` at two lanes, in which the hold checker fails by design.

@@ -103,10 +103,17 @@ first. A read and a write of the same register that arrive together therefore re
 new value after a read and the old value after a write.
 
 Accesses to ``PILOT_REF`` and ``ESTIMATE`` go through the core and take a few cycles more
-than a register access. The weight pass has priority on the macros it uses, so such an
-access waits while the pass uses the same macro, for at most one pass (512 + q cycles of
-``clk``, with q at most 64). The port serves nothing else meanwhile. A write to
-``ESTIMATE`` is answered with OKAY and reaches no macro.
+than a register access. The weight pass has priority on the macros it uses. A ``PILOT_REF``
+access is served in the first cycle in which the pass leaves the reference macro free, which
+comes within two cycles. An ``ESTIMATE`` read that meets a pass waits for its end, at most
+one pass: 512 + q cycles of ``clk`` at two and three lanes and 1024 + q at one lane, with q
+at most 64. The port serves nothing else meanwhile. A write to ``ESTIMATE`` is answered with
+OKAY and reaches no macro.
+
+A ``PILOT_REF`` write that meets a pass changes one word of two bins. Where the pass has not
+yet read that word, the pass uses the new values for both bins; otherwise it used the old
+ones, and the next pilot uses the new ones. An ``ESTIMATE`` read never meets a pass, so it
+returns the estimate of the last pilot whose pass has ended.
 
 A commit copies the settings into the committed set when its write is answered, and the
 datapath takes that set at the first block boundary one ``clk`` cycle or more later.

@@ -36,11 +36,24 @@ lanes  instances after synthesis   flops   macros
 =====  ==========================  ======  ======
 
 Each lane adds about 31,000 instances. The size of the block is therefore the one-lane
-design: 121,013 instances after synthesis and about 135,600 placed, with scan, clock
-trees, timing repair and taps. The units that exceed their planned share are the weight
-engine (about 43,000 instances) and the combiner (about 18,000), whose complex products
-are split into 8 x 8 stages. The sign-off limits give 150,000 cells as the planned size,
-and the sign-off size check holds the synthesized netlist to at most 1.5 times that.
+design. The units that exceeded their planned share were the weight engine and the
+combiner, whose complex products are split into 8 x 8 stages and which were built for one
+bin a cycle, the rate two lanes need. At one lane they are now built half as wide (Unit
+widths), which the same synthesis counts as follows:
+
+=========================  ===============  =================
+one lane                   one bin a cycle  two cycles a bin
+=========================  ===============  =================
+weight engine, alone       44,455           26,859
+combiner, alone            19,135           12,872
+block                      119,739          93,789
+registers in the block     21,850           18,682
+=========================  ===============  =================
+
+The block was 121,013 instances at the first synthesis and 134,485 placed in release 1.0,
+and the 119,739 above is the release 1.0 RTL synthesized again with the same scripts. The
+sign-off limits give 150,000 cells as the planned size, and the sign-off size check holds
+the synthesized netlist to at most 1.5 times that.
 
 Numbers and formats
 -------------------
@@ -234,7 +247,8 @@ accepted two blocks earlier. A queued transform goes to the first free lane. Whe
 further block is accepted within two rated block periods, the inverses still owed are
 queued, so the last blocks are flushed when the input stops. A pilot block has no inverse.
 
-The spectra store keeps two blocks by block parity. The weight pass of a pilot starts
+The spectra store keeps two blocks, by the parity of their count of accepted blocks (not
+their index in the frame). The weight pass of a pilot starts
 eight words behind the first output of its last forward transform and streams in lane
 output order. The combine of a data block starts once its four spectra are complete and
 the inverse of the block two earlier has read its last word of the combined spectrum.
@@ -255,10 +269,84 @@ noise predictor                           4608 + p   5000 + p + q
 ========================================  =========  ==========
 
 p is the lane pipeline beyond 512 cycles and q that of the weight engine or combiner, each
-budgeted at 64; the lane has p = 32 and the weight pass q = 28. Pilot to weights is then at
-most 1928 cycles at two lanes (limit 2560) and 1672 at three (limit 1706, so ``p + q < 160``
-there). At one lane the forward transforms run one after another, the last forward output
-ends 2560 + p cycles after the block, and the limit is 5120 cycles.
+budgeted at 64; the lane has p = 32. From the last spectra read to the last write, the weight
+pass takes q = 30 and the combine 8 at two and three lanes, and 38 and 9 at one lane. At the rated rate pilot to
+weights is then at most 1928 cycles at two lanes (limit 2560) and 1672 at three (limit 1706,
+so ``p + q < 160`` there). A pilot accepted one cycle after a time-out waits for the owed
+inverses: at two lanes its weights are written about 2151 cycles after its last sample,
+within the limit. At three lanes a pilot accepted one block period after a data block that
+came one cycle after a time-out has its weights written up to about 1810 cycles after its
+last sample, over the limit of 1706. Three lanes are outside
+sign-off, and this case stays open.
+
+Unit widths
+~~~~~~~~~~~
+
+At two and three lanes the weight engine and the combiner each take one bin a cycle, so a
+weight pass or a combine reads its 512 bins in 512 cycles. At one lane the block period of
+2560 cycles leaves them idle most of the time, and both are built half as wide. The width is
+chosen at elaboration from ``LANES``:
+
+==============  ==========================================  =====================
+unit            one lane                                    two and three lanes
+==============  ==========================================  =====================
+weight engine   two cycles a bin: two estimate updates,     one bin a cycle
+                four squares and two weight scalings a
+                cycle, one reciprocal every two cycles
+combiner        two cycles a bin: two complex products a    one bin a cycle
+                cycle
+==============  ==========================================  =====================
+
+The arithmetic, its rounding and order, the memories, the register map and the scheduler's
+rules are the same at every width, so the output is the same bit for bit. Only pipeline
+registers are added. A pass or a combine at one lane reads its bins in 1024 cycles and ends
+1024 + q cycles after its start.
+
+Each unit keeps its own multipliers. At two and three lanes the weight pass of a pilot and
+the combine of the data block before it can run at the same time (for up to 56 cycles at two
+lanes after a time-out, and about 230 at three lanes at the rated rate). At one lane the
+schedule below keeps them at least 456 cycles apart, but sharing would put a multiplexer in
+front of every multiplier and tie the two schedules together, so the units stay separate.
+
+Schedule at one lane
+~~~~~~~~~~~~~~~~~~~~
+
+At one lane the forward transforms run one after another, so the last forward output
+(branch 3) runs from 2048 + p to 2560 + p cycles after the block's last sample. The weight
+pass reads branch 3's bins in the order the lane writes them, at half its rate, so it never
+reads a bin before it is written. The worst case for every figure below is a block accepted
+one cycle after a time-out: the two inverses still owed are queued first, and its forward
+transforms wait up to 1023 cycles for the lane.
+
+========================================  ==================  ==================  =====================
+event, cycles from the block's last       rated input         accepted one cycle  limit
+sample                                                        after a time-out
+========================================  ==================  ==================  =====================
+last forward output                       2048 + p            3071 + p
+                                          to 2560 + p         to 3583 + p
+weight pass of a pilot ends               3080 + p + q        4103 + p + q        5120 (pilot to
+                                                                                  weights)
+combine of a data block ends              3584 + p + q        4607 + p + q        5120 and 5632 + p
+========================================  ==================  ==================  =====================
+
+Pilot to weights is counted to the last weight word written, so it equals the end of the
+pass. The combine has two limits. The next time-out can queue the block's own inverse from
+5120 cycles on. The inverse is issued only once the combine has written its last word, so a
+late combine would delay the output rather than corrupt it, but the schedule keeps it clear
+of that point. The next block of the same parity, which shares the spectra bank, is accepted
+2 x 2560 cycles or more after the block, and its first lane write into the bank comes at
+least 512 + p cycles after that, at 5632 + p. With p = 32 and q at most 64 the rated figures
+are at most 3176 and 3680 cycles, and after a time-out 4199 and 4703, so the combine ends at
+least 417 cycles before its inverse can be queued and 961 cycles before the next write of
+its bank. The testbench's checkers print the measured figures (Parsnip-FDE verification,
+Other lane counts).
+
+The bank rule of the scheduler lets the branch-0 forward of a new block start into a bank
+that is still being read once the reader has run for ``HOLD`` cycles, because the lane's
+first write of that bank comes ``RD_LAT`` + 512 cycles or more after the forward starts.
+With a reader done within ``R`` cycles of its start, ``HOLD = R - RD_LAT - 512 + 1``:
+``R`` = 576 (512 bins and 64 cycles of pipeline) gives 61 at two and three lanes, and
+``R`` = 1088 (1024 and 64) gives 573 at one lane.
 
 Weight banks
 ~~~~~~~~~~~~
@@ -283,7 +371,10 @@ inverse: 512 cycles of writing, 12 through the predictor and 384 symbols. The in
 blocks later comes two block periods after that first output (at least 2560 cycles at two
 lanes and 1706 at three) and meets the buffer one cycle after it arrives. With the input at
 the rated rate, ``sym_ready`` may therefore be held low for up to 1653 cycles at a time at
-two lanes, and 799 at three, with no block lost.
+two lanes, and 799 at three, with no block lost. At one lane the inverse two
+blocks later comes 5120 cycles after the first output, so ``sym_ready`` may be held low for
+up to 4213 cycles. When the input stops, the time-out queues the last two inverses together,
+and the two inverses that share a buffer then start 3584 cycles apart, which leaves 2677.
 
 Settings and commit
 -------------------
