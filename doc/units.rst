@@ -85,15 +85,17 @@ Scheduler (``fde_sched``)
 
   A branch-0 forward may take a spectra bank only when no forward of another block owns it
   and its reader (a combine or a weight pass) has finished or has run for ``HOLD`` cycles.
-  ``HOLD`` is 61: a reader is done within 576 cycles of its start, and the first lane write
-  of a forward comes ``RD_LAT + 512`` cycles or more after its issue. At one lane the hold is
-  never reached. The next forward into a bank that is read belongs to the block two later,
-  and the lane takes it only after the five transforms of the block in between (2560 lane
-  cycles), long after the reader's 576 cycles. Measured over the nine runs,
-  the closest such forward comes 2523 cycles after its reader started at one lane and 731 at
-  two, and none is issued while the bank is read. At three lanes the forward often comes
-  while the bank is read, but never sooner than 133 cycles after the reader started, 72
-  cycles beyond the hold.
+  A reader is done within 576 cycles of its start at two and three lanes and within 1088 at
+  one lane, and the first lane write of a forward comes ``RD_LAT + 512`` cycles or more after
+  its issue, so ``HOLD`` is 61 at two and three lanes and 573 at one lane. The bank age
+  stops at 255, so at one lane the forward waits for the reader to finish. At one lane the
+  hold is never reached: the next forward into a bank that is read belongs to the block two
+  later, and the lane takes it only after the five transforms of the block in between.
+  Measured over the twelve runs, the closest such forward comes 1500 cycles after its reader
+  started at one lane and 731 at two, and none is issued while the bank is read, except in
+  ``timeout_data`` at two lanes, where the hold is reached. At three lanes the forward often
+  comes while the bank is read, but never sooner than 133 cycles after the reader started,
+  72 cycles beyond the hold.
 
 Transform lane (``fde_lane``)
   In: ``in_valid``, ``in_first``, ``in_data``, ``in_tag``. Out: ``out_valid``,
@@ -124,8 +126,39 @@ Frequency-domain units (``fde_spec_store``, ``fde_weight``, ``fde_combine``)
   the pair is never displaced. The forwards of a block write their bank before its combine
   starts (the combine waits for all four spectra), and the scheduler's bank rule above holds
   the first write of a later block until after the reader's last read. The
-  closest lane write after a combine read of the same bank, over the nine runs, is 2564
+  closest lane write after a combine read of the same bank, over the twelve runs, is 1030
   cycles at one lane, 772 at two and 174 at three.
+
+  At two and three lanes the weight engine and the combiner each take one bin a cycle. At one
+  lane both are half as wide (``NARROW`` in each module) and take two cycles a bin, with the
+  macros, ports and arithmetic unchanged.
+
+  The narrowed weight engine issues the eight half-bins of a step of four bins (one spectra
+  word of each branch) on consecutive cycles, starting on an even cycle. The first half of a
+  bin carries branches 0 and 1 and the second branches 2 and 3, through two estimate updates
+  (``g_branch[0..1]``), the four squares of two estimates and two weight scalings
+  (``g_scale[0..1]``). The energy unit adds ``sigma2 + 1`` to the first half's powers, adds
+  the second half's, and holds ``E`` for two cycles, so the reciprocal, which still takes one
+  input a cycle, gives both halves the same ``r1`` and ``p``. The pilot reference word of
+  bins 0 and 1 of a step is read as the first half of bin 3 of the step before issues (or as
+  the pass starts), and that of bins 2 and 3 as the first half of bin 1 issues, so the pass
+  reads that macro at most once in four cycles and a core access waits at most one cycle for
+  it. The four estimate macros are read together on even cycles and written together on odd
+  ones. Weight macro ``p`` of the bank being written takes the word of branch ``p`` as the
+  first half of bin 3 leaves the engine and that of branch ``p + 2`` in the next cycle. A
+  pass takes 1052 cycles from ``wp_start`` to ``wp_done``, with 38 cycles from the last
+  spectra read to the last weight write.
+
+  The narrowed combiner never requests a spectra word in the cycle after a grant, so it reads
+  a word and its weight word at most every other cycle. It multiplies the two lower bins of
+  the word in the first cycle and the two upper bins in the second, the upper half waiting a
+  cycle in a register. The halves take turns in a pair of accumulators, each adding its
+  products to the same half's sum of the branch before, from 8192 at branch 0. After branch
+  3's upper half all four bins enter the transpose tile together, and from there on the
+  writes of the combined spectrum, the inverse read and the rule that a write waits for a
+  cycle with no inverse read are as at two and three lanes. A combine takes 1033 cycles from
+  ``cb_start`` to ``cb_done``, with 9 cycles from the last read to the last write, against
+  521 and 8 at two and three lanes.
 
 Noise predictor (``fde_np``)
   From every lane: the output stream; frames with ``inverse = 1`` are taken.

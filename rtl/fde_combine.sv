@@ -67,14 +67,19 @@ module fde_combine
     end
   endfunction
 
+  // half the multipliers at one lane, two cycles a word
+  localparam bit NARROW = LANES == 1;
+  localparam int DEPTH = NARROW ? 5 : 4;
+
   // command
-  logic       busy;
-  logic       bank;
-  logic       wbank;
-  logic       slot;
-  logic       reading;
-  logic [8:0] read_index;
-  logic       last_write;
+  logic           busy;
+  logic           bank;
+  logic           wbank;
+  logic           slot;
+  logic           reading;
+  logic [8:0]     read_index;
+  logic           last_write;
+  logic [DEPTH:1] stage_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -105,7 +110,9 @@ module fde_combine
   end
 
   // reads: groups of four spectra words, each word for branches 0 to 3
-  assign cb_spec_req = reading && !weight_busy[{wbank, read_index[0]}];
+  // At one lane the stage-2 registers take a word's upper half in the cycle after its lower half,
+  // so no read is requested in the cycle after a grant.
+  assign cb_spec_req = reading && !weight_busy[{wbank, read_index[0]}] && !(NARROW && stage_valid[1]);
   assign cb_spec_bank = bank;
   assign cb_spec_branch = read_index[1:0];
   assign cb_spec_word = reverse7(read_index[8:2]);
@@ -115,9 +122,12 @@ module fde_combine
   assign cb_weight_word = reverse7(read_index[8:2]);
 
   // control through the pipeline: valid and {group, word, branch}
-  logic       combine_clk;
-  logic [4:1] stage_valid;
-  logic [8:0] stage_index [1:4];
+  logic             combine_clk;
+  logic [8:0]       stage_index [1:DEPTH];
+  logic [127:0]     spectrum_1;
+  logic [127:0]     weight_1;
+  logic [3:0][34:0] total_i;
+  logic [3:0][34:0] total_q;
 
   fde_clock_gate u_gate (
     .clk(clk),
@@ -130,80 +140,152 @@ module fde_combine
     if (rst) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[3:1], cb_spec_grant};
+      stage_valid <= {stage_valid[DEPTH-1:1], cb_spec_grant};
     end
   end
 
   always_ff @(posedge combine_clk) begin
     stage_index[1] <= read_index;
-    for (int s = 2; s <= 4; s++) begin
+    for (int s = 2; s <= DEPTH; s++) begin
       stage_index[s] <= stage_index[s - 1];
     end
   end
 
-  // read data
-  logic [127:0] spectrum_2;
-  logic [127:0] weight_2;
+  assign spectrum_1 = spec_rdata[{bank, stage_index[1][0]}];
+  assign weight_1 = weight_rdata[{wbank, stage_index[1][0]}];
 
-  always_ff @(posedge combine_clk) begin
-    spectrum_2 <= spec_rdata[{bank, stage_index[1][0]}];
-    weight_2 <= weight_rdata[{wbank, stage_index[1][0]}];
-  end
+  if (NARROW) begin : g_narrow
+    // read data, lower half first
+    logic [63:0] spectrum_2;
+    logic [63:0] weight_2;
+    logic [63:0] spectrum_upper;
+    logic [63:0] weight_upper;
 
-  // byte products of W Y for the four bins of the word
-  logic [3:0][3:0][63:0] part_3;
-
-  always_ff @(posedge combine_clk) begin
-    for (int j = 0; j < 4; j++) begin
-      part_3[j][0] <= split(weight_2[32 * j +: 16], spectrum_2[32 * j +: 16]);
-      part_3[j][1] <= split(weight_2[32 * j + 16 +: 16], spectrum_2[32 * j + 16 +: 16]);
-      part_3[j][2] <= split(weight_2[32 * j +: 16], spectrum_2[32 * j + 16 +: 16]);
-      part_3[j][3] <= split(weight_2[32 * j + 16 +: 16], spectrum_2[32 * j +: 16]);
+    always_ff @(posedge combine_clk) begin
+      spectrum_upper <= spectrum_1[127:64];
+      weight_upper <= weight_1[127:64];
+      spectrum_2 <= stage_valid[1] ? spectrum_1[63:0] : spectrum_upper;
+      weight_2 <= stage_valid[1] ? weight_1[63:0] : weight_upper;
     end
-  end
 
-  // sum over the branches, starting from the rounding half of 2^14
-  logic [3:0][34:0] total_i_4;
-  logic [3:0][34:0] total_q_4;
-  logic [3:0][34:0] base_i;
-  logic [3:0][34:0] base_q;
+    // byte products of W Y for two bins of the word
+    logic [1:0][3:0][63:0] part_3;
 
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      base_i[j] = stage_index[3][1:0] == 2'd0 ? 35'd8192 : total_i_4[j];
-      base_q[j] = stage_index[3][1:0] == 2'd0 ? 35'd8192 : total_q_4[j];
-    end
-  end
-
-  always_ff @(posedge combine_clk) begin
-    if (stage_valid[3]) begin
-      for (int j = 0; j < 4; j++) begin
-        total_i_4[j] <= base_i[j] + assemble(part_3[j][0]) - assemble(part_3[j][1]);
-        total_q_4[j] <= base_q[j] + assemble(part_3[j][2]) + assemble(part_3[j][3]);
+    always_ff @(posedge combine_clk) begin
+      for (int j = 0; j < 2; j++) begin
+        part_3[j][0] <= split(weight_2[32 * j +: 16], spectrum_2[32 * j +: 16]);
+        part_3[j][1] <= split(weight_2[32 * j + 16 +: 16], spectrum_2[32 * j + 16 +: 16]);
+        part_3[j][2] <= split(weight_2[32 * j +: 16], spectrum_2[32 * j + 16 +: 16]);
+        part_3[j][3] <= split(weight_2[32 * j + 16 +: 16], spectrum_2[32 * j +: 16]);
       end
     end
+
+    // sum over the branches, starting from the rounding half of 2^14
+    // The halves of a word alternate through sums 0 and 1, and a half takes its base from sums 1,
+    // which then holds the same half of the branch before.
+    logic                  upper_3;
+    logic                  first_3;
+    logic [1:0][1:0][34:0] sums_i;
+    logic [1:0][1:0][34:0] sums_q;
+    logic [1:0][34:0]      base_i;
+    logic [1:0][34:0]      base_q;
+
+    assign upper_3 = stage_valid[4];
+    assign first_3 = (upper_3 ? stage_index[4][1:0] : stage_index[3][1:0]) == 2'd0;
+
+    always_comb begin
+      for (int j = 0; j < 2; j++) begin
+        base_i[j] = first_3 ? 35'd8192 : sums_i[1][j];
+        base_q[j] = first_3 ? 35'd8192 : sums_q[1][j];
+      end
+    end
+
+    always_ff @(posedge combine_clk) begin
+      if (stage_valid[3] || stage_valid[4]) begin
+        for (int j = 0; j < 2; j++) begin
+          sums_i[0][j] <= base_i[j] + assemble(part_3[j][0]) - assemble(part_3[j][1]);
+          sums_q[0][j] <= base_q[j] + assemble(part_3[j][2]) + assemble(part_3[j][3]);
+        end
+        sums_i[1] <= sums_i[0];
+        sums_q[1] <= sums_q[0];
+      end
+    end
+
+    // at the land sums 1 holds the lower half of the word
+    assign total_i = {sums_i[0], sums_i[1]};
+    assign total_q = {sums_q[0], sums_q[1]};
+
+    // checks
+    a_read_spacing: assert property (@(posedge clk) disable iff (rst)
+      cb_spec_grant |=> !cb_spec_grant);
+  end else begin : g_wide
+    // read data
+    logic [127:0] spectrum_2;
+    logic [127:0] weight_2;
+
+    always_ff @(posedge combine_clk) begin
+      spectrum_2 <= spectrum_1;
+      weight_2 <= weight_1;
+    end
+
+    // byte products of W Y for the four bins of the word
+    logic [3:0][3:0][63:0] part_3;
+
+    always_ff @(posedge combine_clk) begin
+      for (int j = 0; j < 4; j++) begin
+        part_3[j][0] <= split(weight_2[32 * j +: 16], spectrum_2[32 * j +: 16]);
+        part_3[j][1] <= split(weight_2[32 * j + 16 +: 16], spectrum_2[32 * j + 16 +: 16]);
+        part_3[j][2] <= split(weight_2[32 * j +: 16], spectrum_2[32 * j + 16 +: 16]);
+        part_3[j][3] <= split(weight_2[32 * j + 16 +: 16], spectrum_2[32 * j +: 16]);
+      end
+    end
+
+    // sum over the branches, starting from the rounding half of 2^14
+    logic [3:0][34:0] total_i_4;
+    logic [3:0][34:0] total_q_4;
+    logic [3:0][34:0] base_i;
+    logic [3:0][34:0] base_q;
+
+    always_comb begin
+      for (int j = 0; j < 4; j++) begin
+        base_i[j] = stage_index[3][1:0] == 2'd0 ? 35'd8192 : total_i_4[j];
+        base_q[j] = stage_index[3][1:0] == 2'd0 ? 35'd8192 : total_q_4[j];
+      end
+    end
+
+    always_ff @(posedge combine_clk) begin
+      if (stage_valid[3]) begin
+        for (int j = 0; j < 4; j++) begin
+          total_i_4[j] <= base_i[j] + assemble(part_3[j][0]) - assemble(part_3[j][1]);
+          total_q_4[j] <= base_q[j] + assemble(part_3[j][2]) + assemble(part_3[j][3]);
+        end
+      end
+    end
+
+    assign total_i = total_i_4;
+    assign total_q = total_q_4;
   end
 
   // transpose: a group's word i fills line i; lines are rows and columns by turns
   logic [3:0][3:0][31:0] tile;
-  logic [4:0]            group_4;
-  logic [1:0]            word_4;
+  logic [4:0]            land_group;
+  logic [1:0]            land_word;
   logic                  turn;
   logic                  land;
 
-  assign group_4 = stage_index[4][8:4];
-  assign word_4 = stage_index[4][3:2];
-  assign turn = group_4[0];
-  assign land = stage_valid[4] && stage_index[4][1:0] == 2'd3;
+  assign land_group = stage_index[DEPTH][8:4];
+  assign land_word = stage_index[DEPTH][3:2];
+  assign turn = land_group[0];
+  assign land = stage_valid[DEPTH] && stage_index[DEPTH][1:0] == 2'd3;
 
   always_ff @(posedge combine_clk) begin
     if (land) begin
       for (int j = 0; j < 4; j++) begin
         // lane position j of a word holds bin 128 rev2(j) of its group
         if (turn) begin
-          tile[word_4][{j[0], j[1]}] <= {saturate(total_q_4[j][34:14]), saturate(total_i_4[j][34:14])};
+          tile[land_word][{j[0], j[1]}] <= {saturate(total_q[j][34:14]), saturate(total_i[j][34:14])};
         end else begin
-          tile[{j[0], j[1]}][word_4] <= {saturate(total_q_4[j][34:14]), saturate(total_i_4[j][34:14])};
+          tile[{j[0], j[1]}][land_word] <= {saturate(total_q[j][34:14]), saturate(total_i[j][34:14])};
         end
       end
     end
@@ -238,7 +320,7 @@ module fde_combine
       out_pending <= '0;
       cb_done <= 1'b0;
     end else begin
-      if (land && word_4 == 2'd3) begin
+      if (land && land_word == 2'd3) begin
         out_pending <= 4'b1111;
       end else if (write) begin
         out_pending[out_line] <= 1'b0;
@@ -248,8 +330,8 @@ module fde_combine
   end
 
   always_ff @(posedge clk) begin
-    if (land && word_4 == 2'd3) begin
-      out_group <= group_4;
+    if (land && land_word == 2'd3) begin
+      out_group <= land_group;
       out_turn <= turn;
     end
   end
@@ -346,7 +428,7 @@ module fde_combine
     write |-> !unread[mem_addr]);
 
   a_line_free: assert property (@(posedge clk) disable iff (rst)
-    land |-> !out_pending[word_4]);
+    land |-> !out_pending[land_word]);
 
   a_read_gap: assert property (@(posedge clk) disable iff (rst)
     launch |-> !inverse_active);

@@ -71,9 +71,11 @@ module fde_sched
   localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
 
   // A spectra bank may take the forwards of a new block once its reader has run this long.
-  // The reader must be done within 576 cycles (512 words and a 64-cycle pipeline) of its
-  // start, and the first write of a frame comes RD_LAT + LANE_LATENCY after its issue.
-  localparam int HOLD = 576 - RD_LAT - LANE_LATENCY + 1;
+  // The reader must be done within 576 cycles (512 bins and a 64-cycle pipeline) of its start,
+  // or 1088 at one lane, where it takes two cycles a bin. The first write of a frame comes
+  // RD_LAT + LANE_LATENCY after its issue. The one-lane hold of 573 lies beyond the 8-bit bank
+  // age, so a forward there waits for the reader to finish.
+  localparam int HOLD = (LANES == 1 ? 1024 : 512) + 64 - RD_LAT - LANE_LATENCY + 1;
 
   typedef struct packed {
     logic       inverse;

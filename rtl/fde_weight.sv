@@ -41,11 +41,15 @@ module fde_weight
   output logic [31:0]       ca_rdata
 );
 
+  // at one lane a bin takes two cycles, branches 0 and 1 in the first and 2 and 3 in the second
+  localparam bit NARROW = LANES == 1;
+  localparam int PATHS = NARROW ? 2 : 4;
+
   // register stage of each step of a bin, counted from its issue
   localparam int STAGE_PREVIOUS = 4;
   localparam int STAGE_ESTIMATE = 7;
-  localparam int STAGE_RECIP = 18;
-  localparam int STAGE_WEIGHT = 23;
+  localparam int STAGE_RECIP = NARROW ? 19 : 18;
+  localparam int STAGE_WEIGHT = NARROW ? 24 : 23;
 
   function automatic logic [8:0] reverse9(input logic [8:0] x);
     for (int i = 0; i < 9; i++) begin
@@ -159,15 +163,20 @@ module fde_weight
   logic       phase;
   logic       in_step;
   logic [1:0] step_bin;
+  logic       step_half;
   logic [7:0] step_count;
   logic       start;
   logic       issue;
   logic [1:0] issue_bin;
+  logic       issue_half;
+  logic       issue_last;
 
   assign start = busy && !in_step && !step_count[7] && !phase && &captured[head];
   assign issue = in_step || start;
   assign issue_bin = in_step ? step_bin : 2'd0;
-  assign pop = issue && issue_bin == 2'd3;
+  assign issue_half = in_step && step_half;
+  assign issue_last = issue_bin == 2'd3 && (issue_half || !NARROW);
+  assign pop = issue && issue_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -190,15 +199,28 @@ module fde_weight
         end
       end
       if (issue) begin
-        in_step <= issue_bin != 2'd3;
-        step_bin <= issue_bin + 2'd1;
+        in_step <= !issue_last;
+        step_bin <= issue_bin + 2'(issue_half || !NARROW);
       end
     end
   end
 
-  // valid and bin of each stage
+  if (NARROW) begin : g_step_half
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        step_half <= 1'b0;
+      end else if (issue) begin
+        step_half <= !issue_half;
+      end
+    end
+  end else begin : g_step_whole
+    assign step_half = 1'b0;
+  end
+
+  // valid, bin and half of each stage
   logic [STAGE_WEIGHT:1]   stage_valid;
   logic [1:0]              stage_bin [1:STAGE_WEIGHT];
+  logic                    stage_half [1:STAGE_WEIGHT];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -215,18 +237,41 @@ module fde_weight
     end
   end
 
-  // pilot reference: the even word of a step is read two cycles into the step before, or
-  // when the pass starts, and the odd word as the step starts
+  if (NARROW) begin : g_stage_half
+    always_ff @(posedge weight_clk) begin
+      stage_half[1] <= issue_half;
+      for (int s = 2; s <= STAGE_WEIGHT; s++) begin
+        stage_half[s] <= stage_half[s - 1];
+      end
+    end
+  end else begin : g_stage_whole
+    for (genvar s = 1; s <= STAGE_WEIGHT; s++) begin : g_stage
+      assign stage_half[s] = 1'b0;
+    end
+  end
+
+  // pilot reference: the even word of a step is read as bin 2 of the step before issues, or
+  // when the pass starts, and the odd word as bin 0 (at one lane bin 1) issues
   logic        reference_prime;
   logic        pass_reference_read;
   logic        reference_read_done;
   logic [7:0]  reference_word;
   logic [63:0] reference_capture;
   logic [63:0] reference_rdata;
+  logic        reference_odd;
+  logic        reference_next;
+
+  if (NARROW) begin : g_reference_narrow
+    assign reference_odd = issue && issue_bin == 2'd1 && !issue_half;
+    assign reference_next = issue && issue_bin == 2'd3 && !issue_half;
+  end else begin : g_reference_whole
+    assign reference_odd = issue && issue_bin == 2'd0;
+    assign reference_next = issue && issue_bin == 2'd2;
+  end
 
   assign pass_reference_read = reference_prime
-                            || (issue && issue_bin == 2'd0)
-                            || (issue && issue_bin == 2'd2 && step_count != 8'd128);
+                            || reference_odd
+                            || (reference_next && step_count != 8'd128);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -250,32 +295,34 @@ module fde_weight
     end
   end
 
-  // operands of the issued bin
-  logic [3:0][31:0] spectrum_1;
-  logic [31:0]      pilot_1;
+  // operands of the issued bin, or at one lane of its half
+  logic [PATHS-1:0][31:0] spectrum_1;
+  logic [31:0]            pilot_1;
 
   always_ff @(posedge weight_clk) begin
-    for (int b = 0; b < 4; b++) begin
-      spectrum_1[b] <= entry[head][b][32 * issue_bin +: 32];
+    for (int b = 0; b < PATHS; b++) begin
+      spectrum_1[b] <= entry[head][2'(b) | {issue_half, 1'b0}][32 * issue_bin +: 32];
     end
     pilot_1 <= reference_capture[32 * issue_bin[0] +: 32];
   end
 
   // estimates: words 2m and 2m + 1 are read as bins 0 and 2 reach stage 2, and written back
-  // as bins 1 and 3 reach the stage after the estimate
-  logic            estimate_read;
-  logic            estimate_read_done;
-  logic            estimate_write;
-  logic [7:0]      estimate_read_word;
-  logic [7:0]      estimate_write_word;
-  logic [3:0][63:0] estimate_rdata;
-  logic [3:0][63:0] estimate_capture;
-  logic [3:0][31:0] previous;
-  logic [3:0][31:0] estimate;
-  logic [3:0][31:0] estimate_delay [0:STAGE_RECIP-STAGE_ESTIMATE-1];
+  // as bins 1 and 3 reach the stage after the estimate (at one lane their second halves)
+  logic                   estimate_read;
+  logic                   estimate_read_done;
+  logic                   estimate_write;
+  logic [7:0]             estimate_read_word;
+  logic [7:0]             estimate_write_word;
+  logic [3:0][63:0]       estimate_rdata;
+  logic [3:0][63:0]       estimate_capture;
+  logic [3:0][63:0]       estimate_wdata;
+  logic [PATHS-1:0][31:0] previous;
+  logic [PATHS-1:0][31:0] estimate;
+  logic [PATHS-1:0][31:0] estimate_delay [0:STAGE_RECIP-STAGE_ESTIMATE-1];
 
-  assign estimate_read = stage_valid[2] && !stage_bin[2][0] && !fresh;
-  assign estimate_write = stage_valid[STAGE_ESTIMATE+1] && stage_bin[STAGE_ESTIMATE+1][0];
+  assign estimate_read = stage_valid[2] && !stage_bin[2][0] && !stage_half[2] && !fresh;
+  assign estimate_write = stage_valid[STAGE_ESTIMATE+1] && stage_bin[STAGE_ESTIMATE+1][0]
+                       && (stage_half[STAGE_ESTIMATE+1] || !NARROW);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -304,8 +351,8 @@ module fde_weight
     end
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_branch
-    assign previous[b] = estimate_capture[b][32 * stage_bin[STAGE_PREVIOUS][0] +: 32];
+  for (genvar b = 0; b < PATHS; b++) begin : g_branch
+    assign previous[b] = estimate_capture[2'(b) | {stage_half[STAGE_PREVIOUS], 1'b0}][32 * stage_bin[STAGE_PREVIOUS][0] +: 32];
 
     fde_weight_estimate u_estimate (
       .clk(weight_clk),
@@ -325,14 +372,29 @@ module fde_weight
     end
   end
 
+  // at one lane the halves alternate along the delay line, branches 2 and 3 in its even stages
+  if (NARROW) begin : g_estimate_narrow
+    for (genvar b = 0; b < 2; b++) begin : g_pair
+      assign estimate_wdata[b] = {estimate_delay[1][b], estimate_delay[3][b]};
+      assign estimate_wdata[b + 2] = {estimate_delay[0][b], estimate_delay[2][b]};
+    end
+  end else begin : g_estimate_whole
+    for (genvar b = 0; b < 4; b++) begin : g_branch
+      assign estimate_wdata[b] = {estimate_delay[0][b], estimate_delay[1][b]};
+    end
+  end
+
   // reciprocal of E
   logic [34:0] energy;
   logic [16:0] recip;
   logic [5:0]  exponent;
 
-  fde_weight_energy u_energy (
+  fde_weight_energy #(
+    .BRANCHES(PATHS)
+  ) u_energy (
     .clk(weight_clk),
     .estimate(estimate),
+    .second(stage_half[STAGE_ESTIMATE]),
     .sigma2(sigma2),
     .energy(energy)
   );
@@ -345,11 +407,12 @@ module fde_weight
   );
 
   // weights
-  logic [3:0][31:0] weight;
-  logic [3:0][31:0] weight_delay [1:3];
-  logic [3:2][31:0] weight_last;
+  localparam int WEIGHT_DELAYS = NARROW ? 6 : 3;
 
-  for (genvar b = 0; b < 4; b++) begin : g_scale
+  logic [PATHS-1:0][31:0] weight;
+  logic [PATHS-1:0][31:0] weight_delay [1:WEIGHT_DELAYS];
+
+  for (genvar b = 0; b < PATHS; b++) begin : g_scale
     fde_weight_scale u_scale (
       .clk(weight_clk),
       .estimate(estimate_delay[STAGE_RECIP-STAGE_ESTIMATE-1][b]),
@@ -361,9 +424,9 @@ module fde_weight
 
   always_ff @(posedge weight_clk) begin
     weight_delay[1] <= weight;
-    weight_delay[2] <= weight_delay[1];
-    weight_delay[3] <= weight_delay[2];
-    weight_last <= weight_delay[3][3:2];
+    for (int s = 2; s <= WEIGHT_DELAYS; s++) begin
+      weight_delay[s] <= weight_delay[s - 1];
+    end
   end
 
   // weight words: branches 0 and 1 as bin 3 leaves the engine, branches 2 and 3 a cycle later
@@ -372,7 +435,8 @@ module fde_weight
   logic       weight_write_next;
   logic [6:0] weight_word;
 
-  assign weight_write_next = stage_valid[STAGE_WEIGHT-1] && stage_bin[STAGE_WEIGHT-1] == 2'd3;
+  assign weight_write_next = stage_valid[STAGE_WEIGHT-1] && stage_bin[STAGE_WEIGHT-1] == 2'd3
+                          && !stage_half[STAGE_WEIGHT-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -417,12 +481,31 @@ module fde_weight
       end else begin
         weight_addr[k] = {cb_weight_branch[1], cb_weight_word};
       end
-      if (weight_write_high) begin
-        weight_wdata[k] = {weight_delay[1][k % 2 + 2], weight_delay[2][k % 2 + 2],
-                           weight_delay[3][k % 2 + 2], weight_last[k % 2 + 2]};
-      end else begin
-        weight_wdata[k] = {weight[k % 2], weight_delay[1][k % 2], weight_delay[2][k % 2],
-                           weight_delay[3][k % 2]};
+    end
+  end
+
+  // at one lane the four bins of a branch leave two cycles apart, and both words take the same taps
+  if (NARROW) begin : g_weight_narrow
+    for (genvar k = 0; k < 4; k++) begin : g_macro
+      assign weight_wdata[k] = {weight[k % 2], weight_delay[2][k % 2], weight_delay[4][k % 2],
+                                weight_delay[6][k % 2]};
+    end
+  end else begin : g_weight_whole
+    logic [3:2][31:0] weight_last;
+
+    always_ff @(posedge weight_clk) begin
+      weight_last <= weight_delay[3][3:2];
+    end
+
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        if (weight_write_high) begin
+          weight_wdata[k] = {weight_delay[1][k % 2 + 2], weight_delay[2][k % 2 + 2],
+                             weight_delay[3][k % 2 + 2], weight_last[k % 2 + 2]};
+        end else begin
+          weight_wdata[k] = {weight[k % 2], weight_delay[1][k % 2], weight_delay[2][k % 2],
+                             weight_delay[3][k % 2]};
+        end
       end
     end
   end
@@ -559,7 +642,7 @@ module fde_weight
     .ce(estimate_ce[0]),
     .we(estimate_write),
     .addr(estimate_addr[0]),
-    .wdata({estimate_delay[0][0], estimate_delay[1][0]}),
+    .wdata(estimate_wdata[0]),
     .rdata(estimate_rdata[0])
   );
 
@@ -568,7 +651,7 @@ module fde_weight
     .ce(estimate_ce[1]),
     .we(estimate_write),
     .addr(estimate_addr[1]),
-    .wdata({estimate_delay[0][1], estimate_delay[1][1]}),
+    .wdata(estimate_wdata[1]),
     .rdata(estimate_rdata[1])
   );
 
@@ -577,7 +660,7 @@ module fde_weight
     .ce(estimate_ce[2]),
     .we(estimate_write),
     .addr(estimate_addr[2]),
-    .wdata({estimate_delay[0][2], estimate_delay[1][2]}),
+    .wdata(estimate_wdata[2]),
     .rdata(estimate_rdata[2])
   );
 
@@ -586,7 +669,7 @@ module fde_weight
     .ce(estimate_ce[3]),
     .we(estimate_write),
     .addr(estimate_addr[3]),
-    .wdata({estimate_delay[0][3], estimate_delay[1][3]}),
+    .wdata(estimate_wdata[3]),
     .rdata(estimate_rdata[3])
   );
 
@@ -604,5 +687,15 @@ module fde_weight
 
   a_start_idle: assert property (@(posedge clk) disable iff (rst)
     wp_start |-> !busy);
+
+  // a core access to the pilot reference then waits at most one cycle for the macro
+  a_reference_spaced: assert property (@(posedge clk) disable iff (rst)
+    pass_reference_read |=> !pass_reference_read);
+
+  if (NARROW) begin : g_check_narrow
+    a_recip_held: assert property (@(posedge clk) disable iff (rst)
+      stage_valid[STAGE_RECIP] && stage_half[STAGE_RECIP] |-> stage_valid[STAGE_RECIP+1] && !stage_half[STAGE_RECIP+1]
+                                                           && recip == $past(recip) && exponent == $past(exponent));
+  end
 
 endmodule

@@ -147,6 +147,9 @@ module freq_units_tb;
     .inv_data(inv_data)
   );
 
+  // a combine must be done within 512 bins and a 64-cycle pipeline of its start, two cycles a bin at one lane
+  localparam int COMBINE_BUDGET = (LANES == 1 ? 1024 : 512) + 64;
+
   // results, optionally written out for an outside model
   int passed = 0;
   int failed = 0;
@@ -357,6 +360,18 @@ module freq_units_tb;
   // one weight pass on a block already in the store; also updates the expected state
   int pass_cycles;
   int pass_end;
+  int last_grant;
+  int last_weight_write;
+  int reference_in_pass [int];
+
+  always @(posedge clk) begin
+    if (|wp_spec_grant) begin
+      last_grant <= now;
+    end
+    if (|weight_busy) begin
+      last_weight_write <= now;
+    end
+  end
 
   task automatic run_pass(input int block, input logic bank, input logic wbank, input logic fresh,
                           input int avg_shift, input longint sigma2, input int start_at);
@@ -377,7 +392,8 @@ module freq_units_tb;
       int w [4];
       for (int b = 0; b < 4; b++) begin
         int hn;
-        hn = model_hn(spectra[block][b][n], reference[bitrev9(n)]);
+        hn = model_hn(spectra[block][b][n], reference_in_pass.exists(bitrev9(n)) ? reference_in_pass[bitrev9(n)]
+                                                                                  : reference[bitrev9(n)]);
         estimate[b][n] = fresh ? hn : model_average(estimate[b][n], hn, avg_shift);
         h[b] = estimate[b][n];
       end
@@ -389,8 +405,12 @@ module freq_units_tb;
     while (!wp_done) @(posedge clk);
     pass_cycles = now - started;
     pass_end = now;
-    $display("pass of block %0d: %0d cycles from start to done", block, pass_cycles);
+    $display("pass of block %0d: %0d cycles from start to done, %0d from the last spectra read to the last weight write",
+             block, pass_cycles, last_weight_write - last_grant);
     if (dump != 0) begin
+      foreach (reference_in_pass[k]) begin
+        $fdisplay(dump, "pass_reference %0d %0d", k, 32'(reference_in_pass[k]));
+      end
       $fdisplay(dump, "pass %0d %0d %0d %0d %0d", block, wbank, fresh, avg_shift, sigma2);
     end
   endtask
@@ -471,20 +491,37 @@ module freq_units_tb;
 
   // accesses to the pilot reference during the pass, and an estimate read that must wait
   int access_log [$];
+  int access_idle [2];
+  int access_longest [2];
+
+  // a bin at lane position 4 is read as the pass starts, one at position 500 late in the pass
+  int changed_early;
+  int changed_late;
+  int changed_value [2];
 
   task automatic access_during_pass();
     int rdata;
+    int asked;
+    access_longest = '{0, 0};
     for (int i = 0; i < 12; i++) begin
       int k;
       logic [3:0] strobe;
       k = $urandom_range(0, 511);
       strobe = 4'($urandom_range(0, 15));
+      asked = now;
       access(1'b0, 1'b0, k, 0, 4'h0, rdata);
+      access_longest[0] = now - asked > access_longest[0] ? now - asked : access_longest[0];
       check($sformatf("reference read %0d", k), rdata, reference[k]);
       // writing back the same bytes leaves the pass undisturbed
+      asked = now;
       access(1'b1, 1'b0, k, reference[k], strobe, rdata);
+      access_longest[1] = now - asked > access_longest[1] ? now - asked : access_longest[1];
     end
+    access(1'b1, 1'b0, changed_late, changed_value[1], 4'hf, rdata);
+    access(1'b1, 1'b0, changed_early, changed_value[0], 4'hf, rdata);
+    asked = now;
     access(1'b0, 1'b1, 512 + 291, 0, 4'h0, rdata);
+    access_log.push_back(asked);
     access_log.push_back(now);
     access_log.push_back(rdata);
   endtask
@@ -563,7 +600,23 @@ module freq_units_tb;
       check($sformatf("reference %0d", k), rdata, reference[k]);
     end
 
-    // first pilot takes Hn outright
+    // access times to the pilot reference while no pass runs
+    for (int write = 0; write < 2; write++) begin
+      int asked;
+      asked = now;
+      access(1'(write), 1'b0, 3, reference[3], 4'hf, rdata);
+      access_idle[write] = now - asked;
+    end
+    $display("pilot reference read and write while idle: %0d and %0d cycles from request to acknowledge",
+             access_idle[0], access_idle[1]);
+
+    // first pilot takes Hn outright; two reference words change during it, one before the pass
+    // reads it and one after
+    changed_early = bitrev9(4);
+    changed_late = bitrev9(500);
+    changed_value[0] = random_sample();
+    changed_value[1] = random_sample();
+    reference_in_pass[changed_late] = changed_value[1];
     at = now + 20;
     tail = send_block(0, 1'b0, 1'b1, at);
     fork
@@ -574,8 +627,25 @@ module freq_units_tb;
       end
     join
     check_pass(1'b0);
-    check("estimate read waited for the pass", access_log[0] >= pass_end, 1);
-    check("estimate read", access_log[1], estimate[1][bitrev9(291)]);
+    $display("pilot reference read and write during a pass: at most %0d and %0d cycles from request to acknowledge",
+             access_longest[0], access_longest[1]);
+    // the pass leaves the macro free at least every other cycle
+    check("reference read wait during the pass", access_longest[0] <= access_idle[0] + 1, 1);
+    check("reference write wait during the pass", access_longest[1] <= access_idle[1] + 2, 1);
+    $display("estimate read during a pass: %0d cycles from request to acknowledge", access_log[1] - access_log[0]);
+    check("estimate read waited for the pass", access_log[1] >= pass_end, 1);
+    check("estimate read", access_log[2], estimate[1][bitrev9(291)]);
+    reference_in_pass.delete();
+    reference[changed_early] = changed_value[0];
+    reference[changed_late] = changed_value[1];
+    if (dump != 0) begin
+      $fdisplay(dump, "reference %0d %0d", changed_early, 32'(changed_value[0]));
+      $fdisplay(dump, "reference %0d %0d", changed_late, 32'(changed_value[1]));
+    end
+    access(1'b0, 1'b0, changed_early, 0, 4'h0, rdata);
+    check("reference written during the pass", rdata, changed_value[0]);
+    access(1'b0, 1'b0, changed_late, 0, 4'h0, rdata);
+    check("reference written during the pass", rdata, changed_value[1]);
 
     // second pilot averages
     at = now + 100;
@@ -615,6 +685,7 @@ module freq_units_tb;
     end
     while (!cb_done) @(posedge clk);
     $display("combine: %0d cycles from start to done", now - combine_started);
+    check("combine length", now - combine_started <= COMBINE_BUDGET, 1);
 
     // block 3 combines with bank 0 into slot 1 while slot 0 is read
     while (now < tail + 512 + 8) @(posedge clk);
@@ -622,10 +693,15 @@ module freq_units_tb;
     cb_wbank = 1'b0;
     cb_slot = 1'b1;
     fork
-      pulse(cb_start);
+      begin
+        pulse(cb_start);
+        combine_started = now;
+      end
       read_inverse(1'b0, 2, 1'b1);
     join
     while (!cb_done) @(posedge clk);
+    $display("combine beside an inverse read: %0d cycles from start to done", now - combine_started);
+    check("combine length beside an inverse read", now - combine_started <= COMBINE_BUDGET, 1);
     read_inverse(1'b1, 3, 1'b0);
 
     // a pass and a combine on the same spectra bank: the combine waits for its slots

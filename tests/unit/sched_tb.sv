@@ -220,9 +220,12 @@ module sched_tb;
     tag_t tag;
   } lane_word_t;
 
+  // the weight pass and the combine take two cycles a bin at one lane
+  localparam int READ_CYCLES = LANES == 1 ? 1024 : 512;
+
   int         lane_delay = 552;
-  int         wp_time = 560;
-  int         cb_time = 552;
+  int         wp_time = READ_CYCLES + 48;
+  int         cb_time = READ_CYCLES + 40;
   lane_word_t lane_ring [LANES][RING];
   int         lane_ptr = 0;
   lane_word_t lane_out [LANES];
@@ -880,8 +883,8 @@ module sched_tb;
       end
       "tight": begin
         lane_delay = 512;
-        cb_time = 516;
-        wp_time = 524;
+        cb_time = READ_CYCLES + 4;
+        wp_time = READ_CYCLES + 12;
         stream(FRAME + 2000);
         irregular = 1;
         stream(3000);
