@@ -86,7 +86,10 @@
    "+test=sof",
    "+test=stall",
    "+test=settings",
-   "+test=window"
+   "+test=window",
+   "+test=timeout_data",
+   "+test=timeout_pilot",
+   "+test=pass_access"
   ],
   "timescale": "1ns/1ps"
  },

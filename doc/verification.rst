@@ -181,103 +181,202 @@ Runs
 Each run is selected by ``+test=NAME``. The last column names the findings of the design
 review (Parsnip-FDE design review) that the run covers.
 
-==============  =======================================================  ==========
-run             drives and checks                                        findings
-==============  =======================================================  ==========
-``workload``    the ``main`` stream at the rated rate with three         R1, R2, R5
-                pilots and ``sym_ready`` high. Every symbol, every
-                counter and the three figures
-``startup``     register defaults after power-up, unmapped addresses,    R4, R11
-                byte strobes, the whole pilot reference written and
-                read back, a register read presented with a pilot
-                reference write after a read and after a write, a
-                commit that waits for the first ``br_sof``. No
-                output before block 2 of the first frame. All 2048
-                estimates read back after the first pilot
-``core_reset``  a core reset of 150 samples in mid-frame, with           R4
-                accesses during it (``STATUS``, SLVERR on the pilot
-                reference and estimates, a refused write) and a
-                sample, a read and a write in its first cycle after.
-                The changed channel is learned from the next pilot
-                and ``RESET_DROPS`` is 150 or 151
-``axi_reset``   an AXI reset in mid-traffic with non-default             R7
-                settings, a read and a write in its first cycle
-                after, registers at their defaults, then a pending
-                commit dropped by a second AXI reset. Every symbol
-                under the settings taken before
-``slow``        0.25 samples a cycle for a frame, then random gaps       R2
-                of 2 to 7 cycles, input stopping in mid-block. The
-                last blocks come out by the flush
-``sof``         an early ``br_sof`` 6 blocks and 100 samples into a      R3
-                frame, 1200-cycle blocks (every other one dropped),
-                a frame lost to a missing ``br_sof`` and a late
-                one. ``DROP_EARLY`` is 4, ``SOF_ERRORS`` is 2 and
-                ``STATUS`` shows the lost frame
-``stall``       ``sym_ready`` low for 1, 2 and 10 block periods,         R6
-                then a random 50% pattern at the rated rate. No loss
-                at 1 period, and every block that comes out is whole
-                and right
-``settings``    commits about one cycle before and after a block         R7
-                boundary, an order change while ``sym_ready`` holds a
-                block in the predictor, enable off for four blocks
-                and back on. The next pilot takes Hn outright
-``window``      two core resets released 128 and 127 samples before      R4
-                a ``br_sof``. The first pilot is accepted and its
-                frame comes out, the second is dropped, its frame
-                stays silent with empty weight banks, and
-                ``DROP_WINDOW`` is 1
-==============  =======================================================  ==========
+=================  =======================================================  ==========
+run                drives and checks                                        findings
+=================  =======================================================  ==========
+``workload``       the ``main`` stream at the rated rate with three         R1, R2, R5
+                   pilots and ``sym_ready`` high. Every symbol, every
+                   counter and the three figures
+``startup``        register defaults after power-up, unmapped addresses,    R4, R11
+                   byte strobes, the whole pilot reference written and
+                   read back, a register read presented with a pilot
+                   reference write after a read and after a write, a
+                   commit that waits for the first ``br_sof``. No
+                   output before block 2 of the first frame. All 2048
+                   estimates read back after the first pilot
+``core_reset``     a core reset of 150 samples in mid-frame, with           R4
+                   accesses during it (``STATUS``, SLVERR on the pilot
+                   reference and estimates, a refused write) and a
+                   sample, a read and a write in its first cycle after.
+                   The changed channel is learned from the next pilot
+                   and ``RESET_DROPS`` is 150 or 151
+``axi_reset``      an AXI reset in mid-traffic with non-default             R7
+                   settings, a read and a write in its first cycle
+                   after, registers at their defaults, then a pending
+                   commit dropped by a second AXI reset. Every symbol
+                   under the settings taken before
+``slow``           0.25 samples a cycle for a frame, then random gaps       R2
+                   of 2 to 7 cycles, input stopping in mid-block. The
+                   last blocks come out by the flush
+``sof``            an early ``br_sof`` 6 blocks and 100 samples into a      R3
+                   frame, 1200-cycle blocks (every other one dropped),
+                   a frame lost to a missing ``br_sof`` and a late
+                   one. ``DROP_EARLY`` is 4, ``SOF_ERRORS`` is 2 and
+                   ``STATUS`` shows the lost frame
+``stall``          ``sym_ready`` low for 1, 2 and 10 block periods,         R6
+                   then a random 50% pattern at the rated rate. No loss
+                   at 1 period, and every block that comes out is whole
+                   and right
+``settings``       commits about one cycle before and after a block         R7
+                   boundary, an order change while ``sym_ready`` holds a
+                   block in the predictor, enable off for four blocks
+                   and back on. The next pilot takes Hn outright
+``window``         two core resets released 128 and 127 samples before      R4
+                   a ``br_sof``. The first pilot is accepted and its
+                   frame comes out, the second is dropped, its frame
+                   stays silent with empty weight banks, and
+                   ``DROP_WINDOW`` is 1
+``timeout_data``   the ``main`` stream at the rated rate, with block 5 of       A1, R11-6
+                   the first frame held back so that it completes one
+                   cycle after the scheduler's time-out. Every symbol
+                   and counter
+``timeout_pilot``  the ``change`` stream, with the pilot of the second          A2, R11-1
+                   frame completing one cycle after the time-out. Its
+                   weights, learned on the changed channel, combine
+                   blocks 2 to 5 of that frame. Every symbol and
+                   counter
+``pass_access``    the ``frames`` stream, with pilot reference writes and       A5
+                   estimate reads while the weight passes run (at one
+                   lane). Every read, the written bins read back, and
+                   the second pilot's weights made from them
+=================  =======================================================  ==========
 
-Finding R1 is also covered by the RTL assertions on the combined spectrum. The nine runs take
-8.0 s together in Verilator at one lane, after a build of about 40 s.
+Finding R1 is also covered by the RTL assertions on the combined spectrum. The twelve runs
+take about 7 s together at one lane in the lane-count build, which also carries the checkers
+of Other lane counts.
+
+The scheduler times out in the cycle in which its count of cycles since the last acceptance
+reaches ``5120 / LANES`` while no block is accepted (``timed_out`` in ``fde_sched``). The
+count reads 1 in the cycle after an acceptance, and a block is accepted in the cycle after
+the clock edge that registers its last sample. A block is therefore accepted one cycle after
+the time-out when its last sample comes ``5120 / LANES + 1`` cycles after that of the block
+before it. The generator places it there at every lane count and stops if it cannot, and a
+probe in the lane-count build prints the acceptance and its distance from the time-out. The
+sender's phase must leave the three lane counts a common pace for the late block, so
+``timeout_pilot`` starts with one sample 64 cycles slower. At the time-out the scheduler
+queues every owed inverse whose combine is done (both at one and two lanes, the older one at
+three), and the late block's forward transforms wait behind them.
+
+In ``pass_access`` the accesses start 2370 cycles after the last sample of each pilot, about
+250 cycles into the weight pass at one lane and after the pass at two and three lanes. The
+four writes turn ``R(k)`` by 90 degrees at bins 0, 256, 128 and 384, which lie in the two
+words of the reference that a pass reads first, so they do not reach the pass in progress.
+The first frame is therefore combined with weights from the old reference and the second
+pilot uses the new one, and the generator checks that the writes change every symbol of
+blocks 2 to 4 of the second frame and none of the first. An estimate read made during a
+pass waits for the pass to end and returns the new estimate, which the second pass shows
+for an averaged estimate. A write that does reach the pass in progress is checked by the
+unit bench of the frequency-domain units, where a bin read after the write takes the new
+reference and a bin read before it the old one.
 
 Other lane counts
 -----------------
 
 ``tests/lanes/run_lanes.sh`` builds the bench in Verilator with ``FDE_LANES`` at 1, 2 and 3
-(or the counts given as arguments) and runs every run of the design's list. It ends with the
-line ``N passed, M failed`` and exits non-zero on a failure. Output goes to ``build/lanes``
-unless ``LANES_BUILD`` names another directory, and ``LANES_JOBS`` sets the build threads (3).
+(or the counts given as arguments) and runs every run of the design's list. Output goes to
+``build/lanes`` unless ``LANES_BUILD`` names another directory, and ``LANES_JOBS`` sets the
+build threads (3). For each lane count the script prints the largest pilot-to-weights figure
+and the smallest combine margins, and it ends with the line ``N passed, M failed`` and exits
+non-zero on a failure.
 
-=====  ==============  ============  ========================  ==============
-lanes  runs passed     block_cycles  pilot_weights_cycles      run time (s)
-=====  ==============  ============  ========================  ==============
-1      9 of 9          2560          2660 (limit 5120)         8.0
-2      9 of 9          1280          1891 (limit 2560)         5.2
-3      9 of 9          853           1636 (limit 1706)         5.2
-=====  ==============  ============  ========================  ==============
+=====  ===========  ============  ========================  ============
+lanes  runs passed  block_cycles  pilot_weights_cycles      run time (s)
+=====  ===========  ============  ========================  ============
+1      12 of 12     2560          3172 (limit 5120)         7
+2      10 of 12     1280          1891 (limit 2560)         6
+3      12 of 12     853           1636 (limit 1706)         6
+=====  ===========  ============  ========================  ============
 
-The one-lane row is from the sign-off bench. Finding R5 is covered by the three-lane row.
+``block_cycles`` and ``pilot_weights_cycles`` are the bench's figures of ``workload``. Finding
+R5 is covered by the three-lane row. The whole set takes about 85 s with the three builds on
+three threads each.
 
-These builds also compile ``tests/lanes/fde_lanes_bind.sv``, which binds two checkers into
-the RTL. They name signals inside the units, so they are kept out of the sign-off benches and
-are not run on netlists.
+These builds also compile ``tests/lanes/fde_lanes_bind.sv``, which binds four checkers and
+two probes into the RTL. They are kept out of the sign-off benches and are not run on
+netlists. The pilot and combine checkers and the probes see only unit ports, macro pins and
+scheduler signals, so they do not depend on the pipelines inside the weight engine and the
+combiner, whose width depends on the lane count.
 
 * ``fde_sched_hold_check`` in ``fde_sched`` fails if the spectra bank hold is ever reached:
   a branch-0 forward at the head of the queue, with a lane free and its bank not owned,
   whose bank has been read for fewer than ``HOLD`` cycles.
 * ``fde_spec_conflict_check`` in ``fde_spec_store`` fails if a lane writes either macro of
   the bank that the combine reads in the same cycle.
+* ``fde_pilot_check`` in ``fde`` times every pilot block from the clock edge that takes its
+  last sample at the ports (the 384th sample from a ``br_sof``) to the edge that writes the
+  last of the 512 words of its weight bank into ``u_weight.u_sram_wt_*``. A weight pass
+  belongs to the last pilot block seen at the ports before it starts. The check fails if
+  the figure exceeds ``2 * 2560 / LANES`` cycles, or if ``PILOT_LAST`` and ``PILOT_MAX``
+  do not show it 8 cycles later. Both measure the same interval and must agree to the cycle.
+* ``fde_combine_margin_check`` in ``fde`` prints a ``COMBINE`` line for every combine with
+  two margins and fails on a negative one. The margin to the inverse is the smallest time
+  from the combine's write of a word of the combined spectrum (``u_combine.u_sram``) to the
+  read of that word by the inverse of the same slot, less one cycle. The margin to the next
+  lane write is the time from the combine's last read of its spectra bank to the first write
+  of the next block into either macro of that bank, less one cycle, so the whole bank must
+  be read first.
+* ``fde_timeout_probe`` in ``fde_sched`` prints every acceptance that follows a time-out,
+  with its distance from it, and ``fde_pass_access_probe`` in ``fde`` every pilot reference
+  or estimate access made during a weight pass. The script requires an acceptance one cycle
+  after the time-out in both time-out runs at every lane count, and in ``pass_access`` at
+  one lane four writes after the pass read their word and two estimate reads inside a pass.
 
-Each prints a ``MARGIN`` line at the end of a run, and the script fails a run that lacks
-either line. The table holds the smallest margin over the nine runs.
+Each checker prints a ``MARGIN`` line at the end of a run, and the script fails a run that
+lacks any of the four, prints ``CHECK FAIL`` or stops on an assertion. The table holds the
+smallest margins and the largest pilot figure over the runs that pass.
 
-=====  ===============================  ====================  ===============================
-lanes  closest branch-0 forward after   forwards issued       closest lane write after a
-       its bank's reader started        while the bank is     combine read of its bank
-                                        read (workload)
-=====  ===============================  ====================  ===============================
-1      2523 cycles (hold 61)            0 of 43               2564 cycles
-2      731                              0 of 43               772
-3      133                              40 of 43              174
-=====  ===============================  ====================  ===============================
+=====  ============  ===========  ============  ==========  ==========  ===============
+lanes  closest       forwards     closest lane  combine     combine     pilot to
+       branch-0      issued       write after   margin to   margin to   weights
+       forward       while the    a combine     the         the next    (limit)
+       after its     bank is      read of its   inverse     lane write
+       bank's        read         bank
+       reader        (workload)
+       started
+=====  ============  ===========  ============  ==========  ==========  ===============
+1      1500 cycles   0 of 43      1030          2130        1029        4194 (5120)
+2      731           0 of 43      772           850         771         1892 (2560)
+3      133           40 of 43     174           252         173         1663 (1706)
+=====  ============  ===========  ============  ==========  ==========  ===============
 
-The 27 runs pass, in 173 s with the three builds on one thread each. Both checks were seen to
-fail on a fault planted in a copy of the RTL, in the three-lane ``workload`` run: with
-``HOLD`` set to 255 the hold check fails at a forward held back 133 cycles after its reader
-started, and with the combine sent to the other spectra bank (``cb_bank`` loaded with the
-inverted pick) the conflict check fails at the first lane write into the bank being read.
-At one lane the second fault only corrupts the output.
+At one lane the largest pilot figure and the smallest margin to the next lane write come
+from the time-out runs (``timeout_pilot`` and ``timeout_data``), against 4199 and 961
+cycles that the specification derives with q at its budget of 64 (Schedule at one lane).
+
+Two runs fail at two lanes and stay in the set. In ``timeout_pilot`` the time-out queues
+both owed inverses ahead of the pilot's forward transforms. The second inverse waits about
+512 cycles for the read port of the combined spectrum and, at the head of the queue, keeps
+the pilot's transforms from a free lane. The pilot's last weight word is therefore written
+2658 cycles after its last sample, beyond two block periods (2560). The bench fails on
+``PILOT_MAX`` and the pilot check on its own figure, while every symbol is right. At three
+lanes only the older inverse is queued and the figure stays at 1636. In ``timeout_data`` the
+hold check fails, because after the time-out a branch-0 forward waits for the bank hold up
+to 60 cycles after the combine of its bank started. With the check's errors allowed the run
+passes with 101 cycles to the next lane write, and in a copy of the RTL without the hold it
+still passes, with 41 cycles. Both were measured on the RTL before the narrowing, which
+leaves two and three lanes unchanged.
+
+Every check was seen to fail on a fault planted in a copy of the RTL or of the case files,
+before the narrowing. In the two combine faults the RTL assertions on the spectra banks fire
+first, so those runs were made with ``+verilator+error+limit+100000``.
+
+=====================================  =====  =============  ================================
+fault                                  lanes  run            failure
+=====================================  =====  =============  ================================
+pilot timer starting at 4              1      workload       ``PILOT_LAST`` 2663 against
+                                                             2660 at the ports, with the
+                                                             bench passing
+weight pass started 1500 cycles late   1      timeout_pilot  5182 cycles, above 5120
+combine started 200 cycles late        3      workload       a lane writes the bank after
+                                                             486 of 512 reads, margin -27
+combine started 300 cycles late and    3      workload       the inverse reads word 156
+reported done on time                                        before it is written, margin
+                                                             -47
+late block one cycle later             1      timeout_data   no acceptance one cycle after
+                                                             the time-out
+accesses 1000 cycles later             1      pass_access    no write inside the pass
+pilot check without its MARGIN line    1      workload       three MARGIN lines
+=====================================  =====  =============  ================================
 
 Clock gating
 ------------
@@ -327,7 +426,9 @@ The figures are from a Verilator build at one lane. Every run gives 14 output bl
 ``sym_last`` on each 384th symbol, and the three runs also pass at three lanes. With the
 lane's clock enable stuck at 1 in a copy of the RTL, every run fails at the first idle
 check, the lane gate still passing edges 256 cycles after the reset, and again at the busy
-rule (65,877 edges against 51,364 in ``rated``).
+rule (65,877 edges against 51,364 in ``rated``). With the clock gate cell of
+``fde_clock_gate`` renamed in a copy of the RTL, ``rated`` fails at cycle 277 with "no clock
+gate monitor was bound, nothing is checked".
 
 Mutants
 -------
@@ -382,8 +483,10 @@ dcb5d89). The whole run of the closed layout (S13, commit 7174a1a) was made befo
 gating bench was added and gives the design bench's 28 of 30 and 17 of 20. The lane clock enable
 (mutant 25) is caught by the ``rated`` run of the gating bench. The design's own bench alone
 catches 28 of 30 and 17 of 20. Mutants 1, 91, 100 and 90 survive as before. They cannot be
-reached at the ports, and the hold and bank-conflict checks of the lane-count runs show that
-the conditions they change never arise at one, two or three lanes (Other lane counts).
+reached at the ports. The hold and bank-conflict checks of the lane-count runs show that the
+conditions they change never arise at one and three lanes. At two lanes the hold is reached
+after a time-out (``timeout_data``), and a copy of the RTL without the hold gives the same
+output there (Other lane counts).
 
 The three changes were also written together into a copy of the RTL (no hold, the odd macro read
 with every combine read, every lane clock running), and all nine runs pass with them at one, two
@@ -428,8 +531,7 @@ What is not checked
 
 * The latencies. Output timing is judged only through the ``block_cycles`` and
   ``pilot_weights_cycles`` figures and the limit on ``PILOT_MAX``.
-* Accesses to the pilot reference or the estimates during a weight pass, and writes to
-  read-only registers.
+* Writes to read-only registers.
 * Whether the sample in the first cycle after a core reset is dropped, the value of ``STATUS``
   and ``CTRL`` in the first cycles after a reset, and the estimates before any pilot.
 * Which blocks are lost at a core reset while in flight. Blocks that come out must still be

@@ -13,8 +13,39 @@ mapfile -t runs < <(design "'\n'.join(d['bench']['plusargs'])")
 
 out=${LANES_BUILD:-$root/build/lanes}
 jobs=${LANES_JOBS:-3}
+margins=4
 passed=0
 failed=0
+summary=()
+
+# lines that a run must print at a lane count, as "count pattern". The time-out runs place
+# their late block one cycle after the time-out at every lane count, and the accesses of
+# pass_access fall into the weight pass at one lane only.
+probes_for() {
+  case "$1 $2" in
+    "timeout_data "*) echo "1 ^PROBE time-out .* data block accepted at cycle [0-9]*, 1 after the time-out$" ;;
+    "timeout_pilot "*) echo "1 ^PROBE time-out .* pilot block accepted at cycle [0-9]*, 1 after the time-out$" ;;
+    "pass_access 1")
+      echo "4 ^PROBE pass access: pilot reference write .* cycles after the pass read its word$"
+      echo "2 ^PROBE pass access: estimate read .* cycles into the weight pass"
+      ;;
+  esac
+}
+
+probes_seen() {
+  local log=$1 count pattern
+  while read -r count pattern; do
+    [ -n "$pattern" ] || continue
+    if [ "$(grep -c -- "$pattern" "$log")" -ne "$count" ]; then
+      echo "    expected $count lines matching: $pattern"
+      return 1
+    fi
+  done
+}
+
+figure() {
+  sed -n "s/^MARGIN $2.* $3 \(-\{0,1\}[0-9][0-9]*\) cycles.*/\1/p" "$1"
+}
 
 for lanes in ${@:-1 2 3}; do
   case $lanes in
@@ -23,8 +54,14 @@ for lanes in ${@:-1 2 3}; do
   esac
   dir=$out/lanes$lanes
   mkdir -p "$dir"
+  pilot_most=-1
+  pilot_run=
+  inverse_least=
+  inverse_run=
+  lane_least=
+  lane_run=
 
-  # the bind file adds the hold and bank-conflict checkers to the scheduler and spectra store
+  # the bind file adds the hold, bank-conflict, pilot and combine checkers and the probes
   verilator --binary --timing --assert -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module fde_tb -Mdir "$dir/obj" -o fde_tb +define+FDE_LANES=$lanes \
     tests/models/ICGx1_ASAP7_75t_L.v rtl/macros/*.v $files tests/lanes/fde_lanes_bind.sv > "$dir/build.log" 2>&1 \
@@ -37,17 +74,42 @@ for lanes in ${@:-1 2 3}; do
     # shellcheck disable=SC2086
     if timeout 300 "$dir/obj/fde_tb" $run +period_ns=$period > "$log" 2>&1 \
       && grep -qx "BENCH PASS" "$log" \
-      && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log" \
-      && [ "$(grep -c "^MARGIN" "$log")" -eq 2 ]; then
+      && ! grep -q "BENCH FAIL\|CHECK FAIL\|%Error\|Assertion failed" "$log" \
+      && [ "$(grep -c "^MARGIN" "$log")" -eq "$margins" ] \
+      && probes_for "$name" "$lanes" | probes_seen "$log"; then
       passed=$((passed + 1))
       echo "lanes $lanes $name: pass, $(($(date +%s) - start)) s"
-      grep "^MARGIN" "$log" | sed "s/^/  /"
     else
       failed=$((failed + 1))
       echo "lanes $lanes $name: FAIL (see $log)"
     fi
+    grep "^MARGIN\|^PROBE" "$log" | sed "s/^/  /" || true
+
+    most=$(figure "$log" pilot largest)
+    if [ -n "$most" ] && [ "$most" -gt "$pilot_most" ]; then
+      pilot_most=$most
+      pilot_run=$name
+    fi
+    least=$(figure "$log" combine "to the inverse")
+    if [ -n "$least" ] && { [ -z "$inverse_least" ] || [ "$least" -lt "$inverse_least" ]; }; then
+      inverse_least=$least
+      inverse_run=$name
+    fi
+    least=$(figure "$log" combine "to the next lane write")
+    if [ -n "$least" ] && { [ -z "$lane_least" ] || [ "$least" -lt "$lane_least" ]; }; then
+      lane_least=$least
+      lane_run=$name
+    fi
   done
+
+  if [ -n "$pilot_run" ]; then
+    pilot_text="at most $pilot_most cycles ($pilot_run, limit $((5120 / lanes)))"
+  else
+    pilot_text="not measured"
+  fi
+  summary+=("lanes $lanes: pilot to weights $pilot_text, combine margins at least ${inverse_least:-none} cycles to the inverse (${inverse_run:-none}) and ${lane_least:-none} to the next lane write (${lane_run:-none})")
 done
 
+printf '%s\n' "${summary[@]}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
