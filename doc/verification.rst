@@ -299,7 +299,8 @@ combiner, whose width depends on the lane count.
 
 * ``fde_sched_hold_check`` in ``fde_sched`` fails if the spectra bank hold is ever reached:
   a branch-0 forward at the head of the queue, with a lane free and its bank not owned,
-  whose bank has been read for fewer than ``HOLD`` cycles.
+  whose bank has been read for fewer than ``HOLD`` cycles. It also fails if such a forward
+  is ever kept waiting because the forwards of another block still own its bank.
 * ``fde_spec_conflict_check`` in ``fde_spec_store`` fails if a lane writes either macro of
   the bank that the combine reads in the same cycle.
 * ``fde_pilot_check`` in ``fde`` times every pilot block from the clock edge that takes its
@@ -350,8 +351,9 @@ the pilot's transforms from a free lane. The pilot's last weight word is therefo
 2658 cycles after its last sample, beyond two block periods (2560). The bench fails on
 ``PILOT_MAX`` and the pilot check on its own figure, while every symbol is right. At three
 lanes only the older inverse is queued and the figure stays at 1636. In ``timeout_data`` the
-hold check fails, because after the time-out a branch-0 forward waits for the bank hold up
-to 60 cycles after the combine of its bank started. With the check's errors allowed the run
+owner and hold checks fail, because after the time-out a branch-0 forward waits first for
+the bank's ownership to pass to the combine and then for the bank hold, up to 60 cycles
+after the combine of its bank started. With the check's errors allowed the run
 passes with 101 cycles to the next lane write, and in a copy of the RTL without the hold it
 still passes, with 41 cycles. Both were measured on the RTL before the narrowing, which
 leaves two and three lanes unchanged.
@@ -372,6 +374,10 @@ combine started 200 cycles late        3      workload       a lane writes the b
 combine started 300 cycles late and    3      workload       the inverse reads word 156
 reported done on time                                        before it is written, margin
                                                              -47
+bank ownership never released          1      workload       a branch-0 forward held back by
+                                                             a bank still owned, in every
+                                                             run (checked on the narrowed
+                                                             RTL)
 late block one cycle later             1      timeout_data   no acceptance one cycle after
                                                              the time-out
 accesses 1000 cycles later             1      pass_access    no write inside the pass
@@ -492,11 +498,38 @@ The three changes were also written together into a copy of the RTL (no hold, th
 with every combine read, every lane clock running), and all nine runs pass with them at one, two
 and three lanes.
 
+The narrowing of the weight engine and the combiner at one lane changed the RTL, so the draw
+changed with it. On the narrowed RTL with the twelve runs (commit c21577b), ``signoff run
+signoff/fde.toml --only lock,design,bench,mutants,coverage -j 3`` catches 29 of 30 mutants of
+the whole draw (28 by the design's own bench) and 18 of 20 of the control draw, against bars of
+85% and 70%, with one mutant proved equivalent and 16 set aside by the tool's rule. Three
+survive, and stand in ``signoff/pending``:
+
+=============  ===========================  ==========================================
+mutant         place                        why it survives
+=============  ===========================  ==========================================
+4              ``u_sched.bank_owned``       the combine start inverted in the release
+                                            of a bank's ownership. Ownership matters
+                                            only while it keeps a branch-0 forward
+                                            waiting, which never happens at one lane
+97             ``u_sched.bank_clear``       the hold disabled. No branch-0 forward
+                                            reaches a bank that is being read at one
+                                            lane, the closest 1500 cycles after its
+                                            reader started
+90             ``u_spec.cb_hit``            as above
+=============  ===========================  ==========================================
+
+The owner and hold checks of the lane-count runs fail if either condition is ever reached.
+Neither is at one and three lanes, and both are in ``timeout_data`` at two lanes.
+
 Coverage
 --------
 
 The run above gives 99.1% of lines (2086 of 2106) and 98.2% of branches (1113 of 1133) over
-the nine runs, with no exclusion. The 20 points not reached are listed below.
+the nine runs, with no exclusion. The 20 points not reached are listed below. On the narrowed RTL with the twelve runs
+(commit c21577b) the run gives 99.1% of lines (2097 of 2117) and 98.3% of branches (1121 of
+1140). The pilot reference write that waits for a weight pass is now reached, by
+``pass_access``, and the other points below are still not.
 
 ==============  ==========================================================================
 unit            not reached

@@ -1,4 +1,5 @@
-// the scheduler's bank hold must never be what keeps a branch-0 forward waiting
+// neither the scheduler's bank hold nor the ownership of a bank by another block's forwards
+// may ever be what keeps a branch-0 forward waiting
 module fde_sched_hold_check #(
   parameter int HOLD = 61
 ) (
@@ -25,14 +26,21 @@ module fde_sched_hold_check #(
   int forwards_reading = 0;
   logic [7:0] age;
   logic held;
+  logic owned;
 
   assign age = head_bank ? bank_age1 : bank_age0;
   assign held = head_valid && !head_inverse && head_branch == 2'd0 && lane_any_free
                 && !bank_owned[head_bank] && bank_reading[head_bank] && int'(age) < HOLD;
 
+  assign owned = head_valid && !head_inverse && head_branch == 2'd0 && lane_any_free && bank_owned[head_bank];
+
   a_hold_never_reached: assert property (@(posedge clk) disable iff (rst) !held)
     else $error("branch-0 forward into spectra bank %0d held back %0d cycles after its reader started (hold %0d)",
                 head_bank, age, HOLD);
+
+  a_owner_never_reached: assert property (@(posedge clk) disable iff (rst) !owned)
+    else $error("branch-0 forward held back by spectra bank %0d, still owned by the forwards of another block",
+                head_bank);
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
