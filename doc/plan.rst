@@ -423,16 +423,18 @@ Floorplan
 The block is a rectangle 1.5 times as wide as it is high, sized so that the synthesized
 standard cells (with the growth of the scan swap) and the macros fill 63% of the core less
 the keep-out. With the core height ``H`` the usable area is ``1.5 H^2 - (H/5)^2 = 1.46 H^2``.
-For the frozen RTL (15,477 um2 of cells, 1,592 um2 of scan growth, 24,025 um2 of macros):
+For the RTL frozen again with the narrowed units (12,289 um2 of cells, 1,361 um2 of scan
+growth, 24,025 um2 of macros), against the outline of release 1.0:
 
-===============================  ======================================
-figure                           value
-===============================  ======================================
-core (W x H)                     317.142 x 211.410 um
-die (core plus 2.16 um a side)   321.462 x 215.730 um, 69,349 um2
-keep-out (southwest corner)      42.282 um square, a fifth of the core height
-utilization at the start         63.0%
-===============================  ======================================
+===============================  ==============================  ==============================
+figure                           release 1.1                     release 1.0
+===============================  ==============================  ==============================
+core (W x H)                     303.750 x 202.500 um            317.142 x 211.410 um
+die (core plus 2.16 um a side)   308.070 x 206.820 um,           321.462 x 215.730 um,
+                                 63,715 um2                      69,349 um2
+keep-out (southwest corner)      40.500 um square                42.282 um square
+utilization at the start         62.9%                           63.0%
+===============================  ==============================  ==============================
 
 The keep-out holds no cells or macros and no signal wiring on M1 to M3. The macros stand in
 columns in data-flow order from west to east (input buffers, the lane's register files, the
@@ -448,5 +450,6 @@ document (Layout flow of fde, sections Outline, Macros and Power grid).
 RTL freeze
 ----------
 
-The RTL is frozen at one lane. From here an RTL change needs a reason from a report, a
-review finding or a failing test, and the outline above is fixed.
+The RTL is frozen at one lane with the weight engine and the combiner at half width
+(release 1.1). From here an RTL change needs a reason from a report, a review finding or a
+failing test, and the outline above is fixed.

@@ -11,72 +11,6 @@ set_dont_use [concat $banned_cells $layout_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# macro clock pins
-# The tree builder would give the macros a tree of their own, clocked well before the registers
-# around them, so their clock pins are taken off while the trees are built.
-proc is_repeater {inst} {
-  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
-}
-
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin [$inst getITerms] {
-    if {[[$pin getMTerm] getName] in $macro_clock_pins && [$pin getNet] ne "NULL"} {
-      lappend macro_clocks [list $pin [$pin getNet]]
-      $pin disconnect
-    }
-  }
-}
-
-# trees
-set_max_transition -clock_path $cts_sink_slew [all_clocks]
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter
-
-# nets of a branch below net that reach flip-flop or latch clock pins, through the tree's repeaters
-# only. Clock gates stand high in the tree and do not make a leaf.
-proc leaf_nets {net} {
-  set leaves {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue current]
-    set registers 0
-    foreach pin [$current getITerms] {
-      if {[$pin isOutputSignal]} {
-        continue
-      }
-      set inst [$pin getInst]
-      set master [$inst getMaster]
-      if {[is_repeater $inst]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
-        incr registers
-      }
-    }
-    if {$registers} {
-      lappend leaves $current
-    }
-  }
-  return $leaves
-}
-
-proc net_driver {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return $pin
-    }
-  }
-  return NULL
-}
-
 # a clock buffer from net to the given sinks, placed at x y (dbu) for legalization to settle
 proc insert_clock_buffer {net sinks master name x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -93,31 +27,78 @@ proc insert_clock_buffer {net sinks master name x y} {
   return $inst
 }
 
-# Each macro clock pin gets a buffer of its own, fed from the net above the nearest leaf buffer of
-# its branch, so it is clocked at the depth of the registers around it. A macro clock pin loads
-# as much as 40 register clock pins, and hung on a leaf net it slowed that leaf by 100 ps.
+# macro clock pins
+# The tree builder gives macro clock pins a tree of their own, clocked well before the registers
+# around them. Each macro instead gets a buffer at its clock pins before the trees are built, whose
+# input the builder balances with the register pins. Hung on the built tree, the buffers loaded the
+# nets above its leaves, and the registers below those nets came up to 30 ps after the mean.
 set hung 0
-foreach entry $macro_clocks {
-  lassign $entry pin net
-  lassign [$pin getAvgXY] found x y
-  set feed $net
-  set best_distance inf
-  foreach leaf [leaf_nets $net] {
-    set driver [net_driver $leaf]
-    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance} {
-      set feed [[[$driver getInst] findITerm A] getNet]
-      set best_distance $distance
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  set net NULL
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getName] in $macro_clock_pins && [$pin getNet] ne "NULL"} {
+      set net [$pin getNet]
+      lappend pins $pin
     }
   }
-  insert_clock_buffer $feed [list $pin] $macro_clock_buffer macro_clkbuf_$hung $x $y
+  if {![llength $pins]} {
+    continue
+  }
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  insert_clock_buffer $net $pins $macro_clock_buffer macro_clkbuf_$hung $x $y
   incr hung
 }
-puts "clock tree: $hung macro clock pins joined to the register tree"
+detailed_placement
+puts "clock tree: $hung macros behind a buffer of their own"
+
+# trees
+set_max_transition -clock_path $cts_sink_slew [all_clocks]
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter
+
+# lockup latches
+# A lockup latch holds shift data for the flop before it, so it stands beside that flop and takes its
+# leaf net. The tree builder left each latch alone on a leaf, up to 20 ps from the mean, and one was
+# the latest sink of clk at sign-off. Placed halfway to the next flop, one latch came 48 um from the
+# leaf and 36 ps after the mean of axi_clk.
+proc launching_flop {latch} {
+  set net [[$latch findITerm D] getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lockup_master} {
+    continue
+  }
+  set flop [launching_flop $inst]
+  if {$flop eq "NULL"} {
+    error "no launching flop for [$inst getName]"
+  }
+  $inst setLocation {*}[$flop getLocation]
+  set clock [$inst findITerm CLK]
+  $clock disconnect
+  $clock connect [[$flop findITerm CLK] getNet]
+  incr moved
+}
+puts "clock tree: $moved lockup latches on the leaf of the flop before them"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_trees 4_cts_tree

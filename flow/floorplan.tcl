@@ -122,14 +122,14 @@ lassign [master_size fakeram_256x128] wide_width
 lassign [master_size fakeregfile_128x64] rf_width
 
 # column x positions, west to east, in core coordinates
-set fixed_width [expr {$keepout_side + $macro_channel + 2 * $narrow_width
+set fixed_width [expr {$keepout_side + $macro_halo + 2 * $narrow_width
   + 2 * $wide_width + $macro_channel + 2 * $wide_width + $macro_channel
   + 2 * $narrow_width + $macro_channel + $wide_width}]
 set free_width [expr {$core_width - $fixed_width}]
 set lanes_width [expr {$free_width * [dict get $logic_shares lanes]}]
 set combine_width [expr {$free_width * [dict get $logic_shares combine]}]
 
-set inbuf_x [expr {$keepout_side + $macro_channel}]
+set inbuf_x [expr {$keepout_side + $macro_halo}]
 set lanes_x [expr {$inbuf_x + 2 * $narrow_width}]
 set spectra_x [expr {$lanes_x + $lanes_width}]
 set combine_x [expr {$spectra_x + 2 * $wide_width + $macro_channel}]
@@ -185,6 +185,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# capture column above the keep-out
+# The keep-out sets its width, while the branch capture and the input-buffer logic of branches 0
+# and 1 need about 600 um2. Left open, it took the middle of the lane (stages 6 and 7 and the third
+# twiddle multiplier), whose pipeline then crossed the input-buffer column twice. Only a channel
+# along the input buffers is left to the placer, and the soft blockage still takes port buffers.
+create_blockage -soft -region [list $core_margin [expr {$core_margin + $keepout_side}] \
+  [expr {$core_margin + $keepout_side - $macro_channel}] [expr {$core_margin + $core_height}]]
 
 # rows and taps
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \

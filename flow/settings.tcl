@@ -82,7 +82,7 @@ set macro_channel 8.0
 set macro_gap 2.16
 # macro pins sit on M4 tracks when the macro's y is a multiple of the M4 pitch
 set macro_y_step 0.048
-set logic_shares {lanes 0.55 combine 0.30 predictor 0.15}
+set logic_shares {lanes 0.57 combine 0.29 predictor 0.14}
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set north_pin_span 70.0
