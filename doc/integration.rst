@@ -16,6 +16,12 @@ threads. A figure is measured by the session that writes the view, unless a tabl
 another source, and figures without a run are from run R13. Times are in ps, capacitances
 in fF and lengths in um.
 
+These are release 1.0's runs. Release 1.0.1 (runs R14 and E14) has the same floorplan,
+pins, power grid and bump map, since its layout is identical to R13 through placement. Its
+clock tree, repair and routing differ slightly, and its sign-off figures are in the run
+record of release 1.0.1. Its views were not measured again here. Release 1.1 has a new
+outline, and these notes do not yet describe it.
+
 Views
 -----
 

@@ -21,11 +21,15 @@ R11    routed, sign-off timing       +17.0       0         +7.6      0         0
 R12    R11 rebuilt, power and drop   +17.0       0         +7.6      0         0     18,231     135,599  17.7%   0      08
 R13    whole sign-off, PASS          +15.7       0         +5.5      0         0     18,237     134,485  19.7%   0      09
 E13    ECO of R13, updated kit       +12.0       0         +7.7      0         0     18,242     134,572  19.7%   0      10
+R14    make signoff, PASS            +19.4       0         +6.3      0         0     18,307     134,486  22.5%   0      11
+E14    ECO of R14, updated kit       +16.0       0         +7.9      0         0     18,312     134,568  22.5%   0      11
 =====  ============================  ==========  ========  ========  ========  ====  =========  =======  ======  =====  ==========
 
 (1) Ideal clocks and fan-out wires before any repair; synthesis's own layout estimate met
 0.714 ns with 23 ps to spare. (2) Ideal clocks, before hold repair, which follows the clock
 tree.
+
+R14 and E14 come from one ``make signoff`` of commit 440b82a (release 1.0.1).
 
 The routed runs before R11 were not timed with the updated kit. R11 reads +15.0 ps setup
 and +8.8 ps hold on it (record 06), and R13 +15.2 ps and +6.9 ps (record 10). R12 repeats
