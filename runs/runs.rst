@@ -23,13 +23,21 @@ R13    whole sign-off, PASS          +15.7       0         +5.5      0         0
 E13    ECO of R13, updated kit       +12.0       0         +7.7      0         0     18,242     134,572  19.7%   0      10
 R14    make signoff, PASS            +19.4       0         +6.3      0         0     18,307     134,486  22.5%   0      11
 E14    ECO of R14, updated kit       +16.0       0         +7.9      0         0     18,312     134,568  22.5%   0      11
+R15    release 1.1, global route     -16.1       -65.6 ps  -2.7      0         -     14,603     105,418  -       0      12
+R16    release 1.1, routed           +25.5       0         +8.6      0         0     14,826     106,998  -       0      12
+R17    release 1.1, sign-off timing  +22.1       0         +7.0      0         0     14,819     107,071  -       0      12
+R18    release 1.1, routed           +18.8       0         +8.3      0         0     14,773     106,944  -       0      12
+R19    release 1.1, sign-off timing  +15.1       0         +8.3      0         0     14,702     105,926  -       0      12
+R20    release 1.1, sign-off timing  +37.3       0         +8.4      0         0     14,708     105,898  20.2%   0      12
 =====  ============================  ==========  ========  ========  ========  ====  =========  =======  ======  =====  ==========
 
 (1) Ideal clocks and fan-out wires before any repair; synthesis's own layout estimate met
 0.714 ns with 23 ps to spare. (2) Ideal clocks, before hold repair, which follows the clock
 tree.
 
-R14 and E14 come from one ``make signoff`` of commit 440b82a (release 1.0.1).
+R14 and E14 come from one ``make signoff`` of commit 440b82a (release 1.0.1). R15 to R20
+are layouts of the narrowed RTL of release 1.1 on its new outline. R15's hold and WNS are
+read at global route before repair, and R15's cell count after the clock tree.
 
 The routed runs before R11 were not timed with the updated kit. R11 reads +15.0 ps setup
 and +8.8 ps hold on it (record 06), and R13 +15.2 ps and +6.9 ps (record 10). R12 repeats
