@@ -83,7 +83,8 @@ figure = "pilot_weights_over_cycles"
 value = "bench_pilot_weights_cycles - 2 * bench_block_cycles"
 max = 0
 
-# outline at 63% utilization at the start: no larger than the 321.462 x 215.730 um die of release 1.0
+# outline frozen with the half-width units at 63% utilization at the start: die 308.070 x 206.820 um
 [[goal]]
 figure = "die_area_um2"
-max = 69400
+min = 63700
+max = 63730
