@@ -89,7 +89,8 @@
    "+test=window",
    "+test=timeout_data",
    "+test=timeout_pilot",
-   "+test=pass_access"
+   "+test=pass_access",
+   "+test=ready_hold"
   ],
   "timescale": "1ns/1ps"
  },

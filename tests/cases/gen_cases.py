@@ -846,6 +846,43 @@ def run_timeout_pilot(all_streams, lanes):
     return run.finish()
 
 
+def run_ready_hold(all_streams, lanes):
+    run = Run("ready_hold", "main", all_streams["main"], lanes)
+    run.write_reference()
+    run.configure(fm.Settings(enable=1, order=3, avg_shift=2, sigma2=0x1000, taps=(12, -6, 3)))
+    run.go(run.hold())
+    run.send_to(run.stream.length)
+
+    # Each stall starts in the cycle in which the first symbol of block 5 (or 10) is offered,
+    # 563 cycles after the last sample of block 8 at one lane. A start anywhere up to the
+    # offer of its last symbol frees the buffer in the same cycle, and an earlier one later.
+    # The bench holds sym_ready low for an even count at one lane, and 4212 leaves the
+    # inverse of block 7 one cycle to spare.
+    run.at(run.block_end(0, 8))
+    run.wait(563)
+    run.ready(READY_LOW, 4212 // 2)
+    run.at(run.block_end(0, 11))
+    run.read(fm.REG_NP_DISCARDS, expect=0)
+
+    # two cycles past the allowance, so block 7 is lost and block 8 takes its buffer
+    run.at(run.block_end(1, 8))
+    run.wait(563)
+    run.ready(READY_LOW, 4214 // 2)
+    run.at(run.block_end(1, 11))
+    run.read(fm.REG_NP_DISCARDS, expect=1)
+
+    # block 10 of the last frame, whose buffer the inverse of block 12 meets after the time-out
+    run.at(run.block_end(2, 12))
+    run.wait(3123)
+    run.ready(READY_LOW, 2676 // 2)
+    run.wait_done()
+    late = run.output_at(run.block_start(1, 7))
+    run.flags[late] = run.flags.get(late, 0) | FLAG_DISCARDABLE
+    run.read(fm.REG_NP_DISCARDS, expect=1)
+    run.counters()
+    return run.finish()
+
+
 PASS_BINS = (0, 256, 128, 384)
 PASS_ESTIMATES = ((0, 0), (1, 100), (2, 300), (3, 511))
 
@@ -897,7 +934,7 @@ def check_pass_access(all_streams):
 
 
 RUNS = (run_workload, run_startup, run_core_reset, run_axi_reset, run_slow, run_sof, run_stall,
-        run_settings, run_window, run_timeout_data, run_timeout_pilot, run_pass_access)
+        run_settings, run_window, run_timeout_data, run_timeout_pilot, run_pass_access, run_ready_hold)
 
 
 def main():

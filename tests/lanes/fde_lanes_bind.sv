@@ -606,6 +606,81 @@ module fde_pass_access_probe (
 
 endmodule
 
+// prints every stretch of sym_ready low of 100 cycles or more, and each inverse that meets a
+// predictor buffer after such a stretch: the cycles it had to spare, or its discard
+module fde_buffer_probe (
+  input logic       clk,
+  input logic       rst,
+  input logic       in_valid,
+  input logic       in_first,
+  input logic [1:0] busy,
+  input logic       write_buffer_next,
+  input logic [1:0] release_buffer,
+  input logic       sym_valid,
+  input logic       sym_ready,
+  input logic       sym_last
+);
+
+  localparam int LONG = 100;
+
+  longint cycle = 0;
+  longint released [2] = '{-1, -1};
+  bit stalled [2] = '{1'b0, 1'b0};
+  bit offering = 1'b0;
+  longint offered = -1;
+  longint low_from = -1;
+  string placement;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst) begin
+      offering = 1'b0;
+      low_from = -1;
+      released = '{-1, -1};
+      stalled = '{1'b0, 1'b0};
+    end else begin
+      if (sym_valid && !offering) begin
+        offering = 1'b1;
+        offered = cycle;
+      end
+
+      // a stretch is placed against the first offer of the block then in the port
+      if (!sym_ready && low_from < 0) begin
+        low_from = cycle;
+        if (offering)
+          placement = $sformatf("%0d cycles after the first symbol of its block was offered", cycle - offered);
+        else
+          placement = "with no block in the port";
+      end
+      if (sym_ready && low_from >= 0) begin
+        if (cycle - low_from >= LONG) begin
+          $display("PROBE sym_ready low for %0d cycles from cycle %0d, %s", cycle - low_from, low_from, placement);
+          stalled = '{1'b1, 1'b1};
+        end
+        low_from = -1;
+      end
+
+      if (sym_valid && sym_ready && sym_last)
+        offering = 1'b0;
+      for (int b = 0; b < 2; b++)
+        if (release_buffer[b])
+          released[b] = cycle;
+
+      // busy is still set in the cycle of the release
+      if (in_valid && in_first && (stalled[write_buffer_next] || busy[write_buffer_next])) begin
+        if (busy[write_buffer_next])
+          $display("PROBE predictor buffer %0d: inverse at cycle %0d finds it busy, block discarded", write_buffer_next,
+                   cycle);
+        else
+          $display("PROBE predictor buffer %0d: inverse at cycle %0d, free since cycle %0d, %0d cycles to spare",
+                   write_buffer_next, cycle, released[write_buffer_next], cycle - released[write_buffer_next] - 1);
+        stalled[write_buffer_next] = 1'b0;
+      end
+    end
+  end
+
+endmodule
+
 bind fde_sched fde_sched_hold_check #(.HOLD(HOLD)) u_hold_check (
   .clk(clk),
   .rst(rst),
@@ -691,4 +766,17 @@ bind fde fde_pass_access_probe u_pass_access_probe (
   .reference_ce(u_weight.u_sram_ref.ce),
   .reference_we(u_weight.u_sram_ref.we),
   .reference_addr(u_weight.u_sram_ref.addr)
+);
+
+bind fde_np fde_buffer_probe u_buffer_probe (
+  .clk(clk),
+  .rst(rst),
+  .in_valid(in_valid),
+  .in_first(in_first),
+  .busy(busy),
+  .write_buffer_next(write_buffer_next),
+  .release_buffer(release_buffer),
+  .sym_valid(sym_valid),
+  .sym_ready(sym_ready),
+  .sym_last(sym_last)
 );

@@ -16,6 +16,7 @@ jobs=${LANES_JOBS:-3}
 margins=4
 passed=0
 failed=0
+skipped=0
 summary=()
 
 # lines that a run must print at a lane count, as "count pattern". The time-out runs place
@@ -28,6 +29,22 @@ probes_for() {
     "pass_access 1")
       echo "4 ^PROBE pass access: pilot reference write .* cycles after the pass read its word$"
       echo "2 ^PROBE pass access: estimate read .* cycles into the weight pass"
+      ;;
+    "ready_hold 1")
+      for low in 4212 4214 2676; do
+        echo "1 ^PROBE sym_ready low for $low cycles from cycle [0-9]*, 0 cycles after the first symbol of its block was offered$"
+      done
+      echo "2 ^PROBE predictor buffer [01]: inverse at cycle [0-9]*, free since cycle [0-9]*, 1 cycles to spare$"
+      echo "1 ^PROBE predictor buffer [01]: inverse at cycle [0-9]* finds it busy, block discarded$"
+      ;;
+  esac
+}
+
+# runs that hold no expectations at a lane count, with the reason
+skip_reason() {
+  case "$1 $2" in
+    "ready_hold 2"|"ready_hold 3")
+      echo "its sym_ready stalls are sized and placed for the allowances at one lane, so scaled to $2 lanes they exceed the allowance there (1653 cycles at two lanes, 799 at three) and other blocks are discarded"
       ;;
   esac
 }
@@ -70,6 +87,12 @@ for lanes in ${@:-1 2 3}; do
   for run in "${runs[@]}"; do
     name=${run#+test=}
     log=$dir/$name.log
+    reason=$(skip_reason "$name" "$lanes")
+    if [ -n "$reason" ]; then
+      skipped=$((skipped + 1))
+      echo "lanes $lanes $name: SKIPPED, $reason"
+      continue
+    fi
     start=$(date +%s)
     # shellcheck disable=SC2086
     if timeout 300 "$dir/obj/fde_tb" $run +period_ns=$period > "$log" 2>&1 \
@@ -111,5 +134,5 @@ for lanes in ${@:-1 2 3}; do
 done
 
 printf '%s\n' "${summary[@]}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $skipped skipped"
 [ "$failed" -eq 0 ]
