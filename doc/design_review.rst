@@ -354,7 +354,10 @@ R11-5). The runs named below were made on the narrowed RTL.
        three lanes.
      - low
      - The specification gives 4213 cycles at one lane, and 2677 when the input stops.
-     - Not run: ``stall`` holds ``sym_ready`` low for whole block periods only.
+     - Run ``ready_hold`` at one lane, with each stall from the first offered symbol of a
+       block. 4212 cycles leave the inverse two blocks later 1 cycle to spare (allowance
+       4213), 4214 cycles lose that block alone and ``NP_DISCARDS`` reads 1, and 2676
+       cycles after the input stops leave 1 cycle (allowance 2677).
    * - R11-6
      - At two lanes, after a time-out, a branch-0 forward reaches the bank hold up to 60
        cycles after the combine of its bank started (``timeout_data``). The hold mutants

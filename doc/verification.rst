@@ -239,10 +239,18 @@ run                drives and checks                                        find
                    estimate reads while the weight passes run (at one
                    lane). Every read, the written bins read back, and
                    the second pilot's weights made from them
+``ready_hold``     the ``main`` stream at the rated rate, with              R11-5
+                   ``sym_ready`` held low from the first offered symbol
+                   of a block for 4212 cycles, for 4214 cycles a frame
+                   later, and for 2676 cycles after the input stops.
+                   ``NP_DISCARDS`` reads exactly 0 after the first
+                   stall and 1 after the second, whose one lost block
+                   is the only one allowed to be missing. Every other
+                   symbol and counter
 =================  =======================================================  ==========
 
-Finding R1 is also covered by the RTL assertions on the combined spectrum. The twelve runs
-take about 7 s together at one lane in the lane-count build, which also carries the checkers
+Finding R1 is also covered by the RTL assertions on the combined spectrum. The thirteen runs
+take about 8 s together at one lane in the lane-count build, which also carries the checkers
 of Other lane counts.
 
 The scheduler times out in the cycle in which its count of cycles since the last acceptance
@@ -269,6 +277,29 @@ for an averaged estimate. A write that does reach the pass in progress is checke
 unit bench of the frequency-domain units, where a bin read after the write takes the new
 reference and a bin read before it the old one.
 
+In ``ready_hold`` each stall starts in the cycle in which the first symbol of a block is
+offered, which is the worst placement. A stall that starts at any later symbol of the block
+frees its buffer in the same cycle, and one that starts before the first offer frees it
+earlier by as many cycles. At one lane the bench can hold ``sym_ready`` low only for an even
+number of cycles, so the figures were measured with the buffer probe of the lane-count build.
+
+==========================  ======  =============  ==================  ===============
+stall                       cycles  inverse meets  spare cycles        allowance
+                                    the buffer                         (specified)
+==========================  ======  =============  ==================  ===============
+block 5 of the first frame  4212    free           1                   4213 (4213)
+block 5 of the next frame   4214    busy           block 7 discarded
+block 10 of the last frame  2676    free           1                   2677 (2677)
+after the input stops
+==========================  ======  =============  ==================  ===============
+
+The inverse of block 8 after the discard takes the buffer that block 7 was refused, and
+every block but block 7 comes out bit for bit. Started one cycle before the first offer, a
+stall of 4214 cycles leaves 0 cycles to spare, so 4213 is the allowance to the cycle. With
+the first stall lengthened to 4214 cycles in a copy of the case, the run fails at the read
+after it ("read of 0x0034 gave 0x00000001, expected 0x00000000") and at the lost block
+("1 expected blocks from stream block 8 on never came out", block 7 of the first frame).
+
 Other lane counts
 -----------------
 
@@ -276,8 +307,12 @@ Other lane counts
 (or the counts given as arguments) and runs every run of the design's list. Output goes to
 ``build/lanes`` unless ``LANES_BUILD`` names another directory, and ``LANES_JOBS`` sets the
 build threads (3). For each lane count the script prints the largest pilot-to-weights figure
-and the smallest combine margins, and it ends with the line ``N passed, M failed`` and exits
-non-zero on a failure.
+and the smallest combine margins, and it ends with the line ``N passed, M failed, K
+skipped`` and exits non-zero on a failure. A run that holds no expectations at a lane count
+is not run there, and the script prints it as skipped with the reason. Only ``ready_hold``
+is skipped, at two and three lanes, because its stalls are sized and placed for the
+allowances at one lane. Scaled by ``2 / LANES`` they exceed the allowance at two and three
+lanes (1653 and 799 cycles) and fall elsewhere in the block, and other blocks are discarded.
 
 =====  ===========  ============  ========================  ============
 lanes  runs passed  block_cycles  pilot_weights_cycles      run time (s)
@@ -292,7 +327,7 @@ R5 is covered by the three-lane row. The whole set takes about 85 s with the thr
 three threads each.
 
 These builds also compile ``tests/lanes/fde_lanes_bind.sv``, which binds four checkers and
-two probes into the RTL. They are kept out of the sign-off benches and are not run on
+three probes into the RTL. They are kept out of the sign-off benches and are not run on
 netlists. The pilot and combine checkers and the probes see only unit ports, macro pins and
 scheduler signals, so they do not depend on the pipelines inside the weight engine and the
 combiner, whose width depends on the lane count.
@@ -318,9 +353,14 @@ combiner, whose width depends on the lane count.
   be read first.
 * ``fde_timeout_probe`` in ``fde_sched`` prints every acceptance that follows a time-out,
   with its distance from it, and ``fde_pass_access_probe`` in ``fde`` every pilot reference
-  or estimate access made during a weight pass. The script requires an acceptance one cycle
-  after the time-out in both time-out runs at every lane count, and in ``pass_access`` at
-  one lane four writes after the pass read their word and two estimate reads inside a pass.
+  or estimate access made during a weight pass. ``fde_buffer_probe`` in ``fde_np`` prints
+  every stretch of 100 cycles or more with ``sym_ready`` low, placed against the first
+  offered symbol of the block in the port, and then each inverse that meets a predictor
+  buffer with the cycles it had to spare or its discard. The script requires an acceptance
+  one cycle after the time-out in both time-out runs at every lane count, in
+  ``pass_access`` at one lane four writes after the pass read their word and two estimate
+  reads inside a pass, and in ``ready_hold`` at one lane the three stalls starting at a first
+  offered symbol, two inverses with 1 cycle to spare and one discard.
 
 Each checker prints a ``MARGIN`` line at the end of a run, and the script fails a run that
 lacks any of the four, prints ``CHECK FAIL`` or stops on an assertion. The table holds the
