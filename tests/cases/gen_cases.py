@@ -883,6 +883,23 @@ def run_ready_hold(all_streams, lanes):
     return run.finish()
 
 
+def run_timeout_pilot_late(all_streams, lanes):
+    run = Run("timeout_pilot_late", "change", all_streams["change"], lanes)
+    run.write_reference()
+    run.configure(fm.Settings(enable=1, order=3, avg_shift=0, sigma2=0x1000, taps=(24, -12, 6)))
+    run.go(run.hold())
+
+    # the last block of the first frame one cycle after the time-out, with the same slower first
+    # sample as in timeout_pilot, and the pilot after it at the rated pace
+    run.send_to(1, pace=RATED + 64)
+    run.send_to(run.block_end(0, 14))
+    run.late(run.block_end(0, 15))
+    run.send_to(run.block_end(1, 5))
+    run.wait_done()
+    run.counters()
+    return run.finish()
+
+
 PASS_BINS = (0, 256, 128, 384)
 PASS_ESTIMATES = ((0, 0), (1, 100), (2, 300), (3, 511))
 
@@ -934,7 +951,8 @@ def check_pass_access(all_streams):
 
 
 RUNS = (run_workload, run_startup, run_core_reset, run_axi_reset, run_slow, run_sof, run_stall,
-        run_settings, run_window, run_timeout_data, run_timeout_pilot, run_pass_access, run_ready_hold)
+        run_settings, run_window, run_timeout_data, run_timeout_pilot, run_timeout_pilot_late, run_pass_access,
+        run_ready_hold)
 
 
 def main():

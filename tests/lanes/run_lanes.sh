@@ -18,6 +18,7 @@ passed=0
 failed=0
 skipped=0
 summary=()
+misses=()
 
 # lines that a run must print at a lane count, as "count pattern". The time-out runs place
 # their late block one cycle after the time-out at every lane count, and the accesses of
@@ -26,6 +27,7 @@ probes_for() {
   case "$1 $2" in
     "timeout_data "*) echo "1 ^PROBE time-out .* data block accepted at cycle [0-9]*, 1 after the time-out$" ;;
     "timeout_pilot "*) echo "1 ^PROBE time-out .* pilot block accepted at cycle [0-9]*, 1 after the time-out$" ;;
+    "timeout_pilot_late "*) echo "1 ^PROBE time-out .* data block accepted at cycle [0-9]*, 1 after the time-out$" ;;
     "pass_access 1")
       echo "4 ^PROBE pass access: pilot reference write .* cycles after the pass read its word$"
       echo "2 ^PROBE pass access: estimate read .* cycles into the weight pass"
@@ -44,7 +46,7 @@ probes_for() {
 skip_reason() {
   case "$1 $2" in
     "ready_hold 2"|"ready_hold 3")
-      echo "its sym_ready stalls are sized and placed for the allowances at one lane, so scaled to $2 lanes they exceed the allowance there (1653 cycles at two lanes, 799 at three) and other blocks are discarded"
+      echo "its sym_ready stalls are sized and placed for the allowances at one lane, and scaled to $2 lanes they exceed the allowance of that count (1653 cycles at two lanes, 799 at three), so other blocks are discarded"
       ;;
   esac
 }
@@ -104,6 +106,7 @@ for lanes in ${@:-1 2 3}; do
       echo "lanes $lanes $name: pass, $(($(date +%s) - start)) s"
     else
       failed=$((failed + 1))
+      misses+=("lanes $lanes $name")
       echo "lanes $lanes $name: FAIL (see $log)"
     fi
     grep "^MARGIN\|^PROBE" "$log" | sed "s/^/  /" || true
@@ -134,5 +137,8 @@ for lanes in ${@:-1 2 3}; do
 done
 
 printf '%s\n' "${summary[@]}"
+for miss in "${misses[@]}"; do
+  echo "miss: $miss"
+done
 echo "$passed passed, $failed failed, $skipped skipped"
 [ "$failed" -eq 0 ]
