@@ -327,8 +327,10 @@ R11-5). The runs named below were made on the narrowed RTL.
      - medium
      - None in the RTL: two and three lanes are outside sign-off. The specification states
        the miss, and the runs stay in as listed misses.
-     - Run ``timeout_pilot`` fails at two lanes (``PILOT_MAX`` 2658 against 2560). No run
-       yet builds the three-lane case.
+     - Run ``timeout_pilot`` fails at two lanes (``PILOT_MAX`` 2658 against 2560). Run
+       ``timeout_pilot_late`` builds the three-lane case and measures 1636 cycles there
+       (limit 1706), so the reviewed 1810 is not reached. It gives 2402 at two lanes and
+       3682 at one (Parsnip-FDE verification, Runs).
    * - R11-2
      - The Size section and the outline did not reflect the narrowed units.
      - medium

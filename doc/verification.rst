@@ -181,76 +181,81 @@ Runs
 Each run is selected by ``+test=NAME``. The last column names the findings of the design
 review (Parsnip-FDE design review) that the run covers.
 
-=================  =======================================================  ==========
-run                drives and checks                                        findings
-=================  =======================================================  ==========
-``workload``       the ``main`` stream at the rated rate with three         R1, R2, R5
-                   pilots and ``sym_ready`` high. Every symbol, every
-                   counter and the three figures
-``startup``        register defaults after power-up, unmapped addresses,    R4, R11
-                   byte strobes, the whole pilot reference written and
-                   read back, a register read presented with a pilot
-                   reference write after a read and after a write, a
-                   commit that waits for the first ``br_sof``. No
-                   output before block 2 of the first frame. All 2048
-                   estimates read back after the first pilot
-``core_reset``     a core reset of 150 samples in mid-frame, with           R4
-                   accesses during it (``STATUS``, SLVERR on the pilot
-                   reference and estimates, a refused write) and a
-                   sample, a read and a write in its first cycle after.
-                   The changed channel is learned from the next pilot
-                   and ``RESET_DROPS`` is 150 or 151
-``axi_reset``      an AXI reset in mid-traffic with non-default             R7
-                   settings, a read and a write in its first cycle
-                   after, registers at their defaults, then a pending
-                   commit dropped by a second AXI reset. Every symbol
-                   under the settings taken before
-``slow``           0.25 samples a cycle for a frame, then random gaps       R2
-                   of 2 to 7 cycles, input stopping in mid-block. The
-                   last blocks come out by the flush
-``sof``            an early ``br_sof`` 6 blocks and 100 samples into a      R3
-                   frame, 1200-cycle blocks (every other one dropped),
-                   a frame lost to a missing ``br_sof`` and a late
-                   one. ``DROP_EARLY`` is 4, ``SOF_ERRORS`` is 2 and
-                   ``STATUS`` shows the lost frame
-``stall``          ``sym_ready`` low for 1, 2 and 10 block periods,         R6
-                   then a random 50% pattern at the rated rate. No loss
-                   at 1 period, and every block that comes out is whole
-                   and right
-``settings``       commits about one cycle before and after a block         R7
-                   boundary, an order change while ``sym_ready`` holds a
-                   block in the predictor, enable off for four blocks
-                   and back on. The next pilot takes Hn outright
-``window``         two core resets released 128 and 127 samples before      R4
-                   a ``br_sof``. The first pilot is accepted and its
-                   frame comes out, the second is dropped, its frame
-                   stays silent with empty weight banks, and
-                   ``DROP_WINDOW`` is 1
-``timeout_data``   the ``main`` stream at the rated rate, with block 5 of       A1, R11-6
-                   the first frame held back so that it completes one
-                   cycle after the scheduler's time-out. Every symbol
-                   and counter
-``timeout_pilot``  the ``change`` stream, with the pilot of the second          A2, R11-1
-                   frame completing one cycle after the time-out. Its
-                   weights, learned on the changed channel, combine
-                   blocks 2 to 5 of that frame. Every symbol and
-                   counter
-``pass_access``    the ``frames`` stream, with pilot reference writes and       A5
-                   estimate reads while the weight passes run (at one
-                   lane). Every read, the written bins read back, and
-                   the second pilot's weights made from them
-``ready_hold``     the ``main`` stream at the rated rate, with              R11-5
-                   ``sym_ready`` held low from the first offered symbol
-                   of a block for 4212 cycles, for 4214 cycles a frame
-                   later, and for 2676 cycles after the input stops.
-                   ``NP_DISCARDS`` reads exactly 0 after the first
-                   stall and 1 after the second, whose one lost block
-                   is the only one allowed to be missing. Every other
-                   symbol and counter
-=================  =======================================================  ==========
+======================  =======================================================  ==========
+run                     drives and checks                                        findings
+======================  =======================================================  ==========
+``workload``            the ``main`` stream at the rated rate with three         R1, R2, R5
+                        pilots and ``sym_ready`` high. Every symbol, every
+                        counter and the three figures
+``startup``             register defaults after power-up, unmapped addresses,    R4, R11
+                        byte strobes, the whole pilot reference written and
+                        read back, a register read presented with a pilot
+                        reference write after a read and after a write, a
+                        commit that waits for the first ``br_sof``. No
+                        output before block 2 of the first frame. All 2048
+                        estimates read back after the first pilot
+``core_reset``          a core reset of 150 samples in mid-frame, with           R4
+                        accesses during it (``STATUS``, SLVERR on the pilot
+                        reference and estimates, a refused write) and a
+                        sample, a read and a write in its first cycle after.
+                        The changed channel is learned from the next pilot
+                        and ``RESET_DROPS`` is 150 or 151
+``axi_reset``           an AXI reset in mid-traffic with non-default             R7
+                        settings, a read and a write in its first cycle
+                        after, registers at their defaults, then a pending
+                        commit dropped by a second AXI reset. Every symbol
+                        under the settings taken before
+``slow``                0.25 samples a cycle for a frame, then random gaps       R2
+                        of 2 to 7 cycles, input stopping in mid-block. The
+                        last blocks come out by the flush
+``sof``                 an early ``br_sof`` 6 blocks and 100 samples into a      R3
+                        frame, 1200-cycle blocks (every other one dropped),
+                        a frame lost to a missing ``br_sof`` and a late
+                        one. ``DROP_EARLY`` is 4, ``SOF_ERRORS`` is 2 and
+                        ``STATUS`` shows the lost frame
+``stall``               ``sym_ready`` low for 1, 2 and 10 block periods,         R6
+                        then a random 50% pattern at the rated rate. No loss
+                        at 1 period, and every block that comes out is whole
+                        and right
+``settings``            commits about one cycle before and after a block         R7
+                        boundary, an order change while ``sym_ready`` holds a
+                        block in the predictor, enable off for four blocks
+                        and back on. The next pilot takes Hn outright
+``window``              two core resets released 128 and 127 samples before      R4
+                        a ``br_sof``. The first pilot is accepted and its
+                        frame comes out, the second is dropped, its frame
+                        stays silent with empty weight banks, and
+                        ``DROP_WINDOW`` is 1
+``timeout_data``        the ``main`` stream at the rated rate, with block 5 of       A1, R11-6
+                        the first frame held back so that it completes one
+                        cycle after the scheduler's time-out. Every symbol
+                        and counter
+``timeout_pilot``       the ``change`` stream, with the pilot of the second          A2, R11-1
+                        frame completing one cycle after the time-out. Its
+                        weights, learned on the changed channel, combine
+                        blocks 2 to 5 of that frame. Every symbol and
+                        counter
+``timeout_pilot_late``  the ``change`` stream, with block 15 of the first        R11-1
+                        frame completing one cycle after the time-out and the
+                        next frame's pilot one rated block period after it.
+                        Every symbol and counter, and the pilot's weights
+                        within two block periods
+``pass_access``         the ``frames`` stream, with pilot reference writes and       A5
+                        estimate reads while the weight passes run (at one
+                        lane). Every read, the written bins read back, and
+                        the second pilot's weights made from them
+``ready_hold``          the ``main`` stream at the rated rate, with              R11-5
+                        ``sym_ready`` held low from the first offered symbol
+                        of a block for 4212 cycles, for 4214 cycles a frame
+                        later, and for 2676 cycles after the input stops.
+                        ``NP_DISCARDS`` reads exactly 0 after the first
+                        stall and 1 after the second, whose one lost block
+                        is the only one allowed to be missing. Every other
+                        symbol and counter
+======================  =======================================================  ==========
 
-Finding R1 is also covered by the RTL assertions on the combined spectrum. The thirteen runs
-take about 8 s together at one lane in the lane-count build, which also carries the checkers
+Finding R1 is also covered by the RTL assertions on the combined spectrum. The fourteen runs
+take about 9 s together at one lane in the lane-count build, which also carries the checkers
 of Other lane counts.
 
 The scheduler times out in the cycle in which its count of cycles since the last acceptance
@@ -264,6 +269,28 @@ sender's phase must leave the three lane counts a common pace for the late block
 ``timeout_pilot`` starts with one sample 64 cycles slower. At the time-out the scheduler
 queues every owed inverse whose combine is done (both at one and two lanes, the older one at
 three), and the late block's forward transforms wait behind them.
+
+In ``timeout_pilot_late`` the late block is the data block before a pilot, which the
+generator places with the same slower first sample as in ``timeout_pilot``. The pilot
+completes one rated block period after it (2560, 1280 and 854 cycles after its last sample
+at one, two and three lanes), and its weights are written as follows.
+
+=====  ================  =====  =================================================
+lanes  pilot to weights  limit  result
+=====  ================  =====  =================================================
+1      3682              5120   pass
+2      2402              2560   every symbol right, but the owner and hold checks
+                                fail as in ``timeout_data``
+3      1636              1706   pass
+=====  ================  =====  =================================================
+
+At three lanes the time-out queues only the older owed inverse, and the late block's
+acceptance ends the time-out, so the inverse of the block before it is queued with the pilot,
+behind the pilot's forward transforms. The about 1810 cycles that the specification gives
+for this case (Schedule) is therefore not reached. Copies of the case built for three lanes
+alone, with the late block accepted 1 to 801 cycles after the time-out or the pilot up to
+900 cycles later, gave between 1635 and 1687 cycles. With the late block one cycle later
+the probe shows the acceptance 2 cycles after the time-out, and the script fails the run.
 
 In ``pass_access`` the accesses start 2370 cycles after the last sample of each pilot, about
 250 cycles into the weight pass at one lane and after the pass at two and three lanes. The
@@ -314,16 +341,16 @@ is skipped, at two and three lanes, because its stalls are sized and placed for 
 allowances at one lane. Scaled by ``2 / LANES`` they exceed the allowance at two and three
 lanes (1653 and 799 cycles) and fall elsewhere in the block, and other blocks are discarded.
 
-=====  ===========  ============  ========================  ============
-lanes  runs passed  block_cycles  pilot_weights_cycles      run time (s)
-=====  ===========  ============  ========================  ============
-1      12 of 12     2560          3172 (limit 5120)         7
-2      10 of 12     1280          1891 (limit 2560)         6
-3      12 of 12     853           1636 (limit 1706)         6
-=====  ===========  ============  ========================  ============
+=====  ===================  ============  ========================  ============
+lanes  runs passed          block_cycles  pilot_weights_cycles      run time (s)
+=====  ===================  ============  ========================  ============
+1      14 of 14             2560          3172 (limit 5120)         11
+2      10 of 13, 1 skipped  1280          1891 (limit 2560)         7
+3      13 of 13, 1 skipped  853           1636 (limit 1706)         7
+=====  ===================  ============  ========================  ============
 
 ``block_cycles`` and ``pilot_weights_cycles`` are the bench's figures of ``workload``. Finding
-R5 is covered by the three-lane row. The whole set takes about 85 s with the three builds on
+R5 is covered by the three-lane row. The whole set takes about 100 s with the three builds on
 three threads each.
 
 These builds also compile ``tests/lanes/fde_lanes_bind.sv``, which binds four checkers and
@@ -357,7 +384,7 @@ combiner, whose width depends on the lane count.
   every stretch of 100 cycles or more with ``sym_ready`` low, placed against the first
   offered symbol of the block in the port, and then each inverse that meets a predictor
   buffer with the cycles it had to spare or its discard. The script requires an acceptance
-  one cycle after the time-out in both time-out runs at every lane count, in
+  one cycle after the time-out in the three time-out runs at every lane count, in
   ``pass_access`` at one lane four writes after the pass read their word and two estimate
   reads inside a pass, and in ``ready_hold`` at one lane the three stalls starting at a first
   offered symbol, two inverses with 1 cycle to spare and one discard.
@@ -384,9 +411,9 @@ At one lane the largest pilot figure and the smallest margin to the next lane wr
 from the time-out runs (``timeout_pilot`` and ``timeout_data``), against 4199 and 961
 cycles that the specification derives with q at its budget of 64 (Schedule at one lane).
 
-Two runs fail at two lanes and stay in the set. In ``timeout_pilot`` the time-out queues
-both owed inverses ahead of the pilot's forward transforms. The second inverse waits about
-512 cycles for the read port of the combined spectrum and, at the head of the queue, keeps
+Three runs fail at two lanes and stay in the set, and the script lists them as misses. In
+``timeout_pilot`` the time-out queues both owed inverses ahead of the pilot's forward
+transforms. The second inverse waits about 512 cycles for the read port of the combined spectrum and, at the head of the queue, keeps
 the pilot's transforms from a free lane. The pilot's last weight word is therefore written
 2658 cycles after its last sample, beyond two block periods (2560). The bench fails on
 ``PILOT_MAX`` and the pilot check on its own figure, while every symbol is right. At three
@@ -396,7 +423,9 @@ the bank's ownership to pass to the combine and then for the bank hold, up to 60
 after the combine of its bank started. With the check's errors allowed the run
 passes with 101 cycles to the next lane write, and in a copy of the RTL without the hold it
 still passes, with 41 cycles. Both were measured on the RTL before the narrowing, which
-leaves two and three lanes unchanged.
+leaves two and three lanes unchanged. ``timeout_pilot_late`` fails at two lanes on the same
+owner and hold checks, in the cycles after its late block. With the check's errors allowed
+every symbol is right and the pilot's weights take 2402 cycles (limit 2560).
 
 Every check was seen to fail on a fault planted in a copy of the RTL or of the case files,
 before the narrowing. In the two combine faults the RTL assertions on the spectra banks fire
