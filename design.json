@@ -89,9 +89,7 @@
    "+test=window",
    "+test=timeout_data",
    "+test=timeout_pilot",
-   "+test=timeout_pilot_late",
-   "+test=pass_access",
-   "+test=ready_hold"
+   "+test=pass_access"
   ],
   "timescale": "1ns/1ps"
  },

@@ -179,7 +179,10 @@ Runs
 ----
 
 Each run is selected by ``+test=NAME``. The last column names the findings of the design
-review (Parsnip-FDE design review) that the run covers.
+review (Parsnip-FDE design review) that the run covers. The design's bench may hold twelve
+runs at most, so ``timeout_pilot_late`` and ``ready_hold`` are played as an extra bench of
+``fde_tb`` in both sign-off configurations. They count for the bench, coverage and mutant
+checks of every sign-off run, but a release binds only the design's own twelve.
 
 ======================  =======================================================  ==========
 run                     drives and checks                                        findings
@@ -331,7 +334,8 @@ Other lane counts
 -----------------
 
 ``tests/lanes/run_lanes.sh`` builds the bench in Verilator with ``FDE_LANES`` at 1, 2 and 3
-(or the counts given as arguments) and runs every run of the design's list. Output goes to
+(or the counts given as arguments) and runs every run of the design's list, followed by the
+runs of ``fde_tb`` that the sign-off configuration adds. Output goes to
 ``build/lanes`` unless ``LANES_BUILD`` names another directory, and ``LANES_JOBS`` sets the
 build threads (3). For each lane count the script prints the largest pilot-to-weights figure
 and the smallest combine margins, and it ends with the line ``N passed, M failed, K

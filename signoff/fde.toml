@@ -70,6 +70,12 @@ top = "fde_gating_tb"
 files = ["tests/gating/fde_gating_tb.sv"]
 plusargs = ["+test=rated", "+test=pause", "+test=reset"]
 
+# the design's bench takes twelve runs at most, so the later runs of fde_tb stand here
+[[extra_bench]]
+top = "fde_tb"
+files = ["tb/fde_tb.sv"]
+plusargs = ["+test=timeout_pilot_late", "+test=ready_hold"]
+
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]

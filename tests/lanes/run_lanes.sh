@@ -11,6 +11,13 @@ files=$(design "' '.join(d['files'] + d['bench']['files'])")
 period=$(design "d['clocks'][0]['period_ns']")
 mapfile -t runs < <(design "'\n'.join(d['bench']['plusargs'])")
 
+# and the runs of the same bench that the sign-off configuration adds
+mapfile -t -O "${#runs[@]}" runs < <(python3 -c "
+import tomllib
+config = tomllib.load(open('signoff/fde.toml', 'rb'))
+print('\n'.join(run for bench in config.get('extra_bench', []) if bench['top'] == 'fde_tb'
+                for run in bench['plusargs']))")
+
 out=${LANES_BUILD:-$root/build/lanes}
 jobs=${LANES_JOBS:-3}
 margins=4
