@@ -289,11 +289,12 @@ lanes  pilot to weights  limit  result
 
 At three lanes the time-out queues only the older owed inverse, and the late block's
 acceptance ends the time-out, so the inverse of the block before it is queued with the pilot,
-behind the pilot's forward transforms. The about 1810 cycles that the specification gives
-for this case (Schedule) is therefore not reached. Copies of the case built for three lanes
+behind the pilot's forward transforms. The figure of about 1810 cycles that the
+specification gives for this case (Schedule) is therefore not reached. Copies of the case built for three lanes
 alone, with the late block accepted 1 to 801 cycles after the time-out or the pilot up to
 900 cycles later, gave between 1635 and 1687 cycles. With the late block one cycle later
-the probe shows the acceptance 2 cycles after the time-out, and the script fails the run.
+the probe shows the acceptance 2 cycles after the time-out at three lanes, and the script
+fails the run.
 
 In ``pass_access`` the accesses start 2370 cycles after the last sample of each pilot, about
 250 cycles into the weight pass at one lane and after the pass at two and three lanes. The
