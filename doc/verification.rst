@@ -181,8 +181,10 @@ Runs
 Each run is selected by ``+test=NAME``. The last column names the findings of the design
 review (Parsnip-FDE design review) that the run covers. The design's bench may hold twelve
 runs at most, so ``timeout_pilot_late`` and ``ready_hold`` are played as an extra bench of
-``fde_tb`` in both sign-off configurations. They count for the bench, coverage and mutant
-checks of every sign-off run, but a release binds only the design's own twelve.
+``fde_tb`` in both sign-off configurations. Sign-off plays an extra bench in its coverage
+and mutant checks, and the mutant check fails unless every run passes with no mutant on. Its
+bench check and a release hold only the design's own twelve runs, so the two runs are also
+in the lane-count runs at one lane.
 
 ======================  =======================================================  ==========
 run                     drives and checks                                        findings
