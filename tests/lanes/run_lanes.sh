@@ -11,12 +11,21 @@ files=$(design "' '.join(d['files'] + d['bench']['files'])")
 period=$(design "d['clocks'][0]['period_ns']")
 mapfile -t runs < <(design "'\n'.join(d['bench']['plusargs'])")
 
+# and the runs of the same bench that the sign-off configuration adds
+mapfile -t -O "${#runs[@]}" runs < <(python3 -c "
+import tomllib
+config = tomllib.load(open('signoff/fde.toml', 'rb'))
+print('\n'.join(run for bench in config.get('extra_bench', []) if bench['top'] == 'fde_tb'
+                for run in bench['plusargs']))")
+
 out=${LANES_BUILD:-$root/build/lanes}
 jobs=${LANES_JOBS:-3}
 margins=4
 passed=0
 failed=0
+skipped=0
 summary=()
+misses=()
 
 # lines that a run must print at a lane count, as "count pattern". The time-out runs place
 # their late block one cycle after the time-out at every lane count, and the accesses of
@@ -25,9 +34,26 @@ probes_for() {
   case "$1 $2" in
     "timeout_data "*) echo "1 ^PROBE time-out .* data block accepted at cycle [0-9]*, 1 after the time-out$" ;;
     "timeout_pilot "*) echo "1 ^PROBE time-out .* pilot block accepted at cycle [0-9]*, 1 after the time-out$" ;;
+    "timeout_pilot_late "*) echo "1 ^PROBE time-out .* data block accepted at cycle [0-9]*, 1 after the time-out$" ;;
     "pass_access 1")
       echo "4 ^PROBE pass access: pilot reference write .* cycles after the pass read its word$"
       echo "2 ^PROBE pass access: estimate read .* cycles into the weight pass"
+      ;;
+    "ready_hold 1")
+      for low in 4212 4214 2676; do
+        echo "1 ^PROBE sym_ready low for $low cycles from cycle [0-9]*, 0 cycles after the first symbol of its block was offered$"
+      done
+      echo "2 ^PROBE predictor buffer [01]: inverse at cycle [0-9]*, free since cycle [0-9]*, 1 cycles to spare$"
+      echo "1 ^PROBE predictor buffer [01]: inverse at cycle [0-9]* finds it busy, block discarded$"
+      ;;
+  esac
+}
+
+# runs that hold no expectations at a lane count, with the reason
+skip_reason() {
+  case "$1 $2" in
+    "ready_hold 2"|"ready_hold 3")
+      echo "its sym_ready stalls are sized and placed for the allowances at one lane, and scaled to $2 lanes they exceed the allowance of that count (1653 cycles at two lanes, 799 at three), so other blocks are discarded"
       ;;
   esac
 }
@@ -70,6 +96,12 @@ for lanes in ${@:-1 2 3}; do
   for run in "${runs[@]}"; do
     name=${run#+test=}
     log=$dir/$name.log
+    reason=$(skip_reason "$name" "$lanes")
+    if [ -n "$reason" ]; then
+      skipped=$((skipped + 1))
+      echo "lanes $lanes $name: SKIPPED, $reason"
+      continue
+    fi
     start=$(date +%s)
     # shellcheck disable=SC2086
     if timeout 300 "$dir/obj/fde_tb" $run +period_ns=$period > "$log" 2>&1 \
@@ -81,6 +113,7 @@ for lanes in ${@:-1 2 3}; do
       echo "lanes $lanes $name: pass, $(($(date +%s) - start)) s"
     else
       failed=$((failed + 1))
+      misses+=("lanes $lanes $name")
       echo "lanes $lanes $name: FAIL (see $log)"
     fi
     grep "^MARGIN\|^PROBE" "$log" | sed "s/^/  /" || true
@@ -111,5 +144,8 @@ for lanes in ${@:-1 2 3}; do
 done
 
 printf '%s\n' "${summary[@]}"
-echo "$passed passed, $failed failed"
+for miss in "${misses[@]}"; do
+  echo "miss: $miss"
+done
+echo "$passed passed, $failed failed, $skipped skipped"
 [ "$failed" -eq 0 ]
