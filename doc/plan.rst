@@ -275,9 +275,10 @@ weights is then at most 1928 cycles at two lanes (limit 2560) and 1672 at three 
 so ``p + q < 160`` there). A pilot accepted one cycle after a time-out waits for the owed
 inverses: at two lanes its weights are written about 2151 cycles after its last sample,
 within the limit. At three lanes a pilot accepted one block period after a data block that
-came one cycle after a time-out has its weights written up to about 1810 cycles after its
-last sample, over the limit of 1706. Three lanes are outside
-sign-off, and this case stays open.
+came one cycle after a time-out was estimated at about 1810 cycles, on the assumption that
+both owed inverses are queued ahead of its forwards. The time-out queues only the older
+inverse there, the other one is queued behind the pilot's forwards, and the run
+``timeout_pilot_late`` measures 1636 cycles (limit 1706). Three lanes are outside sign-off.
 
 Unit widths
 ~~~~~~~~~~~
