@@ -88,15 +88,10 @@ dict for {text corners} $boxes {
   }
 }
 
-# AXI slave, named at the middle of its own cells
-set axi_x 0
-set axi_y 0
+# AXI slave
 set axi_count 0
 foreach inst [$block getInsts] {
   if {[string match u_axi* [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    set axi_x [expr {$axi_x + $x}]
-    set axi_y [expr {$axi_y + $y}]
     incr axi_count
     gui::highlight_inst [$inst getName] 6
   }
@@ -104,11 +99,25 @@ foreach inst [$block getInsts] {
 if {$axi_count == 0} {
   error "no cells of the AXI slave"
 }
-add_label -position [list [expr {$axi_x / $axi_count / $dbu}] [expr {$axi_y / $axi_count / $dbu}]] \
+
+# its cells spread under the weight macros, so the name goes by its pins on the north edge
+set pin_x 0
+set pin_count 0
+foreach term [$block getBTerms] {
+  if {[string match s_axi_* [$term getName]]} {
+    set box [$term getBBox]
+    set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    incr pin_count
+  }
+}
+add_label -position [list [expr {$pin_x / $pin_count / $dbu}] [expr {[[$block getDieArea] yMax] / $dbu - 8.0}]] \
   -anchor center -color white -size 8 "AXI slave"
 
-# keep-out
+# keep-out; the soft blockages only thin the placement and stay unnamed
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set box [$blockage getBBox]
   add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                          [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
