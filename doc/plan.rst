@@ -453,3 +453,470 @@ RTL freeze
 The RTL is frozen at one lane with the weight engine and the combiner at half width
 (release 1.1). From here an RTL change needs a reason from a report, a review finding or a
 failing test, and the outline above is fixed.
+
+Two-lane derivative
+-------------------
+
+The second speed grade of Parsnip-FDE (release 2.0) is the block at ``LANES`` = 2. It
+takes a block every 1,280 cycles (0.3 samples a cycle at 1.4 GHz), carries 32 macros and
+writes the weights of a pilot within 2,560 cycles of the pilot's last sample in every case.
+Function, ports, register map, clocks, modes, port budgets and the testbench are those of
+the one-lane block. The weight engine and the combiner take one bin a cycle, as they are
+already built at two lanes (Unit widths).
+
+Levels
+~~~~~~
+
+At two lanes the design synthesizes to 154,220 instances in one level (Size), well above
+the roughly 110,000 that one sign-off run fits. The transform lane is therefore hardened
+once as the level ``fde_lane`` and placed twice in the top level ``fde2``.
+
+============  ==============================================  ====================  ======================
+level         modules                                         own estimate          macros
+============  ==============================================  ====================  ======================
+``fde_lane``  ``fde_lane`` with ``fde_lane_stage``,           33,200 instances,     four register files
+              ``fde_lane_bf``, ``fde_lane_rotate``,           5,100 um2 of cells    (128x64, 2 x 64x64,
+              ``fde_lane_count``, ``fde_lane_twiddle``,       (0.154 um2 each)      32x46), 851 um2
+              ``fde_lane_csa_tree``, ``fde_lane_rom8``,
+              ``fde_lane_rom32``, ``fde_lane_rom128``,
+              ``fde_lane_rom512``, ``fde_lane_flop_delay``,
+              ``fde_lane_pair_delay``,
+              ``fde_lane_word_delay``, ``fde_rf_128x64``,
+              ``fde_rf_64x64``,
+              ``fde_rf_32x46`` and ``fde_clock_gate``
+``fde2``      ``fde`` built at ``LANES`` = 2 with every       88,000 instances,     24 SRAMs (23,174 um2)
+              other module, and ``g_lane[0].u_lane`` and      9,900 um2 of cells    and the two lanes
+              ``g_lane[1].u_lane`` as the two placed copies   (0.112 um2 each)
+              of the hardened lane
+============  ==============================================  ====================  ======================
+
+The instance counts and areas are estimates from trial syntheses of each level, made before
+the derivative's RTL exists. Together the levels hold 20,100 um2 of cells, 3% more than the
+19,534 um2 of the flat two-lane synthesis (Size).
+
+``fde2`` is the module ``fde`` elaborated with ``FDE_LANES`` = 2 and written under the name
+``fde2``. The lane is instantiated with no parameter override. What differs in the lane at
+two lanes follows from ``fde_pkg::LANES``, so ``fde_lane`` is synthesized with the same
+package setting as the top. Both levels are closed directly on the updated kit, since the
+derivative is taped out after the update. Synthesis and repair never use a banned cell, and
+wire estimates, extraction and every timed corner carry the kit's 8% of added capacitance.
+There is no stock-kit database of the derivative to preserve, so it has no ECO stage.
+
+The one-lane product stays as released in 1.1, with its stock-kit closure and its ECO.
+Every change that the derivative makes to a shared module applies only at ``LANES`` of 2
+and above, and the one-lane build must stay bit for bit that of release 1.1. The
+synthesized netlist and the DEF of every layout stage are compared with release 1.1's, as
+release 1.0.1 was compared with run R13, so that the ECO of the one-lane product still runs
+on the database it was written for. The lane's chain ports are the one change present at
+every lane count. ``fde_lane`` declares them always, and at one lane ``fde`` leaves them
+unconnected and the lane ties ``scan_out`` to 0, so they leave no cell in the flat netlist.
+The comparison shows whether this holds. If it does not, the one-lane product is closed
+again, carried onto the updated kit and signed off as a release of its own before the
+derivative's. ``make`` builds and signs off both products from one checkout.
+
+Lane boundary
+~~~~~~~~~~~~~
+
+The ports of ``fde_lane``:
+
+=============  ===  =====  ==============================================================
+port           dir  width  function
+=============  ===  =====  ==============================================================
+``clk``        in   1      core clock, the root of the lane's own clock tree
+``rst``        in   1      core reset, active high, synchronous, registered once in the lane
+``scan_en``    in   1      shift enable, to the scan flops and the clock gate's test enable
+``scan_in``    in   4      inputs of the lane's four chain segments
+``scan_out``   out  4      outputs of the four chain segments
+``in_valid``   in   1      input frame word valid
+``in_first``   in   1      first word of an input frame
+``in_data``    in   32     input word, ``{q, i}`` 16-bit
+``in_tag``     in   8      ``tag_t`` of the frame, taken with ``in_first``
+``out_valid``  out  1      output frame word valid
+``out_first``  out  1      first word of an output frame
+``out_data``   out  32     output word, ``{q, i}`` 16-bit, lane output order
+``out_tag``    out  8      ``tag_t`` of the frame, held through the frame
+=============  ===  =====  ==============================================================
+
+At two lanes and above every input of the lane except ``clk``, ``scan_en`` and ``scan_in``
+goes straight to a register at its pin (``rst``, ``in_valid``, ``in_first``, ``in_data`` and ``in_tag``),
+and every output leaves from a register at its pin, as ``out_*`` already do. The input
+registers run on the lane's clock ahead of its clock gate, so that the gate opens on
+registered signals. They add one cycle, so ``fde_lane::LATENCY`` is 545 at two lanes and
+above and stays 544 at one lane. The chain ports carry no register, since they are used
+only in shift.
+
+The top adds a pipeline register per 120 um on the long runs to and from the lanes, with
+``ceil(L / 120) - 1`` registers on a run of Manhattan length ``L``. The longer of the two
+lanes' runs sets the count for both, so that both lanes look alike to the top. The lengths
+below come from the floorplan under Outlines, with the lane pins in the middle of the lanes'
+west and east edges (y about 174 um for lane 0 and 61 um for lane 1).
+
+========================================  ==============================================  ==================  =========
+run                                       from, to                                        length (um)         registers
+========================================  ==============================================  ==================  =========
+combined spectrum                         inverse read register beside the combined       about 270 (lane 0)  3
+                                          spectrum (x about 333, north), to the lane      and 380 (lane 1)
+                                          multiplexers west of the lanes (x about 87)
+branch read streams                       input buffers' read registers, to the lane      up to about 170     3
+                                          multiplexers
+lane selections, tags and ``rst``         scheduler and reset synchronizer, to the lane                       3
+                                          multiplexers and lane pins
+lane outputs to the noise predictor       lanes' east edges (x about 182), to the noise   about 290 (lane 0)  2
+                                          predictor (x about 345, south)                  and 180 (lane 1)
+lane outputs to the store and scheduler   lanes' east edges, to the spectra store column  under 60            none
+                                          beside them
+========================================  ==============================================  ==================  =========
+
+The combined spectrum sets three registers. The branch streams, the scheduler's lane
+selections and tags, and ``rst`` take three as well, so that everything entering a lane
+through the multiplexers is delayed alike and a selection still meets the stream it selects.
+Every frame then reaches its lane 3 cycles later than it does in the flat design, a lane
+still takes a new frame 512 cycles after the last, and the scheduler needs no change for the
+registers. The scheduler takes the lane outputs at the same stage as the spectra store and
+never earlier, because the combine and the weight pass start from what it sees.
+
+The top therefore sees a lane latency of 3 + 545 = 548 cycles from a read stream at the
+multiplexers to the first word at the spectra store and the scheduler, and 550 at the noise
+predictor. The lane pipeline beyond 512 cycles is p = 36 for forward transforms and 38 for
+inverse output at the noise predictor, against the budget of 64 (the flat lane's 32, one for
+the port registers and three for the top's stages). The bank hold stays 61, since it relies
+only on the first lane write coming ``RD_LAT`` + 512 cycles or more after its issue.
+
+The lane's port budgets are given like those of the block (Parsnip-FDE integration notes,
+Port budgets), as the share of the 0.714 ns period outside the lane. At the slow corner the
+lane's input path is a port buffer (about 0.035 ns) and the setup of an LVT scan flop (about
+0.025 ns), and its output path is the flop's clock-to-output (about 0.070 ns) and a port
+buffer. With 0.020 ns of uncertainty the output side needs about 0.125 ns. The lane keeps
+0.160 ns on both sides, which leaves at least 0.035 ns for the skew between the two levels'
+trees, and the top's wire gets the rest.
+
+==============================  ==========  ===========  ==========================================
+lane ports                      lane keeps  top's share  top's share holds
+==============================  ==========  ===========  ==========================================
+``in_*``, ``rst`` (input max)   0.160 ns    0.554 ns     launching register (about 0.070 ns), the
+                                                         multiplexer and at most 120 um of wire
+``out_*`` (output max)          0.160 ns    0.554 ns     at most 120 um of wire and the setup of
+                                                         the capturing register
+==============================  ==========  ===========  ==========================================
+
+Minimum delays are 0 on every port. ``scan_en`` is held low in the functional mode as in the
+block, and ``scan_in`` and ``scan_out`` have 3.0 ns each way against the 10 ns clock of the
+shift mode. A flat timing script reads both levels' netlists and extracted wires as one
+design at the slow and fast corners in both modes. It checks setup and hold on every path
+that crosses a lane boundary, with the derates and uncertainty of the levels, which the
+budgets alone cannot show.
+
+Outlines
+~~~~~~~~
+
+Both levels are sized at 63% utilization at the start, the top with the rules of the
+one-lane block (Floorplan). The lane counts its cells and register files over its core, so
+neither level relaxes the target. The top counts its cells, its SRAMs and both lane
+outlines over its core less the keep-out.
+
+===============================  ==============================================================
+figure                           value
+===============================  ==============================================================
+lane, needed                     (5,100 + 851) / 0.63 = 9,446 um2
+lane core (W x H)                89.964 x 105.030 um (1,666 sites, 389 rows), 9,449 um2, 63.0%
+top, needed less the keep-out    (9,900 + 23,174 + 2 x 9,449) / 0.63 = 82,495 um2
+top core height                  1.46 H\ :sup:`2` = 82,495 um2 gives H = 237.7 um
+top core (W x H)                 356.832 x 237.870 um (6,608 sites, 881 rows)
+keep-out (southwest corner)      47.574 um square
+top die (core plus 2.16 um)      361.152 x 242.190 um, 87,467 um2
+top utilization at the start     62.9%
+===============================  ==============================================================
+
+These figures take the cell areas of the trial syntheses and leave out the growth of the
+scan swap, which the one-lane outline counts. Both outlines are sized again from the frozen
+netlists at the derivative's RTL freeze, with that growth counted as for the one-lane block.
+At release 1.1's 0.073 um2 a flop it would add about 460 um2 to each lane and 1,190 um2 to
+the top, which gives a lane of about 10,170 um2 and a top core of about 365 x 244 um. The
+outline of ``fde2`` joins the locked limits at that freeze.
+
+The lane core is a little under half the top's core height, so that the two lanes with 8 um
+channels between and beside them fill the third column (2 x 105.03 + 3 x 8 = 234 um of
+237.87). The top keeps the columns of the one-lane block in data-flow order, west to east:
+
+======  ==========  ==================================================================
+column  x (um)      contents
+======  ==========  ==================================================================
+1       0           keep-out, with capture and input buffer logic above it, branch
+                    pins on the west edge
+2       48.7        input buffers, branches 0 and 1 west, 2 and 3 east
+3       82.1        lane multiplexers and the top's lane registers in an 8 um
+                    channel, then both lanes from x about 92 to 182, lane 0 north
+                    and lane 1 south, both in orientation N
+4       about 192   spectra store, with the scheduler's lane-output registers in the
+                    channel west of it
+5 to 7  about 234   combiner and weight engine, weight banks, channel estimates and
+                    pilot reference, combined spectrum (north) and predictor buffers
+                    (south), noise predictor, symbol pins on the east edge
+======  ==========  ==================================================================
+
+The layout flow fixes the columns. The register counts above hold as long as no run grows
+past the next multiple of 120 um. The lane's inputs, ``clk``, ``rst``, ``scan_en`` and
+``scan_in`` are on its west edge, facing the lane multiplexers and the input buffers, and
+its outputs and ``scan_out`` are on its east edge, facing the spectra store. Signal pins are
+on M4.
+
+The lane uses M1 to M5 for its signals and its power grid. The top routes over the lanes on
+M6 and M7, and its M6 and M7 straps drop onto the lane's M5 straps, which are the lane's
+supply pins. Over each register file of a lane the top lays its M6 and M7 straps at the
+register-file pitches of the one-lane block (2.4 and 3.0 um), tied into the M8 straps, so
+that the current of a register file still rises to M8 within its outline.
+
+Clock tree
+~~~~~~~~~~
+
+Each lane builds its own tree from its ``clk`` pin, with its clock gate inside that tree
+and its port registers on the tree ahead of the gate. The lane's insertion delay at the slow
+and fast corners is written into its timing model. The top's tree treats each lane's
+``clk`` pin as a sink that must be reached that much earlier than the top's own registers,
+so that the lane's registers and the top's registers around them are balanced. The skew
+across the levels is measured by the flat timing script, with each lane's registers and the
+top's registers that exchange data with it reported apart.
+
+Power
+~~~~~
+
+The static drop limit of 3% on each rail is shared between the levels. The lane may drop
+1.0% from its M5 straps to its cells, and the top 2.0% from the bumps to the lanes' straps,
+the SRAMs and the top's cells. Each SRAM counts 2 mW and each register file 1 mW on top of
+its own power, as in the one-lane block, and each lane copy counts with its own workload
+power.
+
+Scan
+~~~~
+
+``fde2`` has the sixteen chains of the block, from ``scan_in[i]`` to ``scan_out[i]`` on the
+south edge. Each lane carries four chain segments, one for each of its ``scan_in`` and
+``scan_out`` pairs, over four bands of the lane of equal count, west to east. The four
+segments of lane 0 stand in chains 4 to 7 and those of lane 1 in chains 8 to 11, and the top
+fills every chain with its own flops to the same length. A ``DLLx1`` lockup latch sits
+wherever a chain changes clock tree. The lane ends each segment with one, clocked by its own
+tree, and the top puts one before a lane segment that follows a top flop, besides those at
+each change between ``clk`` and ``axi_clk``.
+
+The counts below are estimates from the trial syntheses. The flat two-lane synthesis has
+28,071 flops, 6,221 more than the one-lane synthesis of the same RTL, and 8 of them are
+reset synchronizer flops, which are not scanned. The derivative adds 43 port registers to
+each lane, and the top's stages add 576 registers on the lane inputs, 6 on the lane resets
+and 140 on the lane outputs to the noise predictor.
+
+=====================================  ============================================
+figure                                 flops
+=====================================  ============================================
+scan flops in each lane                6,221 + 43 = 6,264, four segments of 1,566
+scan flops in the top                  28,071 - 8 - 2 x 6,221 + 576 + 6 + 140 = 16,343
+scan flops in all                      28,871
+chain length                           28,871 / 16 = 1,804.4: seven chains of 1,805
+                                       and nine of 1,804
+chains 4 to 11                         1,566 lane flops and 238 or 239 top flops each
+chains 0 to 3 and 12 to 15             top flops only
+=====================================  ============================================
+
+The longest chain is one flop longer than the shortest, well within the floorplan check's
+5%. The segments are cut again from the frozen netlists.
+
+Schedule at two lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The times below are in cycles from the clock edge that takes a block's last sample, which
+is accepted in the cycle after it. A transform issued in cycle ``c`` starts its read
+stream at ``c + 5`` and delivers its first word at the spectra store at ``c + 517 + p``
+and its last at ``c + 1028 + p``. A weight pass starts 32 cycles (eight words) behind the
+first output of its pilot's branch 3 and ends ``512 + q`` cycles after its start, and a
+combine starts two cycles after the last spectra word and ends ``513 + q`` cycles after its
+start. The figures are given with the design's values (p = 36 at the spectra store and 38 at
+the noise predictor, q = 30 for the weight pass and 8 for the combine) and with p and q at
+their budgets of 64.
+
+An inverse is issued only after its block's combine has written its last word, whatever
+queued it. The time-out queues an owed inverse only once that combine is done, and an
+inverse queued with a later block's acceptance waits for it at the head of the inverse
+order. This rule is needed after a time-out. A block accepted one cycle after a time-out at
+which two owed inverses are queued has its combine end 8 + p + q cycles after the next
+time-out (52 with the design's values, 136 at the budgets), so that time-out must not queue
+its inverse.
+
+At the rated rate the two lanes are busy all the time. A block's forward transforms are
+issued at 1, 257, 513 and 769 and the inverse of the block two earlier at 1025, behind them,
+so a block's own inverse is issued at 2560 + 1025 = 3585.
+
+===========================================  ==================  ================  ================
+event, rated input                           cycles              design's values   budgets
+===========================================  ==================  ================  ================
+branch 3 output at the spectra store         1286 + p            1322 to 1833      1350 to 1861
+                                             to 1797 + p
+weight pass of a pilot                       1318 + p            1354 to 1896      1382 to 1958
+                                             to 1830 + p + q
+combine of a data block                      1799 + p            1835 to 2356      1863 to 2440
+                                             to 2312 + p + q
+inverse issued                               3585                3585              3585
+inverse output at the noise predictor        4102 + p to         4140 to 4651      4166 to 4677
+                                             4613 + p
+===========================================  ==================  ================  ================
+
+Pilot to weights is 1830 + p + q at the rated rate, 1896 cycles with the design's values
+and 1958 at the budgets. The combine ends 1273 - p - q cycles before its inverse is issued
+(1229 and 1145), and the first lane write of the next block into the same spectra bank
+comes about 770 cycles after the combine's last read, whatever p and q are.
+
+After a time-out, a block accepted one cycle later finds either no waiting inverse (phase A)
+or two owed inverses queued by the time-out (phase B). In phase A both lanes are free and
+its forwards are issued at 1, 2, 513 and 514. In phase B the older inverse takes a lane at
+once, branch 0 takes the other lane at 1, and the second inverse waits for the read port of
+the combined spectrum until 512, when it takes the first free lane. Branches 1 to 3 follow
+at 513, 1024 and 1025. Phase B is the worst case for the forwards of a block (Issue rule at
+two lanes).
+
+===========================================  ==================  ================  ================
+event, accepted one cycle after a time-out   cycles              design's values   budgets
+===========================================  ==================  ================  ================
+phase A, branch 3 output                     1031 + p            1067 to 1578      1095 to 1606
+                                             to 1542 + p
+phase A, weight pass of a pilot              1063 + p            1099 to 1641      1127 to 1703
+                                             to 1575 + p + q
+phase A, combine of a data block             1544 + p            1580 to 2101      1608 to 2185
+                                             to 2057 + p + q
+phase B, branch 3 output                     1542 + p            1578 to 2089      1606 to 2117
+                                             to 2053 + p
+phase B, weight pass of a pilot              1574 + p            1610 to 2152      1638 to 2214
+                                             to 2086 + p + q
+phase B, combine of a data block             2055 + p            2091 to 2612      2119 to 2696
+                                             to 2568 + p + q
+===========================================  ==================  ================  ================
+
+With a steady input of one block every 2561 cycles, every block is accepted one cycle after
+a time-out and the blocks alternate between the two phases. A phase A block's combine ends
+before the next time-out, which queues its inverse together with that of the phase B block
+before it. The older inverse is issued at once and the phase A inverse at 3073, when the
+read port is free. A phase B block's combine ends after the next time-out, and the next
+block is accepted before the combine ends, so its inverse is queued by the time-out after
+that, at 5121, and issued at 5122. From an idle start with a frame that begins with a
+pilot, the even blocks of the input fall in phase B, so every pilot after the first does.
+
+===========================================  ==================  ================  ================
+event, one block every 2561 cycles           cycles              design's values   budgets
+===========================================  ==================  ================  ================
+phase A combine ends                         2057 + p + q        2101              2185
+phase A inverse issued                       3073                3073              3073
+phase A inverse output complete              4101 + p            4139              4165
+phase B combine ends                         2568 + p + q        2612              2696
+phase B inverse issued                       5122                5122              5122
+phase B inverse output complete              6150 + p            6188              6214
+pilot to weights, phase B                    2086 + p + q        2152              2214
+===========================================  ==================  ================  ================
+
+The first lane write of a later block into the spectra bank that a combine reads comes at
+least 512 cycles after the combine's last read in these cases. The next block of the same
+bank is accepted 2560 cycles or more after the block, its branch 0 is issued no earlier, and
+its first word arrives 517 + p cycles after the issue, while the latest combine (phase B) has
+read its last word by about 2566 + p.
+
+Issue rule at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Under the issue rule of release 1.1 the queue is strictly in order. After a time-out at
+which two owed inverses are queued, the second waits about 512 cycles for the read port of
+the combined spectrum and, at the head of the queue, keeps the forwards behind it from the
+free lane. Branch 3 of a phase B block is then issued at 1536, and a pilot there has its
+weights 2597 + p + q cycles after its last sample: 2659 with the flat lane's p of 32, as the
+run ``timeout_pilot`` measures (2658), 2663 with the derivative's registers and 2725 at the
+budgets, against 2560. A steady input of one block every 2561 cycles repeats the case for
+every phase B block.
+
+At ``LANES`` of 2 and above a waiting inverse never holds back a forward. The queue keeps its
+eight entries and the acceptance rule on room is unchanged. In each cycle with a free lane
+the scheduler looks at the oldest queued inverse and the oldest queued forward:
+
+* Forwards keep their order: branches 0 to 3 of a block, and blocks in the order they were
+  accepted. The bank rule applies to branch 0 as before.
+* Inverses keep their order, the order in which the noise predictor takes them.
+* The older of the two goes first when it can be issued. An inverse can be issued when its
+  block's combine has written its last word and the read port of the combined spectrum is
+  free (``slot_ready`` and ``inv_port_free`` in ``fde_sched``).
+* A forward may take a free lane ahead of an older inverse only while that inverse cannot be
+  issued. An inverse never passes a forward.
+* The transform issued takes the lowest-numbered free lane, as before.
+
+Where no inverse waits at the head the order is that of release 1.1, so the rated schedule
+is unchanged. A passed inverse is issued on the next lane to free once it can be read, since
+it is then older than every queued forward.
+
+Under this rule a pilot's branch 3 is issued at most 1025 cycles after its acceptance. At
+most two inverses can take a lane ahead of branches 1 to 3, because at most two are owed
+when a block is accepted and any inverse queued with the pilot stands behind its forwards.
+The worst arrangement is phase B: one inverse takes a lane as the pilot is accepted and the
+other 512 cycles later, and the pilot's four forwards fill the remaining lane time in two
+rounds, branch 3 at 1025. Pilot to weights is then at most
+
+``1025 + 5 + (512 + p) + 32 + (512 + q) = 2086 + p + q``
+
+which is 2152 cycles with the design's values and 2214 at the budgets, 346 cycles inside the
+limit of 2560.
+
+At three lanes the same change removes the case that exceeds 1706 today. There, after a
+time-out only the older owed inverse is queued, since the newer combine is not yet done. It
+is queued when that combine ends, 2056 + p + q cycles after the last block, while the older
+one holds the read port until 1707 + 512 = 2219. A pilot accepted just after the newer
+inverse is queued waits behind it at the head of the queue until 2219, its branch 3 is
+issued 512 cycles later, and its weights come ``1734 + q_pass - q_combine`` cycles after its
+last sample, with p cancelling out. That is 1756 cycles with the design's values and 1790
+with the weight pass's q at its budget, against 1706. Under the change the pilot's forwards take the free lanes at once and branch 3
+is issued by 514, as at the rated rate, so pilot to weights is at most 1575 + p + q: 1641
+with the design's values and 1703 at the budgets. Three lanes then meet 1706 as long as
+p + q stays at or below 131. They stay outside sign-off either way.
+
+Spectra bank hold at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank rule (Schedule at one lane) lets a branch-0 forward start into a bank that is still
+read once the reader has run for ``HOLD`` = 61 cycles. At two lanes the hold is reachable.
+Under the issue rule of release 1.1, after a time-out a branch-0 forward waits first for its
+bank's ownership to pass to the combine and then for the hold, up to 60 cycles after the
+combine of its bank started (``timeout_data``). The hold is part of the function at two
+lanes and its condition may arise. Under the derivative's issue rule the combine of a block
+starts by 2055 + p cycles after it and the next forward into its bank comes 2560 or more
+after it, so the cases above no longer reach the hold, but the checks do not rely on that.
+
+At two lanes the bank checks therefore check the outcome, not the path to it:
+
+* No lane writes either macro of a bank in a cycle in which the combine reads that bank.
+* For every reader of a bank (a combine or a weight pass), the first lane write of a later
+  block into either macro of that bank comes after the reader's last read. The margin from
+  the last read to that write, less one cycle, must never be negative.
+* Reaching the hold, and a branch-0 forward kept waiting by another block's ownership of its
+  bank, are counted and reported with the closest forward after its reader started, but do
+  not fail a run.
+
+At one and three lanes the hold is not reached, and the checks keep failing if it is.
+
+Sign-off of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is signed off on these figures of the bench, run at two lanes on the RTL and
+on the netlists:
+
+===================  ==========================================  ===========================
+figure               requirement                                 expected
+===================  ==========================================  ===========================
+lanes (``CONFIG``)   2                                           2
+``block_cycles``     1280, a block every 1,280 cycles            1280
+pilot to weights     at most 2 x 1280 = 2560 in every run, by    1896 rated, 2152 at most
+                     ``PILOT_MAX`` and by the pilot checker
+===================  ==========================================  ===========================
+
+Every run of the design's bench must pass at two lanes, among them ``timeout_pilot``,
+``timeout_data`` and ``pass_access``. A further run drives the ``main`` stream with every
+block completing 2561 cycles after the one before, so that each is accepted one cycle after a
+time-out, for at least two frames from an idle start. Its pilots after the first fall in
+phase B, and it checks every symbol and counter and ``PILOT_MAX`` against 2560. Under the
+issue rule of release 1.1 it fails with about 2663 cycles. The lane-count checkers also run
+at two lanes: the pilot checker against 2560 and the bank checks as given above.
+
+Each level is signed off against its own limits, with the lane's port budgets above, and
+the flat timing script must pass on the routed levels. ``make signoff`` runs the chains of
+the two products side by side, each on a fixed share of the machine's cores, and must finish
+within five hours.
