@@ -11,7 +11,8 @@ noise-predictive slicer. Output symbols leave on a valid/ready port. Settings, t
 reference and status are reached over AXI4-Lite. The modem chip carries two instances, one
 per carrier.
 
-The block is implemented flat on ASAP7 at 1.4 GHz as the level ``fde``. Ports and registers
+The block is implemented flat on ASAP7 at 1.4 GHz as the level ``fde``. The two-lane
+derivative of release 2.0 is built as two levels (Two-lane derivative). Ports and registers
 are specified in the interface document (Parsnip-FDE interface). The internal units and
 their interfaces are described in Parsnip-FDE units.
 
@@ -19,7 +20,8 @@ Size
 ----
 
 ``LANES`` in the package ``fde_pkg`` sets the number of transform lanes. The RTL accepts 1
-to 3, and 1 is the signed-off size. The rated block period is ``2560 / LANES`` cycles
+to 3. One lane is the signed-off size of release 1.1, and two lanes that of the derivative
+(Two-lane derivative). The rated block period is ``2560 / LANES`` cycles
 (2560 cycles, 0.15 samples a cycle, at one lane; 1280 at two). At the rated rate every lane
 is busy all the time: each block needs four forward transforms and one inverse, 2560 lane
 cycles.
@@ -254,30 +256,20 @@ output order. The combine of a data block starts once its four spectra are compl
 the inverse of the block two earlier has read its last word of the combined spectrum.
 The inverse of a block reads the combined spectrum in natural bin order.
 
-At the rated rate with two lanes the times, in cycles from the last sample of block b, are:
-
-========================================  =========  ==========
-event                                     start      end
-========================================  =========  ==========
-four forward transforms read the window   0          1280
-last forward output                       1280 + p   1792 + p
-weight pass (pilot block)                 1288 + p   1800 + p + q
-combine (data block)                      1792 + p   2304 + p + q
-inverse reads the combined spectrum       3584       4096
-inverse output complete                              4608 + p
-noise predictor                           4608 + p   5000 + p + q
-========================================  =========  ==========
+An inverse is issued only after its block's combine has written its last word of the
+combined spectrum, whichever way it was queued. After a time-out an owed inverse is queued
+once its combine is done, so that a combine still running never delays the forwards of a
+block accepted in the meantime.
 
 p is the lane pipeline beyond 512 cycles and q that of the weight engine or combiner, each
-budgeted at 64; the lane has p = 32. From the last spectra read to the last write, the weight
-pass takes q = 30 and the combine 8 at two and three lanes, and 38 and 9 at one lane. At the rated rate pilot to
-weights is then at most 1928 cycles at two lanes (limit 2560) and 1672 at three (limit 1706,
-so ``p + q < 160`` there). A pilot accepted one cycle after a time-out waits for the owed
-inverses: at two lanes its weights are written about 2151 cycles after its last sample,
-within the limit. At three lanes a pilot accepted one block period after a data block that
-came one cycle after a time-out has its weights written up to about 1810 cycles after its
-last sample, over the limit of 1706. Three lanes are outside
-sign-off, and this case stays open.
+budgeted at 64. The flat lane has p = 32, and at two and three lanes the lane's port
+registers and the top's pipeline registers make it 36 at the spectra store and 38 at the
+noise predictor. From the last spectra read to the last write, the weight pass takes q = 30
+and the combine 8 at two and three lanes, and 38 and 9 at one lane. The schedule at one lane
+is given below (Schedule at one lane), and that at two lanes with the three-lane figures in
+Two-lane derivative (Schedule at two lanes and Issue rule at two lanes). At three lanes the
+rated rate gives pilot to weights of 1575 + p + q, so ``p + q`` must stay at or below 131
+there.
 
 Unit widths
 ~~~~~~~~~~~
@@ -732,13 +724,12 @@ start. The figures are given with the design's values (p = 36 at the spectra sto
 the noise predictor, q = 30 for the weight pass and 8 for the combine) and with p and q at
 their budgets of 64.
 
-An inverse is issued only after its block's combine has written its last word, whatever
-queued it. The time-out queues an owed inverse only once that combine is done, and an
-inverse queued with a later block's acceptance waits for it at the head of the inverse
-order. This rule is needed after a time-out. A block accepted one cycle after a time-out at
-which two owed inverses are queued has its combine end 8 + p + q cycles after the next
-time-out (52 with the design's values, 136 at the budgets), so that time-out must not queue
-its inverse.
+The rule that an inverse is issued only after its block's combine has written its last word
+(Scheduling) is needed at two lanes. A block accepted one cycle after a time-out at which
+two owed inverses are queued (phase B below) has its combine end 8 + p + q cycles after the
+next time-out, 52 with the design's values and 136 at the budgets. That time-out therefore
+does not queue the block's inverse, and an inverse queued with a later block's acceptance
+waits for its combine at the head of the inverse order.
 
 At the rated rate the two lanes are busy all the time. A block's forward transforms are
 issued at 1, 257, 513 and 769 and the inverse of the block two earlier at 1025, behind them,
