@@ -565,7 +565,10 @@ through the multiplexers is delayed alike and a selection still meets the stream
 Every frame then reaches its lane 3 cycles later than it does in the flat design, a lane
 still takes a new frame 512 cycles after the last, and the scheduler needs no change for the
 registers. The scheduler takes the lane outputs at the same stage as the spectra store and
-never earlier, because the combine and the weight pass start from what it sees.
+never earlier, because the combine and the weight pass start from what it sees. The core
+reset reaches the lanes four cycles after the rest of the core, so the top treats the lane
+outputs as idle while the reset is asserted and for five cycles after it. A frame cut short
+by a reset of fewer than four cycles then cannot reach the units that have left it.
 
 The top therefore sees a lane latency of 3 + 545 = 548 cycles from a read stream at the
 multiplexers to the first word at the spectra store and the scheduler, and 550 at the noise

@@ -3,7 +3,8 @@ Parsnip-FDE units
 
 This document fixes the internal units of ``fde``, their instance names and the signals
 between them. The function and every number are in the specification (Parsnip-FDE
-specification); this document only says where each part of it lives.
+specification); this document only says where each part of it lives. What the two-lane
+derivative adds is given at the end (Two-lane derivative).
 
 Conventions
 -----------
@@ -54,7 +55,9 @@ exactly 512 cycles of ``valid`` with ``first`` on the first; frames may follow w
 * Read streams (input buffer window, combined spectrum) start exactly ``RD_LAT`` cycles
   after their ``rd_start`` pulse and never stall.
 * A lane's output frame starts exactly ``fde_lane::LATENCY`` cycles after its input frame
-  (a parameter of the lane, 512 + p with p at most 64), for any gap between frames.
+  (a parameter of the lane, 512 + p with p at most 64), for any gap between frames. It is
+  544 at one lane and 545 at two lanes and above, where the lane registers its inputs at
+  its pins.
   ``out_tag`` equals the tag given with ``in_first`` and is held through the frame.
 
 ``tag_t``: ``inverse`` (1 for an inverse transform), ``pilot``, ``branch``, ``bank``
@@ -91,16 +94,27 @@ Scheduler (``fde_sched``)
   stops at 255, so at one lane the forward waits for the reader to finish. At one lane the
   hold is never reached: the next forward into a bank that is read belongs to the block two
   later, and the lane takes it only after the five transforms of the block in between.
-  Measured over the twelve runs, the closest such forward comes 1500 cycles after its reader
-  started at one lane and 731 at two, and none is issued while the bank is read, except in
+  Measured over the twelve runs with the issue rule of release 1.1, the closest such forward
+  comes 1500 cycles after its reader started at one lane and 731 at two, and none is issued while the bank is read, except in
   ``timeout_data`` at two lanes, where the hold is reached. At three lanes the forward often
   comes while the bank is read, but never sooner than 133 cycles after the reader started,
   72 cycles beyond the hold.
 
+  At one lane the queue is issued strictly in order. At ``LANES`` of 2 and above a waiting
+  inverse never holds back a forward: in a cycle with a free lane the scheduler takes the
+  older of the oldest queued inverse and the oldest queued forward, and the forward when
+  the inverse cannot be issued (``slot_ready`` of its slot low, or ``inv_port_free`` low).
+  Forwards keep their order and inverses theirs, and an inverse never passes a forward. The
+  queue keeps its eight entries and the room rule of acceptance (Parsnip-FDE specification,
+  Issue rule at two lanes).
+
 Transform lane (``fde_lane``)
   In: ``in_valid``, ``in_first``, ``in_data``, ``in_tag``. Out: ``out_valid``,
   ``out_first``, ``out_data``, ``out_tag``. The output is in bit-reversed order, ``out_data``
-  16-bit I/Q. ``in_tag.inverse`` selects the I/Q swap at input and output.
+  16-bit I/Q. ``in_tag.inverse`` selects the I/Q swap at input and output. The chain ports
+  ``scan_in[3:0]`` and ``scan_out[3:0]`` are declared at every lane count, with
+  ``scan_out`` tied to 0 and the chains stitched in the layout. ``fde`` connects them only
+  at two lanes and above.
 
 Frequency-domain units (``fde_spec_store``, ``fde_weight``, ``fde_combine``)
   From every lane: the output stream; frames with ``inverse = 0`` are written to the
@@ -161,7 +175,8 @@ Frequency-domain units (``fde_spec_store``, ``fde_weight``, ``fde_combine``)
   521 and 8 at two and three lanes.
 
 Noise predictor (``fde_np``)
-  From every lane: the output stream; frames with ``inverse = 1`` are taken.
+  From every lane: the output stream, at two lanes and above through two more register
+  stages than the spectra store sees (below); frames with ``inverse = 1`` are taken.
   ``np_info_valid`` with ``np_info`` (``suppress``, ``order``, ``tap1..3``), one for each
   inverse in issue order, given no later than that inverse's ``inv_rd_start``.
   Out: ``sym_valid``, ``sym_data``, ``sym_last`` (port registers, with ``sym_ready``
@@ -195,3 +210,47 @@ the AXI reset synchronized on ``clk``), since it counts while the core is in res
 branch port registers have no reset, so the counter sees ``br_valid`` during a core reset.
 ``u_axi`` takes ``axi_rst`` and ``core_rst_axi`` (the core reset synchronized on
 ``axi_clk``), both active high.
+
+Two-lane derivative
+-------------------
+
+At two lanes the block is built as two levels (Parsnip-FDE specification, Two-lane
+derivative). ``fde_lane`` is hardened alone, with the modules below it, and ``fde2`` is
+``fde`` built at ``LANES`` = 2 with ``g_lane[0].u_lane`` and ``g_lane[1].u_lane`` as
+instances of the hardened lane, with no parameter override. Everything below exists only at
+``LANES`` of 2 and above, so the one-lane build is that of release 1.1.
+
+Inside ``fde_lane`` the inputs ``rst``, ``in_valid``, ``in_first``, ``in_data`` and
+``in_tag`` each go to a register at the pin, clocked ahead of the lane's clock gate. The
+lane works from these registers as it works from its pins at one lane, one cycle later.
+
+In ``fde`` the pipeline registers of the long runs follow the rule of the block: the valid,
+first and selection bits take the core reset, and data, tags and the reset copies have none.
+
+==========================  ======  ===========================================================
+registers                   stages  signals
+==========================  ======  ===========================================================
+``g_branch[b].read_stage``  3       ``rd_valid[b]``, ``rd_first[b]``, ``rd_data[b]``, from the
+                                    input buffer to the lane multiplexers
+``inverse_stage``           3       ``inv_valid``, ``inv_first``, ``inv_data``, from
+                                    ``u_combine`` to the lane multiplexers
+``g_lane[l].select_stage``  3       ``lane_sel[l]``, ``lane_tag[l]`` and ``rst``, from the
+                                    scheduler and the reset synchronizer to the multiplexer and
+                                    the pins of lane ``l``
+``g_lane[l].output_stage``  2       ``out_valid``, ``out_first``, ``out_data`` and
+                                    ``out_tag.inverse`` of lane ``l``, to ``u_np``
+==========================  ======  ===========================================================
+
+A lane multiplexer selects from the delayed streams with the delayed selection, so it works
+as at one lane, three cycles later. The spectra store and the scheduler take the lane
+outputs at the lane pins, in the same cycle, and the noise predictor takes them after
+``output_stage``. The scheduler's lane selections, its time-outs and the bank hold are
+unchanged, since every frame is delayed alike.
+
+The lanes enter and leave the core reset four cycles after the rest of the core (three
+stages and their own port register). A frame in a lane therefore runs on for up to four
+cycles into a reset, and after a reset shorter than four cycles it would still deliver
+words to units that have already left it. ``fde`` holds ``lane_quiet`` high while ``rst``
+is high and for five cycles after it falls, and the spectra store, the scheduler and the
+noise predictor take the lanes' ``valid`` and ``first`` bits as low while it is high. No
+frame is issued in that time, since a block needs 128 samples after the reset.
