@@ -135,3 +135,13 @@ core access that was already requested is still carried out, and its result is d
 The ready outputs rise at the third rising edge of ``axi_clk`` after ``axi_rst_n`` rises,
 and a request presented earlier waits for them. A core access made right after the reset
 waits until the interrupted one has finished on the core side.
+
+Two-lane derivative
+-------------------
+
+The two-lane derivative (``fde2``, release 2.0) has the ports, the register map and the
+behaviour given above, and ``CONFIG`` reads 2. It accepts a block that completes 1,280 cycles
+or more after the previous accepted block, and ``DROP_EARLY`` counts the others.
+``PILOT_MAX`` stays at or below 2,560 cycles under any input, and an ``ESTIMATE`` read that
+meets a weight pass waits at most 512 + q cycles. Port budgets, clocks, resets and the
+sixteen scan chains are those of ``fde`` (Parsnip-FDE integration notes).
