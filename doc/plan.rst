@@ -789,7 +789,8 @@ before it. The older inverse is issued at once and the phase A inverse at 3073, 
 read port is free. A phase B block's combine ends after the next time-out, and the next
 block is accepted before the combine ends, so its inverse is queued by the time-out after
 that, at 5121, and issued at 5122. From an idle start with a frame that begins with a
-pilot, the even blocks of the input fall in phase B, so every pilot after the first does.
+pilot, blocks 2, 4, 6 and on fall in phase B (block 2 with its branch 3 at 1024, since only
+one inverse is owed before it), so every pilot after the first does.
 
 ===========================================  ==================  ================  ================
 event, one block every 2561 cycles           cycles              design's values   budgets
@@ -840,11 +841,12 @@ is unchanged. A passed inverse is issued on the next lane to free once it can be
 it is then older than every queued forward.
 
 Under this rule a pilot's branch 3 is issued at most 1025 cycles after its acceptance. At
-most two inverses can take a lane ahead of branches 1 to 3, because at most two are owed
-when a block is accepted and any inverse queued with the pilot stands behind its forwards.
-The worst arrangement is phase B: one inverse takes a lane as the pilot is accepted and the
-other 512 cycles later, and the pilot's four forwards fill the remaining lane time in two
-rounds, branch 3 at 1025. Pilot to weights is then at most
+most two inverses can stand ahead of the pilot's forwards: the two owed by the blocks before
+it when a time-out has queued them, or the one queued with the block before it. Any inverse
+queued later is younger than the pilot's forwards and never passes them, and two inverses
+start at least 512 cycles apart, since they share the read port. The worst arrangement is
+phase B: one inverse takes a lane as the pilot is accepted and the other 512 cycles later,
+and the pilot's four forwards fill the remaining lane time, branch 3 at 1025. Pilot to weights is then at most
 
 ``1025 + 5 + (512 + p) + 32 + (512 + q) = 2086 + p + q``
 
@@ -871,9 +873,10 @@ read once the reader has run for ``HOLD`` = 61 cycles. At two lanes the hold is 
 Under the issue rule of release 1.1, after a time-out a branch-0 forward waits first for its
 bank's ownership to pass to the combine and then for the hold, up to 60 cycles after the
 combine of its bank started (``timeout_data``). The hold is part of the function at two
-lanes and its condition may arise. Under the derivative's issue rule the combine of a block
-starts by 2055 + p cycles after it and the next forward into its bank comes 2560 or more
-after it, so the cases above no longer reach the hold, but the checks do not rely on that.
+lanes and its condition may arise. In the cases worked under Schedule at two lanes, the
+derivative's issue rule starts the combine of a block by 2055 + p cycles after it, and the
+next forward into its bank comes 2560 or more after it, so those cases no longer reach the
+hold. The checks do not rely on that.
 
 At two lanes the bank checks therefore check the outcome, not the path to it:
 
