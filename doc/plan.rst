@@ -472,9 +472,8 @@ level         modules                                         own estimate      
               ``fde_lane_csa_tree``, ``fde_lane_rom8``,
               ``fde_lane_rom32``, ``fde_lane_rom128``,
               ``fde_lane_rom512``, ``fde_lane_flop_delay``,
-              ``fde_lane_pair_delay``,
-              ``fde_lane_word_delay``, ``fde_rf_128x64``,
-              ``fde_rf_64x64``,
+              ``fde_lane_pair_delay``, ``fde_rf_128x64``,
+              ``fde_lane_word_delay``, ``fde_rf_64x64``,
               ``fde_rf_32x46`` and ``fde_clock_gate``
 ``fde2``      ``fde`` built at ``LANES`` = 2 with every       88,000 instances,     24 SRAMs (23,174 um2)
               other module, and ``g_lane[0].u_lane`` and      9,900 um2 of cells    and the two lanes
