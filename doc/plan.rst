@@ -676,9 +676,8 @@ Power
 
 The static drop limit of 3% on each rail is shared between the levels. The lane may drop
 1.0% from its M5 straps to its cells, and the top 2.0% from the bumps to the lanes' straps,
-the SRAMs and the top's cells. Each SRAM counts 2 mW and each register file 1 mW on top of
-its own power, as in the one-lane block, and each lane copy counts with its own workload
-power.
+the SRAMs and the top's cells. Each SRAM counts 2 mW and each register file 1 mW, as in the
+one-lane block, and each lane copy counts with its own workload power.
 
 Scan
 ~~~~
