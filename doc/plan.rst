@@ -34,8 +34,13 @@ count:
 lanes  instances after synthesis   flops   macros
 =====  ==========================  ======  ======
 1      121,013                     21,850  28
-2      154,220                     28,071  32
+2      154,773                     28,071  32
 =====  ==========================  ======  ======
+
+The two-lane row is the trial synthesis of commit 4af98b4 (Levels), 553 instances more than
+the 154,220 that the RTL of commit e446656 gives with the same scripts, all of them from the
+weight engine's pilot reference merge written as a byte mask (commit 834b248), since the
+narrowing of release 1.1 leaves two lanes unchanged.
 
 Each lane adds about 31,000 instances. The size of the block is therefore the one-lane
 design. The units that exceeded their planned share were the weight engine and the
@@ -459,31 +464,37 @@ already built at two lanes (Unit widths).
 Levels
 ~~~~~~
 
-At two lanes the design synthesizes to 154,220 instances in one level (Size), well above
+At two lanes the design synthesizes to 154,773 instances in one level (Size), well above
 the roughly 110,000 that one sign-off run fits. The transform lane is therefore hardened
 once as the level ``fde_lane`` and placed twice in the top level ``fde2``.
 
-============  ==============================================  ====================  ======================
-level         modules                                         own estimate          macros
-============  ==============================================  ====================  ======================
-``fde_lane``  ``fde_lane`` with ``fde_lane_stage``,           33,200 instances,     four register files
-              ``fde_lane_bf``, ``fde_lane_rotate``,           5,100 um2 of cells    (128x64, 2 x 64x64,
-              ``fde_lane_count``, ``fde_lane_twiddle``,       (0.154 um2 each)      32x46), 851 um2
-              ``fde_lane_csa_tree``, ``fde_lane_rom8``,
+============  ==============================================  =====================  ========================
+level         modules                                         synthesized            macros
+============  ==============================================  =====================  ========================
+``fde_lane``  ``fde_lane`` with ``fde_lane_stage``,           31,348 instances,      four register files
+              ``fde_lane_bf``, ``fde_lane_rotate``,           5,866 registers,       (128x64, 2 x 64x64,
+              ``fde_lane_count``, ``fde_lane_twiddle``,       1 clock gate,          32x46), 851.2 um2
+              ``fde_lane_csa_tree``, ``fde_lane_rom8``,       4,112.0 um2 of cells
               ``fde_lane_rom32``, ``fde_lane_rom128``,
               ``fde_lane_rom512``, ``fde_lane_flop_delay``,
               ``fde_lane_pair_delay``, ``fde_rf_128x64``,
               ``fde_lane_word_delay``, ``fde_rf_64x64``,
               ``fde_rf_32x46`` and ``fde_clock_gate``
-``fde2``      ``fde`` built at ``LANES`` = 2 with every       88,000 instances,     24 SRAMs (23,174 um2)
-              other module, and ``g_lane[0].u_lane`` and      9,900 um2 of cells    and the two lanes
-              ``g_lane[1].u_lane`` as the two placed copies   (0.112 um2 each)
-              of the hardened lane
-============  ==============================================  ====================  ======================
+``fde2``      ``fde`` built at ``LANES`` = 2 with every       88,230 instances,      24 SRAMs (9 x 256x128,
+              other module, and ``g_lane[0].u_lane`` and      16,338 registers,      15 x 256x64),
+              ``g_lane[1].u_lane`` as the two placed copies   8 clock gates,         23,173.9 um2, and the
+              of the hardened lane                            11,352.4 um2 of cells  two lanes
+============  ==============================================  =====================  ========================
 
-The instance counts and areas are estimates from trial syntheses of each level, made before
-the derivative's RTL exists. Together the levels hold 20,100 um2 of cells, 3% more than the
-19,534 um2 of the flat two-lane synthesis (Size).
+The figures are trial syntheses of commit 4af98b4 with the product's synthesis settings,
+made before the derivative's RTL changes, and ``fde2`` was synthesized with both lanes as
+black boxes. Macro areas are those of the LEF outlines. At that commit ``fde_lane`` does not
+yet depend on ``LANES`` and gives the same netlist at one and two lanes. Of the top's
+registers, 8 are reset synchronizer flops, and every register of the lane is a scan flop.
+
+Together the levels hold 150,926 instances, 28,070 registers and 19,576.4 um2 of cells. The
+flat two-lane synthesis (Size) has 3,847 instances and 335 um2 of cells more (1.7%), and
+28,071 registers.
 
 ``fde2`` is the module ``fde`` elaborated with ``FDE_LANES`` = 2 and written under the name
 ``fde2``. The lane is instantiated with no parameter override. What differs in the lane at
