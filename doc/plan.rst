@@ -551,20 +551,20 @@ The top adds a pipeline register per 120 um on the long runs to and from the lan
 ``ceil(L / 120) - 1`` registers on a run of Manhattan length ``L``. The longer of the two
 lanes' runs sets the count for both, so that both lanes look alike to the top. The lengths
 below come from the floorplan under Outlines, with the lane pins in the middle of the lanes'
-west and east edges (y about 174 um for lane 0 and 61 um for lane 1).
+west and east edges (y about 178 um for lane 0 and 62 um for lane 1).
 
 ========================================  ==============================================  ==================  =========
 run                                       from, to                                        length (um)         registers
 ========================================  ==============================================  ==================  =========
-combined spectrum                         inverse read register beside the combined       about 270 (lane 0)  3
-                                          spectrum (x about 333, north), to the lane      and 380 (lane 1)
+combined spectrum                         inverse read register beside the combined       about 265 (lane 0)  3
+                                          spectrum (x about 332, north), to the lane      and 380 (lane 1)
                                           multiplexers west of the lanes (x about 87)
 branch read streams                       input buffers' read registers, to the lane      up to about 170     3
                                           multiplexers
 lane selections, tags and ``rst``         scheduler and reset synchronizer, to the lane                       3
                                           multiplexers and lane pins
-lane outputs to the noise predictor       lanes' east edges (x about 182), to the noise   about 290 (lane 0)  2
-                                          predictor (x about 345, south)                  and 180 (lane 1)
+lane outputs to the noise predictor       lanes' east edges (x about 171), to the noise   about 310 (lane 0)  2
+                                          predictor (x about 345, south)                  and 190 (lane 1)
 lane outputs to the store and scheduler   lanes' east edges, to the spectra store column  under 60            none
                                           beside them
 ========================================  ==============================================  ==================  =========
@@ -617,44 +617,49 @@ Outlines
 Both levels are sized at 63% utilization at the start, the top with the rules of the
 one-lane block (Floorplan). The lane counts its cells and register files over its core, so
 neither level relaxes the target. The top counts its cells, its SRAMs and both lane
-outlines over its core less the keep-out.
+outlines over its core less the keep-out. Both count the growth of the scan swap as the
+one-lane sizing does: each flop with a scan twin grows by the twin's area less its own,
+which is 0.0729 um2 for every flop of the trial syntheses (``SDFHx1`` to ``SDFHx3`` against
+``DFFHQNx1`` to ``DFFHQNx3``). The registers that the derivative adds, 43 at the lane's
+ports and 722 in the top's stages (Scan), are counted as scan flops of 0.3645 um2.
 
 ===============================  ==============================================================
 figure                           value
 ===============================  ==============================================================
-lane, needed                     (5,100 + 851) / 0.63 = 9,446 um2
-lane core (W x H)                89.964 x 105.030 um (1,666 sites, 389 rows), 9,449 um2, 63.0%
-top, needed less the keep-out    (9,900 + 23,174 + 2 x 9,449) / 0.63 = 82,495 um2
-top core height                  1.46 H\ :sup:`2` = 82,495 um2 gives H = 237.7 um
-top core (W x H)                 356.832 x 237.870 um (6,608 sites, 881 rows)
-keep-out (southwest corner)      47.574 um square
-top die (core plus 2.16 um)      361.152 x 242.190 um, 87,467 um2
-top utilization at the start     62.9%
+lane cells with scan growth      4,112.0 + 5,866 x 0.0729 + 43 x 0.3645
+                                 = 4,112.0 + 427.63 + 15.67 = 4,555.3 um2
+lane, needed                     (4,555.3 + 851.2) / 0.63 = 8,582 um2
+lane core and outline (W x H)    79.488 x 108.000 um (1,472 sites, 400 rows), 8,585 um2, 63.0%
+top cells with scan growth       11,352.4 + 16,330 x 0.0729 + 722 x 0.3645
+                                 = 11,352.4 + 1,190.46 + 263.17 = 12,806.0 um2
+top, needed less the keep-out    (12,806.0 + 23,173.9 + 2 x 8,584.7) / 0.63 = 84,364 um2
+top core height                  1.46 H\ :sup:`2` = 84,364 um2 gives H = 240.38 um
+top core (W x H)                 360.450 x 240.300 um (6,675 sites, 890 rows)
+keep-out (southwest corner)      48.060 um square
+top die (core plus 2.16 um)      364.770 x 244.620 um, 89,230 um2
+top utilization at the start     63.0%
 ===============================  ==============================================================
 
-These figures take the cell areas of the trial syntheses and leave out the growth of the
-scan swap, which the one-lane outline counts. Both outlines are sized again from the frozen
-netlists at the derivative's RTL freeze, with that growth counted as for the one-lane block.
-At release 1.1's 0.073 um2 a flop it would add about 460 um2 to each lane and 1,190 um2 to
-the top, which gives a lane of about 10,170 um2 and a top core of about 365 x 244 um. The
+The top's flops with a scan twin are its registers less the 8 synchronizer flops. Both
+outlines are sized again from the frozen netlists at the derivative's RTL freeze, and the
 outline of ``fde2`` joins the locked limits at that freeze.
 
 The lane core is a little under half the top's core height, so that the two lanes with 8 um
-channels between and beside them fill the third column (2 x 105.03 + 3 x 8 = 234 um of
-237.87). The top keeps the columns of the one-lane block in data-flow order, west to east:
+channels between and beside them fill the third column (2 x 108.00 + 3 x 8 = 240.00 um of
+240.30). The top keeps the columns of the one-lane block in data-flow order, west to east:
 
 ======  ==========  ==================================================================
 column  x (um)      contents
 ======  ==========  ==================================================================
 1       0           keep-out, with capture and input buffer logic above it, branch
                     pins on the west edge
-2       48.7        input buffers, branches 0 and 1 west, 2 and 3 east
-3       82.1        lane multiplexers and the top's lane registers in an 8 um
-                    channel, then both lanes from x about 92 to 182, lane 0 north
+2       49.1        input buffers, branches 0 and 1 west, 2 and 3 east
+3       82.6        lane multiplexers and the top's lane registers in an 8 um
+                    channel, then both lanes from x about 92 to 171, lane 0 north
                     and lane 1 south, both in orientation N
-4       about 192   spectra store, with the scheduler's lane-output registers in the
+4       about 181   spectra store, with the scheduler's lane-output registers in the
                     channel west of it
-5 to 7  about 234   combiner and weight engine, weight banks, channel estimates and
+5 to 7  about 223   combiner and weight engine, weight banks, channel estimates and
                     pilot reference, combined spectrum (north) and predictor buffers
                     (south), noise predictor, symbol pins on the east edge
 ======  ==========  ==================================================================
