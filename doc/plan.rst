@@ -700,28 +700,32 @@ Scan
 
 ``fde2`` has the sixteen chains of the block, from ``scan_in[i]`` to ``scan_out[i]`` on the
 south edge. Each lane carries four chain segments, one for each of its ``scan_in`` and
-``scan_out`` pairs, over four bands of the lane of equal count, west to east. The four
-segments of lane 0 stand in chains 4 to 7 and those of lane 1 in chains 8 to 11, and the top
-fills every chain with its own flops to the same length. A ``DLLx1`` lockup latch sits
+``scan_out`` pairs, over four bands of the lane, west to east, whose counts differ by at
+most one flop. The four segments of lane 0 stand in chains 4 to 7 and those of lane 1 in
+chains 8 to 11, and the top fills every chain with its own flops to the same length. A ``DLLx1`` lockup latch sits
 wherever a chain changes clock tree. The lane ends each segment with one, clocked by its own
 tree, and the top puts one before a lane segment that follows a top flop, besides those at
 each change between ``clk`` and ``axi_clk``.
 
-The counts below are estimates from the trial syntheses. The flat two-lane synthesis has
-28,071 flops, 6,221 more than the one-lane synthesis of the same RTL, and 8 of them are
-reset synchronizer flops, which are not scanned. The derivative adds 43 port registers to
-each lane, and the top's stages add 576 registers on the lane inputs, 6 on the lane resets
-and 140 on the lane outputs to the noise predictor.
+The counts below come from the trial syntheses (Levels). Every register of ``fde_lane`` is
+a scan flop, and the derivative adds 43 port registers to each lane (``rst``, ``in_valid``,
+``in_first``, ``in_data`` and ``in_tag``). The lane's present register on ``in_data`` stays
+behind the clock gate, so the port register on ``in_data`` is new as well. Of the top's
+registers, the 8 reset synchronizer flops are not scanned, and the top's stages add 576
+registers on the lane inputs, 6 on the lane resets and 140 on the lane outputs to the noise
+predictor.
 
 =====================================  ============================================
 figure                                 flops
 =====================================  ============================================
-scan flops in each lane                6,221 + 43 = 6,264, four segments of 1,566
-scan flops in the top                  28,071 - 8 - 2 x 6,221 + 576 + 6 + 140 = 16,343
-scan flops in all                      28,871
-chain length                           28,871 / 16 = 1,804.4: seven chains of 1,805
-                                       and nine of 1,804
-chains 4 to 11                         1,566 lane flops and 238 or 239 top flops each
+scan flops in each lane                5,866 + 43 = 5,909, four segments of 1,478,
+                                       1,477, 1,477 and 1,477
+scan flops in the top                  16,338 - 8 + 576 + 6 + 140 = 17,052
+scan flops in all                      2 x 5,909 + 17,052 = 28,870
+chain length                           28,870 / 16 = 1,804.4: six chains of 1,805
+                                       and ten of 1,804
+chains 4 to 11                         1,477 or 1,478 lane flops and 326 to 328 top
+                                       flops each
 chains 0 to 3 and 12 to 15             top flops only
 =====================================  ============================================
 
