@@ -590,10 +590,11 @@ only on the first lane write coming ``RD_LAT`` + 512 cycles or more after its is
 The lane's port budgets are given like those of the block (Parsnip-FDE integration notes,
 Port budgets), as the share of the 0.714 ns period outside the lane. At the slow corner the
 lane's input path is a port buffer (about 0.035 ns) and the setup of an LVT scan flop (about
-0.025 ns), and its output path is the flop's clock-to-output (about 0.070 ns) and a port
-buffer. With 0.020 ns of uncertainty the output side needs about 0.125 ns. The lane keeps
-0.160 ns on both sides, which leaves at least 0.035 ns for the skew between the two levels'
-trees, and the top's wire gets the rest.
+0.025 ns). Its output path is the flop's clock-to-output (about 0.070 ns), an inverter
+(about 0.015 ns) and a port buffer, because the only flop allowed has an inverted output.
+With 0.020 ns of uncertainty the output side needs about 0.140 ns. The lane keeps 0.160 ns
+on both sides, which leaves at least 0.020 ns for the skew between the two levels' trees,
+and the top's wire gets the rest.
 
 ==============================  ==========  ===========  ==========================================
 lane ports                      lane keeps  top's share  top's share holds
