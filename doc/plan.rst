@@ -489,8 +489,7 @@ level         modules                                         synthesized       
 The figures are trial syntheses of commit 4af98b4 with the product's synthesis settings,
 made before the derivative's RTL changes, and ``fde2`` was synthesized with both lanes as
 black boxes. Macro areas are those of the LEF outlines. At that commit ``fde_lane`` does not
-yet depend on ``LANES`` and gives the same netlist at one and two lanes. Of the top's
-registers, 8 are reset synchronizer flops, and every register of the lane is a scan flop.
+yet depend on ``LANES`` and gives the same netlist at one and two lanes.
 
 Together the levels hold 150,926 instances, 28,070 registers and 19,576.4 um2 of cells. The
 flat two-lane synthesis (Size) has 3,847 instances and 335 um2 of cells more (1.7%), and
@@ -647,7 +646,8 @@ outline of ``fde2`` joins the locked limits at that freeze.
 
 The lane core is a little under half the top's core height, so that the two lanes with 8 um
 channels between and beside them fill the third column (2 x 108.00 + 3 x 8 = 240.00 um of
-240.30). The top keeps the columns of the one-lane block in data-flow order, west to east:
+240.30). Its height is the most whole rows that leave room for those channels, and its width
+is the needed area over that height, rounded up to whole sites. The top keeps the columns of the one-lane block in data-flow order, west to east:
 
 ======  ==========  ==================================================================
 column  x (um)      contents
