@@ -9,18 +9,19 @@ comes from the database closed on the installed ASAP7 kit, and the ECO hand-off 
 ECO database on the updated kit. Ports and registers are specified in Parsnip-FDE
 interface, and function, resets and clocking in Parsnip-FDE specification.
 
-Figures are from two runs. Run R13 is the layout flow at commit be56a01, and its views
-make up the closed hand-off. Run E13 is the ECO of run R13 with the scripts of commit
-806c4c0, and its views make up the ECO hand-off. Both were built and written on six
-threads. A figure is measured by the session that writes the view, unless a table names
-another source, and figures without a run are from run R13. Times are in ps, capacitances
-in fF and lengths in um.
+These notes describe release 1.1, whose weight engine and combiner are half as wide at one
+lane and whose outline is 308.070 x 206.820. Figures are from two runs of commit
+RELEASE_COMMIT. Run R20 is the layout flow, and its views make up the closed hand-off. Run
+E20 is the ECO of run R20, and its views make up the ECO hand-off. Both were built and
+written on six threads in one clean build. Insertion delays, skews and the slack between
+the clocks are those reported by the sessions that write the views. The other figures were
+read from the views and the routed DEF with OpenROAD, KLayout and Python, unless a table
+names another source. Figures without a run are from run R20. Times are in ps,
+capacitances in fF and lengths in um.
 
-These are release 1.0's runs. Release 1.0.1 (runs R14 and E14) has the same floorplan,
-pins, power grid and bump map, since its layout is identical to R13 through placement. Its
-clock tree, repair and routing differ slightly, and its sign-off figures are in the run
-record of release 1.0.1. Its views were not measured again here. Release 1.1 has a new
-outline, and these notes do not yet describe it.
+Releases 1.0 and 1.0.1 had an outline of 321.462 x 215.730, with other pin positions, bump
+rows and clock trees. Their figures are kept in their run records (runs, records 09 to 11)
+and do not apply to release 1.1.
 
 Views
 -----
@@ -59,32 +60,38 @@ budgets of the written SDC count from one reference register for both corners.
 exists and is not empty, the LEF has every port of the netlist, and each Liberty has every
 port and is named for its corner (``fde_slow``, ``fde_fast``). ``make handoff-check-bad``
 passes only if the check fails on ``tests/cases/handoff_bad`` and names each fault planted
-there. Written on six threads, the closed hand-off of run R13 took 122 s in four sessions
-of at most 2.2 GB each, and the ECO hand-off of run E13 took 73 s with at most 2.1 GB.
+there. Both hand-offs of release 1.1 pass all 15 items of the check. Written on six
+threads, the closed hand-off of run R20 took 80 s in four sessions of at most 1.9 GB each,
+and the ECO hand-off of run E20 took 80 s with at most 1.8 GB.
 
 Outline and orientation
 -----------------------
 
 The abstract is a rectangle of class ``BLOCK`` with its origin at the southwest corner of
 the die, and the block is delivered in orientation N. Every coordinate in this document is
-in the block's own frame with that origin.
+in the block's own frame with that origin. The GDS has the single top cell ``fde`` with
+the same bounding box.
 
 ==================================  ============================================
 figure                              value
 ==================================  ============================================
-die (LEF ``SIZE``)                  321.462 x 215.730
-core                                317.142 x 211.410, 2.16 inside each die edge
-macros                              28, in orientation N or FN
-signal and clock wiring             M1 to M7
+die (LEF ``SIZE``)                  308.070 x 206.820
+core                                303.750 x 202.500, 2.16 inside each die edge
+macros                              28 (24 SRAMs, 4 register files), N or FN
+signal wiring                       M2 to M7, clock nets M4 to M7
 signal pins                         M4 (west and east edges), M5 (north, south)
 supply pins                         M9 straps
 ==================================  ============================================
+
+The LEF gives no antenna figures for the pins. Like the kit's cell LEFs, it carries the
+threshold implants of the cells (the ``IMPLANT`` layers ``LVTN``, ``RVTN``, ``SLVTN`` and
+their P twins) as obstructions, about 117,000 of its 144,000 rectangles.
 
 Pin map
 -------
 
 Signal pins are 0.024 wide and 0.084 deep, at the die edge. The table is written by
-``scripts/pin_map.py`` from the routed DEF of run R13. Positions run along the edge from
+``scripts/pin_map.py`` from the routed DEF of run R20. Positions run along the edge from
 the southwest corner (y on the west and east edges, x on the north and south edges) and
 are the centers of the first and last pin of the port.
 
@@ -93,38 +100,38 @@ are the centers of the first and last pin of the port.
 =================  ====  =====  =====  =========  =======
 port               bits  edge   layer  from (um)  to (um)
 =================  ====  =====  =====  =========  =======
-``s_axi_awaddr``   13:0  north  M5     125.772    193.932
-``s_axi_araddr``   13:0  north  M5     125.964    187.884
-``clk``                  north  M5     131.244    131.244
-``rst_n``                north  M5     180.972    180.972
-``axi_rst_n``            north  M5     184.332    184.332
-``axi_clk``              north  M5     185.484    185.484
-``s_axi_arready``        north  M5     185.580    185.580
-``s_axi_rdata``    31:0  north  M5     185.676    192.684
-``s_axi_arvalid``        north  M5     186.060    186.060
-``s_axi_wstrb``    3:0   north  M5     186.444    188.460
-``s_axi_wvalid``         north  M5     186.540    186.540
-``s_axi_awvalid``        north  M5     188.748    188.748
-``s_axi_wready``         north  M5     188.940    188.940
-``s_axi_rresp``    1:0   north  M5     189.036    189.132
-``s_axi_rready``         north  M5     189.228    189.228
-``s_axi_awready``        north  M5     189.612    189.612
-``s_axi_rvalid``         north  M5     189.708    189.708
-``s_axi_wdata``    31:0  north  M5     189.900    195.660
-``s_axi_bready``         north  M5     190.572    190.572
-``s_axi_bvalid``         north  M5     190.764    190.764
-``s_axi_bresp``    1:0   north  M5     190.860    190.956
-``sym_data``       23:0  east   M4     43.212     60.780
-``sym_last``             east   M4     61.548     61.548
-``sym_valid``            east   M4     61.740     61.740
-``sym_ready``            east   M4     61.836     61.836
-``scan_in``        15:0  south  M5     52.524     302.700
-``scan_en``              south  M5     57.516     57.516
-``scan_out``       15:0  south  M5     66.348     307.212
-``br_q``           47:0  west   M4     80.076     161.772
-``br_i``           47:0  west   M4     81.804     156.012
-``br_valid``             west   M4     133.260    133.260
-``br_sof``               west   M4     139.788    139.788
+``s_axi_awaddr``   13:0  north  M5     119.052    182.988
+``s_axi_araddr``   13:0  north  M5     119.244    188.940
+``clk``                  north  M5     125.100    125.100
+``s_axi_wvalid``         north  M5     178.572    178.572
+``s_axi_wstrb``    3:0   north  M5     178.668    178.956
+``s_axi_wready``         north  M5     179.052    179.052
+``s_axi_wdata``    31:0  north  M5     179.148    184.812
+``axi_clk``              north  M5     180.780    180.780
+``axi_rst_n``            north  M5     181.164    181.164
+``s_axi_bvalid``         north  M5     181.356    181.356
+``s_axi_bresp``    1:0   north  M5     181.452    181.548
+``rst_n``                north  M5     181.644    181.644
+``s_axi_bready``         north  M5     182.412    182.412
+``s_axi_awready``        north  M5     182.796    182.796
+``s_axi_awvalid``        north  M5     183.276    183.276
+``s_axi_rready``         north  M5     183.468    183.468
+``s_axi_rvalid``         north  M5     183.660    183.660
+``s_axi_arvalid``        north  M5     183.756    183.756
+``s_axi_rresp``    1:0   north  M5     184.044    184.908
+``s_axi_rdata``    31:0  north  M5     185.004    188.652
+``s_axi_arready``        north  M5     185.292    185.292
+``sym_data``       23:0  east   M4     37.932     64.428
+``sym_last``             east   M4     61.932     61.932
+``sym_valid``            east   M4     62.220     62.220
+``sym_ready``            east   M4     62.316     62.316
+``scan_in``        15:0  south  M5     50.700     290.028
+``scan_en``              south  M5     60.588     60.588
+``scan_out``       15:0  south  M5     66.156     294.636
+``br_q``           47:0  west   M4     68.748     167.244
+``br_i``           47:0  west   M4     69.036     160.908
+``br_sof``               west   M4     143.052    143.052
+``br_valid``             west   M4     148.716    148.716
 =================  ====  =====  =====  =========  =======
 
 The bits of a port are not in order along the edge, because the pin placer ordered the
@@ -135,57 +142,70 @@ chain 0.
 Keep-out
 --------
 
-The square from (2.16, 2.16) to (44.442, 44.442), a fifth of the core height on a side, is
+The square from (2.16, 2.16) to (42.66, 42.66), a fifth of the core height on a side, is
 kept for the chip's process monitor. It holds no cell or macro of the block and no block
-wiring on M1 to M3. The block's power grid crosses it on M5 to M9, and block signal wires
-may cross it on M4 to M7.
+signal wiring on M1 to M3. The block's power grid crosses it on M5 to M9, and 49 block
+signal nets cross it on M4 to M7. The VSS rail on its north edge (y 42.66) and the vias
+from that rail to the M5 straps reach up to 0.017 into it on M1 to M3.
 
 The abstract writes the keep-out's M1 to M3 routing blockages as obstructions and merges
 them with those of the cells around it, so the LEF blocks M1 to M3 over the whole keep-out.
 A chip that places its monitor there must take those obstructions off the keep-out in the
-copy of the LEF that its tools read.
+copy of the LEF that its tools read, and keep its monitor clear of the block's rail on the
+north edge.
 
 Supply and bumps
 ----------------
 
 ``VDD`` and ``VSS`` are pins on the block's M9 straps, each 1.8 wide and running from
-y 2.151 to 213.579. The VDD straps are centered at x = 7.66 + 6k (52 straps, to 313.66) and
-the VSS straps at x = 4.66 + 6k (53 straps, to 316.66). M8 runs under them at the same
-pitch in the other direction.
+y 2.151 to 204.669. The VDD straps are centered at x = 7.66 + 6k (50 straps, to 301.66) and
+the VSS straps at x = 4.66 + 6k (51 straps, to 304.66). M8 runs under them at the same
+pitch in the other direction. Below them the grid has M7 straps every 12.5, M6 straps
+every 10.8, M5 straps every 3.6 and the M1 and M2 rails, and each register file has a
+denser M5 to M7 grid of its own (Layout flow of fde, Power grid).
 
 The chip feeds each rail from bumps 50 apart in both directions, VDD from (25, 25) and VSS
 from (50, 50), so the two rails are half a pitch apart. The chip's bump map follows the
 block's straps. A bump column stands on the strap of its rail nearest its nominal column,
-and its pad, 16 on a side, covers three straps of that rail. Each rail has 24 bumps on the block, in
-the columns below (same generated block as the pin map).
+and its pad, 16 on a side, covers three straps of that rail. VDD has 24 bumps on the block
+and VSS 18, in the columns below (same generated block as the pin map).
 
-====  ==============  ===========  ============================  =================
+====  ==============  ===========  ============================  ================
 rail  nominal x (um)  bump x (um)  M9 straps under the pad (um)  rows y (um)
-====  ==============  ===========  ============================  =================
+====  ==============  ===========  ============================  ================
 VDD   25              25.66        19.66, 25.66, 31.66           25, 75, 125, 175
 VDD   75              73.66        67.66, 73.66, 79.66           25, 75, 125, 175
 VDD   125             127.66       121.66, 127.66, 133.66        25, 75, 125, 175
 VDD   175             175.66       169.66, 175.66, 181.66        25, 75, 125, 175
 VDD   225             223.66       217.66, 223.66, 229.66        25, 75, 125, 175
 VDD   275             277.66       271.66, 277.66, 283.66        25, 75, 125, 175
-VSS   50              52.66        46.66, 52.66, 58.66           50, 100, 150, 200
-VSS   100             100.66       94.66, 100.66, 106.66         50, 100, 150, 200
-VSS   150             148.66       142.66, 148.66, 154.66        50, 100, 150, 200
-VSS   200             202.66       196.66, 202.66, 208.66        50, 100, 150, 200
-VSS   250             250.66       244.66, 250.66, 256.66        50, 100, 150, 200
-VSS   300             298.66       292.66, 298.66, 304.66        50, 100, 150, 200
-====  ==============  ===========  ============================  =================
+VSS   50              52.66        46.66, 52.66, 58.66           50, 100, 150
+VSS   100             100.66       94.66, 100.66, 106.66         50, 100, 150
+VSS   150             148.66       142.66, 148.66, 154.66        50, 100, 150
+VSS   200             202.66       196.66, 202.66, 208.66        50, 100, 150
+VSS   250             250.66       244.66, 250.66, 256.66        50, 100, 150
+VSS   300             298.66       292.66, 298.66, 304.66        50, 100, 150
+====  ==============  ===========  ============================  ================
 
-The block's share of the static drop is counted from these bumps to its cells, with each
-256-word SRAM at 2 mW and each register file at 1 mW. The chip's drop from its supply to
-the bumps comes on top.
+The VSS row at y 200 is not counted, because its pad would reach 1.18 past the north edge.
+In releases 1.0 and 1.0.1 it stood on the block. If the chip connects that row to the
+block's straps, the VSS drop below is lower.
 
-====  =======================  ========================
-rail  limit                    block's drop
-====  =======================  ========================
-VDD   3% of 0.63 V (18.9 mV)   see runs/ (closing run)
-VSS   3% of 0.63 V (18.9 mV)   see runs/ (closing run)
-====  =======================  ========================
+The block's share of the static drop is counted from these bumps to its cells at the
+typical corner's 0.70 V. The standard cells take the workload power of the sign-off power
+run on R20, and each 256-word SRAM adds 2 mW and each register file 1 mW to the power of its
+Liberty view. The flow's estimate of the block's power on that basis is 191 mW. The chip's
+drop from its supply to the bumps comes on top.
+
+====  =======================  ==================================================
+rail  limit                    block's drop, flow's estimate (R20 and E20)
+====  =======================  ==================================================
+VDD   3% of 0.70 V (21.0 mV)   1.83% (12.8 mV), worst cell at (98.5, 187.1)
+VSS   3% of 0.70 V (21.0 mV)   2.36% (16.5 mV), worst cell at (98.5, 197.6)
+====  =======================  ==================================================
+
+Both figures are the flow's estimate after routing. Sign-off computes the drop from the
+same feed points, and its figure for these runs is not given here.
 
 Clocks
 ------
@@ -194,46 +214,54 @@ Clocks
 by the chip's clock unit, with its rising edges on every other rising edge of ``clk``. Both
 are created at phase 0 on their own ports and timed together as related clocks, so the
 chip must bring their rising edges to the ports together. No clock is generated inside the
-block. Each clock has its own tree from its port, and ``axi_clk`` carries buffers at its
-root that match its latency to that of ``clk``.
+block. Each clock has its own tree from its port. The ``clk`` port is on the north edge
+at x 125.100 and drives the root buffer of its tree alone. The ``axi_clk`` port, at
+x 180.780, drives two ``BUFx4`` buffers in series at the root of its tree, which bring its
+latency within 10 ps of that of ``clk`` with the constraints' drivers on the ports.
 
 The table gives insertion delay and skew from each port with an ideal edge at the port,
-measured one corner a session (run R13). A sink's latency is the middle of its early and
-late arrival with the constraints' derates.
+measured one corner a session (run R20). A sink's latency is the middle of its early and
+late arrival with the constraints' derates. The registers include the ten scan lockup
+latches, taken at the falling edge where they open. The tree is slower on the fall, so the
+latches are the latest sinks of each tree. The macro clock pins are buffered before the
+trees are built and are reached about 29 ps before the mean register at SS.
 
 =======  ======  =========  ======  =====  =====  =====  =====
 clock    corner  sinks      count   mean   min    max    skew
 =======  ======  =========  ======  =====  =====  =====  =====
-clk      SS      registers  21,419  276.1  269.5  335.5  66.0
-clk      SS      macros     28      300.6  282.1  342.1  60.0
-axi_clk  SS      registers  431     276.3  275.1  277.5  2.4
-clk      FF      registers  21,419  169.9  160.2  205.6  45.4
-clk      FF      macros     28      182.7  169.0  211.4  42.4
-axi_clk  FF      registers  431     165.6  164.2  168.1  3.8
+clk      SS      registers  18,256  291.8  283.1  315.4  32.3
+clk      SS      macros     28      262.9  245.0  273.4  28.4
+axi_clk  SS      registers  436     309.8  307.7  339.6  31.9
+clk      FF      registers  18,256  176.0  163.9  187.3  23.5
+clk      FF      macros     28      159.8  148.4  167.1  18.8
+axi_clk  FF      registers  436     179.7  176.3  187.5  11.2
 =======  ======  =========  ======  =====  =====  =====  =====
 
-With the ``BUFx2`` driver of the constraints on each clock port, as the block was closed,
-the register means read 291.7 (``clk``) and 282.8 (``axi_clk``) at SS and 177.2 and 168.6
-at FF. The ``clk`` port loads its driver with 2.74 fF at SS against 0.89 fF for
-``axi_clk``, so the chip's own drivers set part of the phase between the two trees.
+With ideal edges the ``axi_clk`` registers are reached 18.0 ps after the ``clk`` registers
+at SS and 3.7 ps after them at FF. With the ``BUFx2`` driver of the constraints on each
+clock port, as the block was closed, the register means read 305.9 (``clk``) and 315.6
+(``axi_clk``) at SS and 182.6 and 182.4 at FF. The ``clk`` port loads its driver with
+2.46 fF at SS against 0.76 fF for ``axi_clk``, so the chip's own drivers set part of the
+phase between the two trees.
 
 The paths between the two clocks bound how far ``axi_clk`` may stray from ``clk`` at the
-ports. Their worst slack with ideal edges at both ports, uncertainty included (run R13):
+ports. Their worst slack with ideal edges at both ports, uncertainty included (run R20):
 
 ================  ======  =====  =====
 paths             check   SS     FF
 ================  ======  =====  =====
-clk to axi_clk    setup   216.8  260.5
-clk to axi_clk    hold    80.5   30.7
-axi_clk to clk    setup   76.2   360.8
-axi_clk to clk    hold    66.2   21.5
+clk to axi_clk    setup   204.5  258.8
+clk to axi_clk    hold    82.2   34.1
+axi_clk to clk    setup   90.7   359.5
+axi_clk to clk    hold    70.6   21.6
 ================  ======  =====  =====
 
-A rising edge of ``axi_clk`` may therefore reach its port at most 30.7 ps after the
-matching edge of ``clk`` (hold of ``clk`` to ``axi_clk`` at FF) and at most 21.5 ps before
+A rising edge of ``axi_clk`` may therefore reach its port at most 34.1 ps after the
+matching edge of ``clk`` (hold of ``clk`` to ``axi_clk`` at FF) and at most 21.6 ps before
 it (hold of ``axi_clk`` to ``clk`` at FF).
 
-In the shift mode both clocks run at 10 ns, in phase.
+In the shift mode both clocks run at 10 ns, in phase. The shift-mode session reads the
+same insertion delays as the functional one.
 
 Resets
 ------
@@ -265,35 +293,51 @@ reset alone     at the ports while asserted               at the ports after rel
 Scan
 ----
 
-Every register except the reset synchronizers is a scan flop (LVT ``SDFHx1`` to
-``SDFHx3``) on one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. The chains are
+Every flip-flop except the eight reset synchronizer flops is a scan flop (LVT ``SDFHx1`` to
+``SDFHx4``) on one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. The chains are
 stitched by location after the first global placement, each over one slice of the block
 from west to east, and ``axi_clk`` flops join a chain in one run with a ``DLLx1`` lockup
 latch at each change of clock. The scan flops have an inverting output only, so each
 chain inverts or not by its count of inversions. Counts are from ``tests/scan/chains.py``
-on the routed netlist of run R13, and the netlist of run E13 gives the same chains.
+on the routed netlist of run R20, and the netlist of run E20 gives the same chains.
 
 ==================  ======  ==============  ======================
 chains              flops   lockup latches  scan_in to scan_out
 ==================  ======  ==============  ======================
-0 to 6, 11 to 14    1,365   0               inverting
-7, 15               1,366   0               not inverting
-8, 9, 10            1,365   2 each          inverting
+0 to 6, 13, 14      1,167   0               inverting
+7, 15               1,168   0               not inverting
+8 to 12             1,167   2 each          inverting
 ==================  ======  ==============  ======================
 
-The chains hold 21,842 scan flops. ``scan_en`` high selects shift, with both clocks at
-10 ns in phase, and reaches the flops and the test enables of the clock gates through a
-buffer tree. In the functional mode ``scan_en`` must be held low. The functional
-constraints hold it there by case analysis, so the timing models have no arc on
+The chains hold 18,674 scan flops and 10 lockup latches. ``scan_en`` high selects shift,
+with both clocks at 10 ns in phase, and reaches the flops and the test enables of the clock
+gates through a buffer tree. In the functional mode ``scan_en`` must be held low. The
+functional constraints hold it there by case analysis, so the timing models have no arc on
 ``scan_en``, and shift is timed from ``fde_shift.sdc`` with the netlist and SPEF.
 
 Port budgets
 ------------
 
-Port delays count from the mean clock arrival at the block's registers on the built tree,
-which the written SDC gives as a ``-reference_pin``. Every input is driven by a
-``BUFx2_ASAP7_75t_R`` in the constraints, and each port has a buffer of its own in the
-block.
+Port delays count from the clock arrival at one register of each clock, the one whose
+latency is nearest the mean of the tree's registers at both corners, which the written SDC
+gives as a ``-reference_pin``. The reference registers of the two hand-offs differ, so each
+SDC view belongs to its own netlist and SPEF.
+
+========  ===========  ========================================================  ==============
+hand-off  clock        reference pin                                             latency SS, FF
+========  ===========  ========================================================  ==============
+closed    ``clk``      ``g_branch[2].u_inbuf.buffer_data[0][11]$_DFFE_PP_/CLK``  306.0, 182.6
+closed    ``axi_clk``  ``u_axi.u_write_address.entry[0][3]$_DFF_P_/CLK``         315.3, 182.3
+ECO       ``clk``      ``g_lane[0].u_lane.u_delay16.line[14][31]$_DFF_P_/CLK``   313.3, 186.7
+ECO       ``axi_clk``  ``u_axi.ca_addr[6]$_DFFE_PP_/CLK``                        319.9, 184.6
+========  ===========  ========================================================  ==============
+
+The latencies are read with OpenROAD from the views, with the ``BUFx2`` drivers of the SDC
+and the middle of early and late arrival, and lie within 0.4 ps of the register means
+under the same drivers. Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the SDC views,
+the clock and reset ports included, and every port has a buffer of its own in the block,
+except the four unread address bits (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``), which
+connect to nothing.
 
 ============================================  ===========  =========  ==========  =========
 ports                                         clock        input max  output max  load (fF)
@@ -326,18 +370,25 @@ clock-to-output arcs, the delay of each clock tree from its port, the minimum pe
 pulse width, and pin capacitances and limits, all with the functional constraints' derates
 (5% on cells and wires, 10% on the macros). The SRAM and register-file macros have one
 typical view, which serves both corners, so every figure through a macro is an estimate.
+``scan_en`` and the four unread address bits have no arc.
 
-Figures of the models (run R13):
+``rst_n`` and ``axi_rst_n`` carry a setup arc to each clock and no hold arc. These arcs are
+the recovery checks at the synchronizers' clear pins seen from the port (``rst_n`` to
+``clk`` at SS asks for -58.5 to -25.5 over the range of input transitions). The release is
+resynchronized, so the chip can set these arcs false, and the 714 ps bound stays inside
+the block.
+
+Figures of the models (run R20):
 
 ====================================  ==============  ==============
 figure                                fde_slow.lib    fde_fast.lib
 ====================================  ==============  ==============
-``clk`` tree, early to late           259.3 to 346.8  156.7 to 214.3
-``axi_clk`` tree, early to late       255.6 to 283.0  155.0 to 170.7
-``clk`` minimum period                705.8           500.6
-``axi_clk`` minimum period            1150.8          562.0
-``clk`` pin capacitance (fF)          2.74            3.20
-``axi_clk`` pin capacitance (fF)      0.89            0.97
+``clk`` tree, early to late           241.3 to 309.7  146.4 to 190.1
+``axi_clk`` tree, early to late       302.2 to 316.9  174.0 to 184.9
+``clk`` minimum period                682.8           464.0
+``axi_clk`` minimum period            1243.9          613.9
+``clk`` pin capacitance (fF)          2.46            2.92
+``axi_clk`` pin capacitance (fF)      0.76            0.84
 ====================================  ==============  ==============
 
 The tree delays are for a rising edge with an ideal transition at the port. The chip
@@ -347,7 +398,10 @@ The two hand-offs
 -----------------
 
 The ECO moves no macro, pin or keep-out, so the outline, pin map, keep-out, supply pins and
-bump map above hold for both hand-offs. Netlist, GDS, timing models, SPEF and SDC differ.
+bump map above hold for both hand-offs. The pins, macro placements and supply wiring of the
+two DEFs are identical, and the two LEFs differ only in their obstructions. Netlist, GDS,
+timing models, SPEF and SDC differ. The ECO netlist has 82 more cells, all hold buffers
+(ECO onto the updated ASAP7 kit, Change record).
 
 ================================  ===========================  ==================================
 item                              closed hand-off              ECO hand-off
@@ -364,42 +418,44 @@ views                             ``build/handoff/closed``     ``build/handoff/e
 A chip that is built on the updated kit takes the ECO hand-off whole, because the closed
 models and SPEF are timed with cells and wire capacitances that the update changes. Pin
 map, bump columns and scan chains are the same in both. The clock trees and the models
-differ as below, each hand-off measured as in the sections above (runs R13 and E13).
+differ as below, each hand-off measured as in the sections above (runs R20 and E20).
 
 =======================================  ==============  ==============  ============
-figure                                   closed (R13)    ECO (E13)       difference
+figure                                   closed (R20)    ECO (E20)       difference
 =======================================  ==============  ==============  ============
-``clk`` register mean, SS                276.1           282.7           +6.6
-``clk`` register skew, SS                66.0            69.0            +3.0
-``clk`` macro mean, SS                   300.6           307.5           +6.9
-``axi_clk`` register mean, SS            276.3           277.6           +1.3
-``clk`` register mean, FF                169.9           173.8           +3.9
-``clk`` register skew, FF                45.4            47.4            +2.0
-``clk`` macro mean, FF                   182.7           186.9           +4.2
-``axi_clk`` register mean, FF            165.6           166.2           +0.6
-register means with ``BUFx2``, SS        291.7, 282.8    298.5, 284.2    +6.8, +1.4
-register means with ``BUFx2``, FF        177.2, 168.6    181.1, 169.3    +3.9, +0.7
-``clk`` to ``axi_clk`` setup, SS         216.8           199.5           -17.3
-``clk`` to ``axi_clk`` hold, FF          30.7            33.5            +2.8
-``axi_clk`` to ``clk`` setup, SS         76.2            64.2            -12.0
-``axi_clk`` to ``clk`` hold, FF          21.5            21.4            -0.1
-slow model ``clk`` tree                  259.3 to 346.8  265.4 to 356.3  +6.1, +9.5
-fast model ``clk`` tree                  156.7 to 214.3  160.6 to 220.3  +3.9, +6.0
-slow model ``axi_clk`` tree              255.6 to 283.0  256.8 to 284.2  +1.2, +1.2
-fast model ``axi_clk`` tree              155.0 to 170.7  155.6 to 171.3  +0.6, +0.6
-``clk`` minimum period, slow, fast       705.8, 500.6    710.1, 511.8    +4.3, +11.2
-``axi_clk`` minimum period, slow, fast   1150.8, 562.0   1173.5, 572.1   +22.7, +10.1
-``clk`` pin capacitance, slow, fast      2.74, 3.20      2.78, 3.24      +0.04, +0.04
-``axi_clk`` pin capacitance, slow, fast  0.89, 0.97      0.92, 1.00      +0.03, +0.03
+``clk`` register mean, SS                291.8           299.0           +7.2
+``clk`` register skew, SS                32.3            33.1            +0.8
+``clk`` macro mean, SS                   262.9           269.0           +6.1
+``axi_clk`` register mean, SS            309.8           314.4           +4.6
+``clk`` register mean, FF                176.0           180.0           +4.0
+``clk`` register skew, FF                23.5            24.9            +1.4
+``clk`` macro mean, FF                   159.8           163.3           +3.5
+``axi_clk`` register mean, FF            179.7           182.0           +2.3
+register means with ``BUFx2``, SS        305.9, 315.6    313.1, 320.2    +7.2, +4.6
+register means with ``BUFx2``, FF        182.6, 182.4    186.7, 184.7    +4.1, +2.3
+``clk`` to ``axi_clk`` setup, SS         204.5           198.9           -5.6
+``clk`` to ``axi_clk`` hold, FF          34.1            36.8            +2.7
+``axi_clk`` to ``clk`` setup, SS         90.7            70.7            -20.0
+``axi_clk`` to ``clk`` hold, FF          21.6            22.1            +0.5
+slow model ``clk`` tree                  241.3 to 309.7  247.5 to 318.1  +6.2, +8.4
+fast model ``clk`` tree                  146.4 to 190.1  149.9 to 195.3  +3.5, +5.2
+slow model ``axi_clk`` tree              302.2 to 316.9  306.6 to 321.4  +4.4, +4.5
+fast model ``axi_clk`` tree              174.0 to 184.9  176.1 to 187.3  +2.1, +2.4
+``clk`` minimum period, slow, fast       682.8, 464.0    687.0, 473.9    +4.2, +9.9
+``axi_clk`` minimum period, slow, fast   1243.9, 613.9   1282.7, 631.6   +38.8, +17.7
+``clk`` pin capacitance, slow, fast      2.46, 2.92      2.48, 2.93      +0.02, +0.01
+``axi_clk`` pin capacitance, slow, fast  0.76, 0.84      0.78, 0.86      +0.02, +0.02
 =======================================  ==============  ==============  ============
 
-The ``axi_clk`` root buffers match the two trees on the installed kit only. On the updated
-kit the ``clk`` registers are reached 5.1 ps later than the ``axi_clk`` registers at SS
-and 7.6 ps later at FF. The other crossing slacks of run E13 are 255.2 (``clk`` to
-``axi_clk`` setup, FF), 86.7 (``clk`` to ``axi_clk`` hold, SS), 354.3 (``axi_clk`` to
-``clk`` setup, FF) and 66.1 (``axi_clk`` to ``clk`` hold, SS). With the ECO hand-off a
-rising edge of ``axi_clk`` may reach its port at most 33.5 ps after the matching edge of
-``clk`` and at most 21.4 ps before it.
+On the updated kit the ``axi_clk`` registers are reached 15.4 ps after the ``clk``
+registers at SS and 2.0 ps after them at FF, with ideal edges. The setup slack from
+``axi_clk`` to ``clk`` at SS falls by 20.0 ps, more than the trees explain. Its worst path
+runs from the AXI4-Lite slave to an address pin of an SRAM in the weight engine over a net
+of about 50 fF, and its data path is 21 ps slower on the updated kit. The other crossing
+slacks of run E20 are 254.9 (``clk`` to ``axi_clk`` setup, FF), 88.4 (``clk`` to
+``axi_clk`` hold, SS), 350.2 (``axi_clk`` to ``clk`` setup, FF) and 67.7 (``axi_clk`` to
+``clk`` hold, SS). With the ECO hand-off a rising edge of ``axi_clk`` may reach its port at
+most 36.8 ps after the matching edge of ``clk`` and at most 22.1 ps before it.
 
 Two copies on the chip
 ----------------------
@@ -413,18 +469,18 @@ chip reads each copy's SPEF for its own instance. Placing two copies needs the f
   be worked out again and its pins put on the chip's tracks at the mirrored positions.
 * Spacing. The origins of the two copies are a whole number of bump pitches apart (50 in
   x and in y), so that the chip's bumps fall on each copy as in the bump table. The
-  nearest such placements are 350 apart side by side, which leaves 28.538 between the
-  copies, or 250 apart one above the other, which leaves 34.270. The gap must also carry
+  nearest such placements are 350 apart side by side, which leaves 41.930 between the
+  copies, or 250 apart one above the other, which leaves 43.180. The gap must also carry
   the chip's wiring to the pins that face it (symbols of the west copy and branches of the
   east copy side by side, or AXI4-Lite, clock and reset pins of the south copy and scan
   pins of the north copy stacked).
 * Keep-out. Each copy brings its own keep-out in its southwest corner, with the LEF
   obstructions there to be lifted wherever the chip places a monitor.
-* Supply. Each copy is fed by its own 24 bumps a rail, and the drop limit holds for each
-  copy with the chip's drop on top. The two grids meet only through the chip's bumps.
+* Supply. Each copy is fed by its own 24 VDD and 18 VSS bumps, and the drop limit holds for
+  each copy with the chip's drop on top. The two grids meet only through the chip's bumps.
 * Clocks. Each copy takes ``clk`` and ``axi_clk`` from the chip's clock unit, with
-  ``axi_clk`` from 21.5 ps early to 30.7 ps late against ``clk`` at that copy's ports (21.4
-  and 33.5 with the ECO hand-off). No path runs between the copies, so skew between them
+  ``axi_clk`` from 21.6 ps early to 34.1 ps late against ``clk`` at that copy's ports (22.1
+  and 36.8 with the ECO hand-off). No path runs between the copies, so skew between them
   matters only to chip logic that serves both, which is timed against each copy's own
   model.
 * Resets. Each copy has its own ``rst_n`` and ``axi_rst_n``, so one carrier's core can be
@@ -433,3 +489,12 @@ chip reads each copy's SPEF for its own instance. Placing two copies needs the f
 * Scan. The chip's test controller sees 32 chains, 16 a copy, with the lengths and
   polarities of the scan table, and shifts both copies with all four clocks at 10 ns in
   phase.
+
+Not measured
+------------
+
+These notes give no sign-off figure of runs R20 and E20. The static drop and the power
+above are the flow's estimates. There is no model or SPEF at the typical corner, and the
+macros are timed from their single typical view. The GDS was checked for its top cell and
+outline only, not for design rules or against the LEF and netlist. The chip's own timing of
+two copies with its clock drivers, and its connection of the bump rows, were not modelled.
