@@ -152,6 +152,9 @@ of the replacement test, ``--only routing`` failed with ``unknown library cell r
 Change record
 -------------
 
+Release 1.0 (E13)
+~~~~~~~~~~~~~~~~~
+
 The ECO of release 1.0 is run E13, ``make eco THREADS=6`` with the scripts of commit
 806c4c0 on the closed layout R13 (the layout flow at commit be56a01, signed off by its own
 whole run). It took about one minute and 3.5 GB.
@@ -170,20 +173,11 @@ SE13    whole sign-off of E13 on the updated kit, ``signoff run signoff/fde_eco.
         --record`` at commit dcb5d89: SIGNOFF PASS
 ======  =====================================================================================
 
-The closed layout holds no removed cell and already met timing on the updated kit by the
-project's script (K13), so the ECO replaced nothing and had no failing endpoint to repair.
-All it changed came from hold repair, which pads endpoints that meet hold by only a few
-picoseconds under the updated capacitance. No cell that kept its master was moved, and the
-router connected the 183 touched nets with no violation.
-
-===========  =====  ==================================================================
-kind         count  cause
-===========  =====  ==================================================================
-added        87     hold buffers at endpoints that met hold narrowly
-removed      0      no removed cell in the closed layout
-resized      7      hold repair
-moved        0      every unchanged cell locked during legalization
-===========  =====  ==================================================================
+R13 held no removed cell and already met timing on the updated kit by the project's script
+(K13), so the ECO replaced nothing and had no failing endpoint to repair. Hold repair added
+87 buffers and resized 7 cells at endpoints that met hold by only a few picoseconds under
+the updated capacitance. No cell was removed or moved, and the router connected the 183
+touched nets with no violation.
 
 ==================================================  ===========================  ======================  =========
 figure                                              closed, installed kit (R13)  ECO, updated kit (E13)  runs
@@ -204,18 +198,78 @@ instances touched                                   \-                          
 ==================================================  ===========================  ======================  =========
 
 The closed column is timed on the installed kit and the ECO column on the updated one, so
-the two differ by the kit as well as by the ECO. The drop does not depend on wire
-capacitance, and the ECO leaves the grid as it is. The router's own figures (E13 report,
-+3.9 ps setup at SS before and after) read about 10 ps lower than OpenROAD and sign-off. The
-router also times the shift paths with ``scan_en`` free, and which path sets its figure was
-not traced.
+the two differ by the kit as well as by the ECO. The router's own figures (+3.9 ps setup at
+SS before and after) read about 10 ps lower than OpenROAD and sign-off.
 
-The whole run SE13 took 113 minutes and ended ``SIGNOFF PASS fde_eco: 29 passed; not
-applicable: antenna, rebuilt, levels, faults, record``. Its ``frozen`` check found logic,
-pins, pin order and outline unchanged against R13, with ``cells_added`` 87,
+SE13 took 113 minutes and ended ``SIGNOFF PASS fde_eco: 29 passed``. Its ``frozen`` check
+found logic, pins, pin order and outline unchanged against R13, with ``cells_added`` 87,
 ``cells_removed`` 0, ``cells_resized`` 7, ``cells_moved`` 0 and ``nets_rerouted`` 181, and
-the goal ``eco_touched_pct`` read 0.070 against 8. Timing, parasitics and the drop were
-taken on the updated Liberty and extraction rules (``corners``: each corner takes the
-project's own updated files as given), and the layout was read with the updated LEFs. Its
-mutant draw includes the gating bench: 29 of 30 and 17 of 20 caught. The figures are
-recorded in ``runs/signoff.csv`` under ``fde_eco``, and the run record is ``runs/`` record 10.
+``eco_touched_pct`` read 0.070 against 8. Timing, parasitics and the drop were taken on the
+updated Liberty and extraction rules, and the layout was read with the updated LEFs. The
+figures are recorded in ``runs/signoff.csv`` under ``fde_eco``, and the run record is
+record 10 in ``runs/``.
+
+Release 1.1 (E20)
+~~~~~~~~~~~~~~~~~
+
+The ECO of release 1.1 is run E20, ``make eco THREADS=6`` on the closed layout R20 in a
+clean build of commit RELEASE_COMMIT, which rebuilt R20 bit for bit (DEF and netlist). The
+kit update and the ECO scripts are those of release 1.0, and the updated kit was made again
+from the installed platform in the same build. The ECO took 56 s and at most 3.1 GB.
+
+R20 holds no removed cell, so the search found none and nothing was swapped or split. On
+the updated kit R20 already met setup and hold at both corners with no slew, capacitance or
+fan-out miss, and ``repair_design`` and the setup repair changed nothing. The hold repair
+found no failing endpoint, but it counted 85 endpoints that met hold too narrowly for
+coupling and variation and padded them with 82 buffers, as in release 1.0. No cell was
+resized, and legalization moved no cell. Each buffer splits one net, so 164 nets were
+routed again. The first pass of the detailed router left two violations on M4 (one
+spacing, one short), which the second pass cleared, and the antenna check found none. The
+wire length grew from 761,346 to 761,411 um.
+
+===========  =====  ==================================================================
+kind         count  cells and cause
+===========  =====  ==================================================================
+added        82     ``HB1xp67_ASAP7_75t_R`` hold buffers, 59 before scan inputs of scan
+                    flops, 11 before flop data inputs and 12 before write-data pins of
+                    seven SRAMs
+removed      0      no removed cell in R20
+resized      0      no repair resized a cell
+moved        0      every unchanged cell locked during legalization
+===========  =====  ==================================================================
+
+The ECO touched 82 instances, 0.077% of the 105,898 placed standard cells of R20, against
+the goal of at most 8% (``eco_touched_pct``). These counts are the ECO's own.
+
+===================================  ==================  ==================  ==================
+figure                               R20, installed kit  R20, updated kit    E20, updated kit
+===================================  ==================  ==================  ==================
+setup slack at SS                    +31.2 ps            +27.0 ps            +27.0 ps
+hold slack at SS                     +22.3 ps            +22.0 ps            +22.0 ps
+setup slack at FF                    +229.3 ps           +226.7 ps           +226.7 ps
+hold slack at FF                     +8.6 ps             +8.6 ps             +8.7 ps
+slew, capacitance, fan-out misses    0                   0                   0
+static drop VDD, flow's estimate     1.83% (12.8 mV)     1.83% (12.8 mV)     1.83% (12.8 mV)
+static drop VSS, flow's estimate     2.36% (16.5 mV)     2.36% (16.5 mV)     2.36% (16.5 mV)
+standard cells                       105,898             105,898             105,980
+standard-cell area (um2)             14,707.9            14,707.9            14,712.7
+SLVT share of standard cells         20.2%               20.2%               20.2%
+banned instances                     0                   0                   0
+instances touched                    \-                  \-                  82 (0.077%)
+===================================  ==================  ==================  ==================
+
+The first column is R20 timed with OpenROAD on the SPEF and SDC of the closed hand-off, with
+the drop and cell figures of the flow's final reports. The second and third columns are the
+ECO's reports before repair and at the end (``reports/eco_summary.txt``, ``eco_start_*.txt``,
+``eco_cells.txt`` and ``eco_ir.txt``). OpenROAD reads the ECO hand-off at +27.1 ps setup at
+SS and +8.7 ps hold at FF, within 0.2 ps of the ECO's report. The update costs R20 about
+4 ps of setup at SS and moves hold by at most 0.3 ps. The drop estimate shares the workload map among
+the cells of each bin and the ECO leaves the grid as it is, so the drop did not move.
+
+Sign-off has not judged E20 in this record, so its frozen check's own counts and its
+timing, drop and power on the updated kit are not given. On R20 sign-off read 6.1 ps more
+setup at SS than the flow (+37.3 against +31.2 ps, record 12 in ``runs/``), because its
+extraction gives less capacitance. Neither ``make kit-timing`` nor ``make eco-timing`` was
+run. Of the own checks on E20, the floorplan check passed on its DEF and the scan chains
+traced on its netlist match those of R20. The scan shift and reset simulations were not
+run on it.
