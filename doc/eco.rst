@@ -213,7 +213,8 @@ Release 1.1 (E20)
 ~~~~~~~~~~~~~~~~~
 
 The ECO of release 1.1 is run E20, ``make eco THREADS=6`` on the closed layout R20 in a
-clean build of commit RELEASE_COMMIT, which rebuilt R20 bit for bit (DEF and netlist). The
+clean build of commit 4af98b4, which rebuilt R20 bit for bit (DEF and netlist). The release
+build of commit 03aca2f gave the same ECO database. The
 kit update and the ECO scripts are those of release 1.0, and the updated kit was made again
 from the installed platform in the same build. The ECO took 56 s and at most 3.1 GB.
 

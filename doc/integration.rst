@@ -10,10 +10,11 @@ ECO database on the updated kit. Ports and registers are specified in Parsnip-FD
 interface, and function, resets and clocking in Parsnip-FDE specification.
 
 These notes describe release 1.1, whose weight engine and combiner are half as wide at one
-lane and whose outline is 308.070 x 206.820. Figures are from two runs of commit
-RELEASE_COMMIT. Run R20 is the layout flow, and its views make up the closed hand-off. Run
-E20 is the ECO of run R20, and its views make up the ECO hand-off. Both were built and
-written on six threads in one clean build. Insertion delays, skews and the slack between
+lane and whose outline is 308.070 x 206.820. Figures are from two runs. Run R20 is the layout
+flow, and its views make up the closed hand-off. Run E20 is the ECO of run R20, and its
+views make up the ECO hand-off. Both were built and written on six threads in one clean
+build of commit 4af98b4, and the release build of commit 03aca2f rebuilt both databases bit
+for bit (DEF and netlist). Insertion delays, skews and the slack between
 the clocks are those reported by the sessions that write the views. The other figures were
 read from the views and the routed DEF with OpenROAD, KLayout and Python, unless a table
 names another source. Figures without a run are from run R20. Times are in ps,
