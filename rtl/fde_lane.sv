@@ -2,6 +2,8 @@ module fde_lane (
   input  logic          clk,
   input  logic          rst,
   input  logic          scan_en,
+  input  logic [3:0]    scan_in,
+  output logic [3:0]    scan_out,
   input  logic          in_valid,
   input  logic          in_first,
   input  logic [31:0]   in_data,
@@ -13,14 +15,42 @@ module fde_lane (
 );
 
   // cycles from in_first to out_first, for any gap between frames
-  parameter int LATENCY = 544;
+  parameter int LATENCY = fde_pkg::LANES > 1 ? 545 : 544;
+
+  // chains are stitched in the layout
+  assign scan_out = '0;
+
+  // inputs as the lane takes them
+  logic          port_rst;
+  logic          port_valid;
+  logic          port_first;
+  logic [31:0]   port_data;
+  fde_pkg::tag_t port_tag;
+
+  // The port registers run on the free clock, so that the gate opens on registered signals.
+  // They carry no reset, because every pin must go straight to a flop.
+  if (fde_pkg::LANES > 1) begin : g_port
+    always_ff @(posedge clk) begin
+      port_rst <= rst;
+      port_valid <= in_valid;
+      port_first <= in_first;
+      port_data <= in_data;
+      port_tag <= in_tag;
+    end
+  end else begin : g_pin
+    assign port_rst = rst;
+    assign port_valid = in_valid;
+    assign port_first = in_first;
+    assign port_data = in_data;
+    assign port_tag = in_tag;
+  end
 
   logic lane_clk;
   logic clock_enable;
   logic [13:0] running;
 
   // clock gate, closed while no frame is in the pipe
-  assign clock_enable = rst || in_valid || (|running) || out_valid;
+  assign clock_enable = port_rst || port_valid || (|running) || out_valid;
 
   fde_clock_gate u_clock_gate (
     .clk(clk),
@@ -35,14 +65,14 @@ module fde_lane (
   logic [31:0] stage1_x;
 
   always_ff @(posedge lane_clk) begin
-    in_sample <= in_data;
+    in_sample <= port_data;
   end
 
   always_ff @(posedge lane_clk) begin
-    if (rst) begin
+    if (port_rst) begin
       in_inverse <= 1'b0;
-    end else if (in_first) begin
-      in_inverse <= in_tag.inverse;
+    end else if (port_first) begin
+      in_inverse <= port_tag.inverse;
     end
   end
 
@@ -69,8 +99,8 @@ module fde_lane (
     .NEXT_LEAD(0)
   ) u_stage1 (
     .clk(lane_clk),
-    .rst(rst),
-    .start(in_first),
+    .rst(port_rst),
+    .start(port_first),
     .x(stage1_x),
     .delayed(stage1_delayed),
     .sum(stage1_out),
@@ -85,7 +115,7 @@ module fde_lane (
     .LENGTH(254)
   ) u_delay256 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .feedback(stage1_feedback),
     .delayed(stage1_delayed),
     .wen(rf256_wen),
@@ -127,7 +157,7 @@ module fde_lane (
     .NEXT_LEAD(1)
   ) u_stage2 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .start(stage2_start),
     .x(stage1_out),
     .delayed(stage2_delayed),
@@ -143,7 +173,7 @@ module fde_lane (
     .LENGTH(126)
   ) u_delay128 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .feedback(stage2_feedback),
     .delayed(stage2_delayed),
     .wen(rf128_wen),
@@ -174,7 +204,7 @@ module fde_lane (
     .NEXT_LEAD(0)
   ) u_twiddle1 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .start(twiddle1_start),
     .x(stage2_out),
     .y(twiddle1_out),
@@ -203,7 +233,7 @@ module fde_lane (
     .NEXT_LEAD(0)
   ) u_stage3 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .start(stage3_start),
     .x(twiddle1_out),
     .delayed(stage3_delayed),
@@ -220,7 +250,7 @@ module fde_lane (
     .LENGTH(63)
   ) u_delay64 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .feedback(stage3_feedback),
     .delayed(stage3_delayed),
     .wen(rf64_wen),
@@ -262,7 +292,7 @@ module fde_lane (
     .NEXT_LEAD(1)
   ) u_stage4 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .start(stage4_start),
     .x(stage3_out),
     .delayed(stage4_delayed),
@@ -279,7 +309,7 @@ module fde_lane (
     .LENGTH(31)
   ) u_delay32 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .feedback(stage4_feedback),
     .delayed(stage4_delayed),
     .wen(rf32_wen),
@@ -310,7 +340,7 @@ module fde_lane (
     .NEXT_LEAD(0)
   ) u_twiddle2 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .start(twiddle2_start),
     .x(stage4_out),
     .y(twiddle2_out),
@@ -333,7 +363,7 @@ module fde_lane (
     .NEXT_LEAD(0)
   ) u_stage5 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .start(stage5_start),
     .x(twiddle2_out),
     .delayed(stage5_delayed),
@@ -367,7 +397,7 @@ module fde_lane (
     .NEXT_LEAD(1)
   ) u_stage6 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .start(stage6_start),
     .x(stage5_out),
     .delayed(stage6_delayed),
@@ -396,7 +426,7 @@ module fde_lane (
     .NEXT_LEAD(0)
   ) u_twiddle3 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .start(twiddle3_start),
     .x(stage6_out),
     .y(twiddle3_out),
@@ -419,7 +449,7 @@ module fde_lane (
     .NEXT_LEAD(0)
   ) u_stage7 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .start(stage7_start),
     .x(twiddle3_out),
     .delayed(stage7_delayed),
@@ -453,7 +483,7 @@ module fde_lane (
     .NEXT_LEAD(1)
   ) u_stage8 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .start(stage8_start),
     .x(stage7_out),
     .delayed(stage8_delayed),
@@ -482,7 +512,7 @@ module fde_lane (
     .NEXT_LEAD(0)
   ) u_twiddle4 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .start(twiddle4_start),
     .x(stage8_out),
     .y(twiddle4_out),
@@ -505,7 +535,7 @@ module fde_lane (
     .NEXT_LEAD(-1)
   ) u_stage9 (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .start(stage9_start),
     .x(twiddle4_out),
     .delayed(stage9_feedback),
@@ -551,7 +581,7 @@ module fde_lane (
     .NEXT(0)
   ) u_output_count (
     .clk(lane_clk),
-    .rst(rst),
+    .rst(port_rst),
     .start(output_start),
     .running(output_running),
     .position(output_position),
@@ -562,17 +592,17 @@ module fde_lane (
 
   // two frames at most are in the pipe, so two tag slots suffice
   always_ff @(posedge lane_clk) begin
-    if (in_first) begin
-      tag_slot[tag_write] <= in_tag;
+    if (port_first) begin
+      tag_slot[tag_write] <= port_tag;
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    if (rst) begin
+    if (port_rst) begin
       tag_write <= 1'b0;
       tag_read <= 1'b0;
     end else begin
-      if (in_first) begin
+      if (port_first) begin
         tag_write <= ~tag_write;
       end
       if (output_start) begin
@@ -590,7 +620,7 @@ module fde_lane (
   end
 
   always_ff @(posedge lane_clk) begin
-    if (rst) begin
+    if (port_rst) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
     end else begin
