@@ -265,43 +265,194 @@ module fde
   logic        inv_first;
   logic [31:0] inv_data;
 
+  // read streams at the lane multiplexers
+  logic [3:0]        mux_rd_valid;
+  logic [3:0]        mux_rd_first;
+  logic [3:0][31:0]  mux_rd_data;
+  logic              mux_inv_valid;
+  logic              mux_inv_first;
+  logic [31:0]       mux_inv_data;
+
+  // lane outputs at the lane pins, and as the noise predictor takes them
+  logic [LANES-1:0]       pin_valid;
+  logic [LANES-1:0]       pin_first;
+  logic [LANES-1:0][31:0] pin_data;
+  tag_t [LANES-1:0]       pin_tag;
+  logic [LANES-1:0]       np_lane_valid;
+  logic [LANES-1:0]       np_lane_first;
+  logic [LANES-1:0][31:0] np_lane_data;
+  tag_t [LANES-1:0]       np_lane_tag;
+
+  if (LANES > 1) begin : g_run
+    logic [2:0][3:0]        read_valid_stage;
+    logic [2:0][3:0]        read_first_stage;
+    logic [2:0][3:0][31:0]  read_data_stage;
+    logic [2:0]             inverse_valid_stage;
+    logic [2:0]             inverse_first_stage;
+    logic [2:0][31:0]       inverse_data_stage;
+    logic [2:0]             quiet_count;
+    logic                   lane_quiet;
+
+    // stages on the read streams
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_valid_stage <= '0;
+        read_first_stage <= '0;
+        inverse_valid_stage <= '0;
+        inverse_first_stage <= '0;
+      end else begin
+        read_valid_stage <= {read_valid_stage[1:0], rd_valid};
+        read_first_stage <= {read_first_stage[1:0], rd_first};
+        inverse_valid_stage <= {inverse_valid_stage[1:0], inv_valid};
+        inverse_first_stage <= {inverse_first_stage[1:0], inv_first};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_data_stage <= {read_data_stage[1:0], rd_data};
+      inverse_data_stage <= {inverse_data_stage[1:0], inv_data};
+    end
+
+    assign mux_rd_valid = read_valid_stage[2];
+    assign mux_rd_first = read_first_stage[2];
+    assign mux_rd_data = read_data_stage[2];
+    assign mux_inv_valid = inverse_valid_stage[2];
+    assign mux_inv_first = inverse_first_stage[2];
+    assign mux_inv_data = inverse_data_stage[2];
+
+    // Lane outputs count as idle while the reset is high and for five cycles after it, because
+    // the lanes see the reset four cycles late and a frame cut short by a brief reset could still
+    // reach units that have left it.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        quiet_count <= 3'd5;
+      end else if (quiet_count != '0) begin
+        quiet_count <= quiet_count - 3'd1;
+      end
+    end
+
+    assign lane_quiet = rst || quiet_count != '0;
+
+    always_comb begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_out_valid[l] = pin_valid[l] && !lane_quiet;
+        lane_out_first[l] = pin_first[l] && !lane_quiet;
+      end
+    end
+  end else begin : g_flat
+    assign mux_rd_valid = rd_valid;
+    assign mux_rd_first = rd_first;
+    assign mux_rd_data = rd_data;
+    assign mux_inv_valid = inv_valid;
+    assign mux_inv_first = inv_first;
+    assign mux_inv_data = inv_data;
+    assign lane_out_valid = pin_valid;
+    assign lane_out_first = pin_first;
+  end
+
+  assign lane_out_data = pin_data;
+  assign lane_out_tag = pin_tag;
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic        in_valid;
     logic        in_first;
     logic [31:0] in_data;
+    logic [2:0]  select;
+    tag_t        tag;
+    logic        lane_rst;
+
+    if (LANES > 1) begin : g_run
+      logic [2:0][2:0]  select_stage;
+      tag_t [2:0]       tag_stage;
+      logic [2:0]       rst_stage;
+      logic [1:0]       output_valid_stage;
+      logic [1:0]       output_first_stage;
+      logic [1:0][31:0] output_data_stage;
+      logic [1:0]       output_inverse_stage;
+
+      // stages on the selection, tag and reset of the lane
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          select_stage <= {3{SEL_IDLE}};
+        end else begin
+          select_stage <= {select_stage[1:0], lane_sel[l]};
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        tag_stage <= {tag_stage[1:0], lane_tag[l]};
+        rst_stage <= {rst_stage[1:0], rst};
+      end
+
+      assign select = select_stage[2];
+      assign tag = tag_stage[2];
+      assign lane_rst = rst_stage[2];
+
+      // stages on the outputs to the noise predictor
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          output_valid_stage <= '0;
+          output_first_stage <= '0;
+        end else begin
+          output_valid_stage <= {output_valid_stage[0], lane_out_valid[l]};
+          output_first_stage <= {output_first_stage[0], lane_out_first[l]};
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        output_data_stage <= {output_data_stage[0], pin_data[l]};
+        output_inverse_stage <= {output_inverse_stage[0], pin_tag[l].inverse};
+      end
+
+      assign np_lane_valid[l] = output_valid_stage[1];
+      assign np_lane_first[l] = output_first_stage[1];
+      assign np_lane_data[l] = output_data_stage[1];
+      assign np_lane_tag[l] = '{inverse: output_inverse_stage[1], default: '0};
+    end else begin : g_flat
+      assign select = lane_sel[l];
+      assign tag = lane_tag[l];
+      assign lane_rst = rst;
+      assign np_lane_valid[l] = lane_out_valid[l];
+      assign np_lane_first[l] = lane_out_first[l];
+      assign np_lane_data[l] = lane_out_data[l];
+      assign np_lane_tag[l] = lane_out_tag[l];
+    end
 
     always_comb begin
       in_valid = 1'b0;
       in_first = 1'b0;
       in_data = '0;
-      case (lane_sel[l])
+      case (select)
         3'd0, 3'd1, 3'd2, 3'd3: begin
-          in_valid = rd_valid[lane_sel[l][1:0]];
-          in_first = rd_first[lane_sel[l][1:0]];
-          in_data = rd_data[lane_sel[l][1:0]];
+          in_valid = mux_rd_valid[select[1:0]];
+          in_first = mux_rd_first[select[1:0]];
+          in_data = mux_rd_data[select[1:0]];
         end
         SEL_INVERSE: begin
-          in_valid = inv_valid;
-          in_first = inv_first;
-          in_data = inv_data;
+          in_valid = mux_inv_valid;
+          in_first = mux_inv_first;
+          in_data = mux_inv_data;
         end
         default: begin
         end
       endcase
     end
 
+    // the chain ports stay open here and are stitched in the layout
     fde_lane u_lane (
       .clk(clk),
-      .rst(rst),
+      .rst(lane_rst),
       .scan_en(scan_en),
+      .scan_in(),
+      .scan_out(),
       .in_valid(in_valid),
       .in_first(in_first),
       .in_data(in_data),
-      .in_tag(lane_tag[l]),
-      .out_valid(lane_out_valid[l]),
-      .out_first(lane_out_first[l]),
-      .out_data(lane_out_data[l]),
-      .out_tag(lane_out_tag[l])
+      .in_tag(tag),
+      .out_valid(pin_valid[l]),
+      .out_first(pin_first[l]),
+      .out_data(pin_data[l]),
+      .out_tag(pin_tag[l])
     );
   end
 
@@ -411,10 +562,10 @@ module fde
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .lane_valid(lane_out_valid),
-    .lane_first(lane_out_first),
-    .lane_data(lane_out_data),
-    .lane_tag(lane_out_tag),
+    .lane_valid(np_lane_valid),
+    .lane_first(np_lane_first),
+    .lane_data(np_lane_data),
+    .lane_tag(np_lane_tag),
     .np_info_valid(np_info_valid),
     .np_info(np_info),
     .sym_valid(sym_valid),
