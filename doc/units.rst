@@ -94,11 +94,12 @@ Scheduler (``fde_sched``)
   stops at 255, so at one lane the forward waits for the reader to finish. At one lane the
   hold is never reached: the next forward into a bank that is read belongs to the block two
   later, and the lane takes it only after the five transforms of the block in between.
-  Measured over the twelve runs with the issue rule of release 1.1, the closest such forward
-  comes 1500 cycles after its reader started at one lane and 731 at two, and none is issued while the bank is read, except in
-  ``timeout_data`` at two lanes, where the hold is reached. At three lanes the forward often
-  comes while the bank is read, but never sooner than 133 cycles after the reader started,
-  72 cycles beyond the hold.
+  Measured over the twelve runs with the issue rule of release 1.1 and the lane boundary
+  registers, the closest such forward comes 1500 cycles after its reader started at one lane
+  and 727 at two, and none is issued while the bank is read, except in ``timeout_data`` at
+  two lanes, where the hold is reached. At three lanes the forward often comes while the bank
+  is read, but never sooner than 129 cycles after the reader started, 68 cycles beyond the
+  hold.
 
   At one lane the queue is issued strictly in order. At ``LANES`` of 2 and above a waiting
   inverse never holds back a forward: in a cycle with a free lane the scheduler takes the
@@ -113,8 +114,8 @@ Transform lane (``fde_lane``)
   ``out_first``, ``out_data``, ``out_tag``. The output is in bit-reversed order, ``out_data``
   16-bit I/Q. ``in_tag.inverse`` selects the I/Q swap at input and output. The chain ports
   ``scan_in[3:0]`` and ``scan_out[3:0]`` are declared at every lane count, with
-  ``scan_out`` tied to 0 and the chains stitched in the layout. ``fde`` connects them only
-  at two lanes and above.
+  ``scan_out`` tied to 0 and the segments stitched in the layout. ``fde`` leaves them open
+  (Lane ports).
 
 Frequency-domain units (``fde_spec_store``, ``fde_weight``, ``fde_combine``)
   From every lane: the output stream; frames with ``inverse = 0`` are written to the
@@ -217,40 +218,90 @@ Two-lane derivative
 At two lanes the block is built as two levels (Parsnip-FDE specification, Two-lane
 derivative). ``fde_lane`` is hardened alone, with the modules below it, and ``fde2`` is
 ``fde`` built at ``LANES`` = 2 with ``g_lane[0].u_lane`` and ``g_lane[1].u_lane`` as
-instances of the hardened lane, with no parameter override. Everything below exists only at
-``LANES`` of 2 and above, so the one-lane build is that of release 1.1.
+instances of the hardened lane, with no parameter override. The registers below exist only
+at ``LANES`` of 2 and above, in the generate blocks ``g_port`` of ``fde_lane`` and
+``g_run`` of ``fde``. At one lane the blocks ``g_pin`` and ``g_flat`` connect the same
+signals straight through, so the one-lane build is that of release 1.1.
 
-Inside ``fde_lane`` the inputs ``rst``, ``in_valid``, ``in_first``, ``in_data`` and
-``in_tag`` each go to a register at the pin, clocked ahead of the lane's clock gate. The
-lane works from these registers as it works from its pins at one lane, one cycle later.
+Lane ports
+~~~~~~~~~~
 
-In ``fde`` the pipeline registers of the long runs follow the rule of the block: the valid,
-first and selection bits take the core reset, and data, tags and the reset copies have none.
+Each input of ``fde_lane`` except ``clk``, ``scan_en`` and ``scan_in`` goes straight to a
+port register on ``clk``, ahead of the lane's clock gate. The lane works from these
+registers as it works from its pins at one lane, one cycle later, which makes
+``LATENCY`` 545.
 
-==========================  ======  ===========================================================
-registers                   stages  signals
-==========================  ======  ===========================================================
-``g_branch[b].read_stage``  3       ``rd_valid[b]``, ``rd_first[b]``, ``rd_data[b]``, from the
-                                    input buffer to the lane multiplexers
-``inverse_stage``           3       ``inv_valid``, ``inv_first``, ``inv_data``, from
-                                    ``u_combine`` to the lane multiplexers
-``g_lane[l].select_stage``  3       ``lane_sel[l]``, ``lane_tag[l]`` and ``rst``, from the
-                                    scheduler and the reset synchronizer to the multiplexer and
-                                    the pins of lane ``l``
-``g_lane[l].output_stage``  2       ``out_valid``, ``out_first``, ``out_data`` and
-                                    ``out_tag.inverse`` of lane ``l``, to ``u_np``
-==========================  ======  ===========================================================
+=============  ===  =====  ==============  ===============================================
+port           dir  width  register        at the port
+=============  ===  =====  ==============  ===============================================
+``clk``        in   1                      port registers and the clock gate
+``rst``        in   1      ``port_rst``
+``scan_en``    in   1                      test enable of the clock gate, and every scan
+                                           flop once the layout has swapped them
+``scan_in``    in   4                      no load until the layout stitches the segments
+``scan_out``   out  4                      tied to 0 until the layout stitches the segments
+``in_valid``   in   1      ``port_valid``
+``in_first``   in   1      ``port_first``
+``in_data``    in   32     ``port_data``   ahead of ``in_sample``, which stays behind the
+                                           clock gate
+``in_tag``     in   8      ``port_tag``
+``out_*``      out  42     ``out_valid``,  behind the clock gate, as at one lane
+                           ``out_first``,
+                           ``out_data``,
+                           ``out_tag``
+=============  ===  =====  ==============  ===============================================
+
+The port registers have no reset, so that each pin drives exactly one flop. The clock gate
+opens on ``port_rst`` and ``port_valid``, and therefore stays open for one cycle after
+``rst`` falls, while ``port_rst`` is still high.
+
+The layout cuts the lane's scan flops into four bands, west to east, and stitches segment
+``k`` from ``scan_in[k]`` to ``scan_out[k]``, taking the tie off ``scan_out`` as it does for
+the block's chains. ``fde`` leaves the chain ports open at every lane count. At one lane they
+therefore leave no cell in the flat netlist, and in ``fde2`` the layout joins the segments of
+lane 0 to chains 4 to 7 and those of lane 1 to chains 8 to 11.
+
+Top stages
+~~~~~~~~~~
+
+The pipeline registers of the long runs follow the rule of the block: the valid, first and
+selection bits take the core reset, and data, tags and the reset copies have none.
+
+============================================  ======  ============================================
+registers                                     stages  signals
+============================================  ======  ============================================
+``g_run.read_valid_stage``,                   3       ``rd_valid``, ``rd_first`` and ``rd_data``
+``read_first_stage``, ``read_data_stage``             of the four input buffers, to the lane
+                                                      multiplexers (``mux_rd_*``)
+``g_run.inverse_valid_stage``,                3       ``inv_valid``, ``inv_first`` and
+``inverse_first_stage``,                              ``inv_data`` from ``u_combine``, to the
+``inverse_data_stage``                                lane multiplexers (``mux_inv_*``)
+``g_lane[l].g_run.select_stage``,             3       ``lane_sel[l]`` (reset to ``SEL_IDLE``),
+``tag_stage``, ``rst_stage``                          ``lane_tag[l]`` and ``rst``, to the
+                                                      multiplexer and the pins of lane ``l``
+``g_lane[l].g_run.output_valid_stage``,       2       valid, first, data and ``tag.inverse`` of
+``output_first_stage``,                               lane ``l``, to ``u_np`` (``np_lane_*``)
+``output_data_stage``,
+``output_inverse_stage``
+``g_run.quiet_count``                                 ``lane_quiet``, loaded with 5 by ``rst``
+============================================  ======  ============================================
+
+At two lanes these are 725 registers: 408 on the read streams, 102 on the combined spectrum,
+66 on the selections and tags, 6 reset copies, 140 on the outputs to the noise predictor and
+the 3 of ``quiet_count``. Each lane adds 43 port registers.
 
 A lane multiplexer selects from the delayed streams with the delayed selection, so it works
 as at one lane, three cycles later. The spectra store and the scheduler take the lane
-outputs at the lane pins, in the same cycle, and the noise predictor takes them after
-``output_stage``. The scheduler's lane selections, its time-outs and the bank hold are
-unchanged, since every frame is delayed alike.
+outputs at the lane pins, in the same cycle (``lane_out_*``), and the noise predictor takes
+them two cycles later (``np_lane_*``, whose tag carries only ``inverse``). A frame therefore
+reaches the spectra store 548 cycles after its read stream starts, against 544 at one lane,
+and the noise predictor 550. The scheduler's lane selections, its time-outs and the bank hold
+are unchanged, since every frame is delayed alike.
 
 The lanes enter and leave the core reset four cycles after the rest of the core (three
 stages and their own port register). A frame in a lane therefore runs on for up to four
 cycles into a reset, and after a reset shorter than four cycles it would still deliver
 words to units that have already left it. ``fde`` holds ``lane_quiet`` high while ``rst``
-is high and for five cycles after it falls, and the spectra store, the scheduler and the
-noise predictor take the lanes' ``valid`` and ``first`` bits as low while it is high. No
-frame is issued in that time, since a block needs 128 samples after the reset.
+is high and for five cycles after it falls. The spectra store, the scheduler and the stages
+to the noise predictor take the lanes' ``valid`` and ``first`` bits as low while it is high.
+No frame is issued in that time, since a block needs 128 samples after the reset.
