@@ -377,7 +377,9 @@ module fde_sched
     end
   end
 
-  assign head = queue[queue_head];
+  if (LANES == 1) begin : g_in_order
+    assign head = queue[queue_head];
+  end
 
   // issue to the first free lane
   logic [8:0] lane_left [LANES];
@@ -432,6 +434,99 @@ module fde_sched
     end else if (issue_fwd) begin
       head_branch <= head_branch + 2'd1;
     end
+  end
+
+  // With more than one lane a forward may take a free lane ahead of an older inverse that
+  // cannot be issued yet, and each kind keeps its order. The kinds are queued apart, each
+  // inverse counts the forwards queued ahead of it, and head is the entry offered this cycle.
+  if (LANES > 1) begin : g_passing
+    entry_t     forward_queue [QUEUE_DEPTH];
+    logic [2:0] forward_head;
+    logic [2:0] forward_tail;
+    logic [3:0] forward_count;
+    logic [2:0] inverse_block [QUEUE_DEPTH];
+    logic [2:0] inverse_ahead [QUEUE_DEPTH];
+    logic [2:0] inverse_head;
+    logic [2:0] inverse_tail;
+    logic [3:0] inverse_count;
+
+    logic       forward_push;
+    logic       forward_pop;
+    logic [1:0] inverse_pushes;
+    logic [2:0] pushed_ahead;
+    logic [2:0] oldest_inverse;
+    logic       inverse_first;
+    logic       inverse_ready;
+    logic       take_inverse;
+
+    // the read port test of issue_inv is repeated here, so that head rests on registers alone
+    always_comb begin
+      oldest_inverse = inverse_block[inverse_head];
+      inverse_first = inverse_count != '0 && inverse_ahead[inverse_head] == '0;
+      inverse_ready = slot_count[0] <= 10'(RD_LAT + 1) && slot_count[1] <= 10'(RD_LAT + 1)
+                      && slot_ready[oldest_inverse[0]] && slot_block[oldest_inverse[0]] == oldest_inverse;
+      take_inverse = inverse_count != '0 && (forward_count == '0 || (inverse_first && inverse_ready));
+      if (take_inverse) begin
+        head = '{inverse: 1'b1, pilot: 1'b0, block: oldest_inverse, base: '0};
+      end else begin
+        head = forward_queue[forward_head];
+      end
+    end
+
+    always_comb begin
+      forward_push = push_first_valid && !push_first.inverse;
+      forward_pop = issue_fwd && head_branch == 2'd3;
+      inverse_pushes = 2'(push_first_valid && push_first.inverse) + 2'(push_second_valid);
+      pushed_ahead = 3'(forward_count + 4'(forward_push) - 4'(forward_pop));
+    end
+
+    // push_second is always an inverse, behind push_first
+    always_ff @(posedge clk) begin
+      if (forward_push) begin
+        forward_queue[forward_tail] <= push_first;
+      end
+      if (push_first_valid && push_first.inverse) begin
+        inverse_block[inverse_tail] <= push_first.block;
+        if (push_second_valid) begin
+          inverse_block[inverse_tail + 3'd1] <= push_second.block;
+        end
+      end else if (push_second_valid) begin
+        inverse_block[inverse_tail] <= push_second.block;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        if (inverse_pushes != '0 && 3'(e) == inverse_tail) begin
+          inverse_ahead[e] <= pushed_ahead;
+        end else if (inverse_pushes == 2'd2 && 3'(e) == inverse_tail + 3'd1) begin
+          inverse_ahead[e] <= pushed_ahead;
+        end else if (forward_pop && inverse_ahead[e] != '0) begin
+          inverse_ahead[e] <= inverse_ahead[e] - 3'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        forward_head <= '0;
+        forward_tail <= '0;
+        forward_count <= '0;
+        inverse_head <= '0;
+        inverse_tail <= '0;
+        inverse_count <= '0;
+      end else begin
+        forward_tail <= forward_tail + 3'(forward_push);
+        forward_head <= forward_head + 3'(forward_pop);
+        forward_count <= forward_count + 4'(forward_push) - 4'(forward_pop);
+        inverse_tail <= inverse_tail + 3'(inverse_pushes);
+        inverse_head <= inverse_head + 3'(issue_inv);
+        inverse_count <= inverse_count + 4'(inverse_pushes) - 4'(issue_inv);
+      end
+    end
+
+    a_kinds_count: assert property (@(posedge clk) disable iff (rst) forward_count + inverse_count == queue_count);
+    a_inverse_behind: assert property (@(posedge clk) disable iff (rst) !(issue_inv && inverse_ahead[inverse_head] != '0));
   end
 
   always_ff @(posedge clk) begin
