@@ -1,7 +1,10 @@
-// neither the scheduler's bank hold nor the ownership of a bank by another block's forwards
-// may ever be what keeps a branch-0 forward waiting
+// The scheduler's bank hold, and the ownership of a bank by another block's forwards, keep a
+// branch-0 forward waiting. Where the schedule never reaches them (REACHABLE = 0) either one
+// fails the run. Where it may, each wait is printed and counted, and the bank reader check
+// judges the outcome.
 module fde_sched_hold_check #(
-  parameter int HOLD = 61
+  parameter int HOLD = 61,
+  parameter bit REACHABLE = 1'b0
 ) (
   input logic       clk,
   input logic       rst,
@@ -9,6 +12,7 @@ module fde_sched_hold_check #(
   input logic       head_inverse,
   input logic [1:0] head_branch,
   input logic       head_bank,
+  input logic [2:0] head_block,
   input logic       lane_any_free,
   input logic [1:0] bank_owned,
   input logic [1:0] bank_reading,
@@ -28,25 +32,39 @@ module fde_sched_hold_check #(
   logic held;
   logic owned;
 
+  // waits, each from its first cycle
+  logic held_before = 1'b0;
+  logic owned_before = 1'b0;
+  longint held_from = -1;
+  longint owned_from = -1;
+  int holds = 0;
+  int owner_waits = 0;
+  longint longest_hold = 0;
+  longint longest_owner_wait = 0;
+
   assign age = head_bank ? bank_age1 : bank_age0;
   assign held = head_valid && !head_inverse && head_branch == 2'd0 && lane_any_free
                 && !bank_owned[head_bank] && bank_reading[head_bank] && int'(age) < HOLD;
 
   assign owned = head_valid && !head_inverse && head_branch == 2'd0 && lane_any_free && bank_owned[head_bank];
 
-  a_hold_never_reached: assert property (@(posedge clk) disable iff (rst) !held)
-    else $error("branch-0 forward into spectra bank %0d held back %0d cycles after its reader started (hold %0d)",
-                head_bank, age, HOLD);
+  if (!REACHABLE) begin : g_never
+    a_hold_never_reached: assert property (@(posedge clk) disable iff (rst) !held)
+      else $error("branch-0 forward into spectra bank %0d held back %0d cycles after its reader started (hold %0d)",
+                  head_bank, age, HOLD);
 
-  a_owner_never_reached: assert property (@(posedge clk) disable iff (rst) !owned)
-    else $error("branch-0 forward held back by spectra bank %0d, still owned by the forwards of another block",
-                head_bank);
+    a_owner_never_reached: assert property (@(posedge clk) disable iff (rst) !owned)
+      else $error("branch-0 forward held back by spectra bank %0d, still owned by the forwards of another block",
+                  head_bank);
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst) begin
       reader_start[0] <= -1;
       reader_start[1] <= -1;
+      held_before <= 1'b0;
+      owned_before <= 1'b0;
     end else begin
       for (int x = 0; x < 2; x++)
         if (reader_go[x])
@@ -61,12 +79,176 @@ module fde_sched_hold_check #(
             closest_reading = cycle - reader_start[head_bank];
         end
       end
+
+      held_before <= held;
+      owned_before <= owned;
+      if (held && !held_before) begin
+        held_from = cycle;
+        holds++;
+        $display("PROBE bank hold: branch-0 forward into spectra bank %0d held back from cycle %0d, %0d cycles after its reader started (hold %0d)",
+                 head_bank, cycle, age, HOLD);
+      end
+      if (!held && held_before && cycle - held_from > longest_hold)
+        longest_hold = cycle - held_from;
+      if (owned && !owned_before) begin
+        owned_from = cycle;
+        owner_waits++;
+        $display("PROBE bank owner: branch-0 forward of block %0d into spectra bank %0d held back from cycle %0d by the forwards of another block",
+                 head_block, head_bank, cycle);
+      end
+      if (!owned && owned_before && cycle - owned_from > longest_owner_wait)
+        longest_owner_wait = cycle - owned_from;
     end
   end
 
   final
-    $display("MARGIN hold %0d: %0d branch-0 forwards after a reader, closest %0d cycles after its start, %0d while it read (closest %0d)",
-             HOLD, forwards, closest_any, forwards_reading, closest_reading);
+    $display("MARGIN hold %0d: %0d branch-0 forwards after a reader, closest %0d cycles after its start, %0d while it read (closest %0d), %0d held back by the hold (longest %0d cycles), %0d by another block's ownership (longest %0d cycles)",
+             HOLD, forwards, closest_any, forwards_reading, closest_reading, holds, longest_hold, owner_waits,
+             longest_owner_wait);
+
+endmodule
+
+// Every reader of a spectra bank (a combine or a weight pass) must have read its last word
+// before a lane writes either macro of that bank for another block. Lane writes are told
+// apart by the block of the word, taken when the spectra store completes it.
+module fde_bank_reader_check #(
+  parameter int LANES = 1
+) (
+  input logic                      clk,
+  input logic                      rst,
+  input logic                      cb_start,
+  input logic                      cb_bank,
+  input logic                      wp_start,
+  input logic                      wp_bank,
+  input logic [2:0]                reader_block0,
+  input logic [2:0]                reader_block1,
+  input logic                      cb_spec_grant,
+  input logic                      cb_spec_bank,
+  input logic [1:0]                wp_spec_grant,
+  input logic                      wp_spec_bank,
+  input logic [LANES-1:0]          word_done,
+  input fde_pkg::tag_t [LANES-1:0] word_tag,
+  input logic [LANES-1:0]          write_grant
+);
+
+  longint cycle = 0;
+  int failures = 0;
+  int combines = 0;
+  int passes = 0;
+
+  // the open reader of each bank
+  bit open [2] = '{1'b0, 1'b0};
+  bit pass [2];
+  logic [2:0] block [2];
+  longint started [2];
+  longint last_read [2];
+  longint overtaken [2];
+  logic [2:0] writer [2];
+
+  // the block and bank of each lane's word waiting for its macro
+  logic [2:0] word_block [LANES];
+  logic word_bank [LANES];
+
+  // blocks last written into each bank
+  bit any_write [2] = '{1'b0, 1'b0};
+  logic [2:0] last_writer [2];
+
+  longint least = -1;
+  string least_at = "";
+  int measured = 0;
+
+  task automatic fail(input string message);
+    failures++;
+    $display("CHECK FAIL at cycle %0d: %s", cycle, message);
+  endtask
+
+  function automatic string reader_name(input int x);
+    string kind;
+    kind = "combine";
+    if (pass[x])
+      kind = "weight pass";
+    return $sformatf("%s of block %0d in spectra bank %0d, started at cycle %0d", kind, block[x], x, started[x]);
+  endfunction
+
+  // the margin of a reader, from its last read to the first write of another block, less one
+  task automatic close(input int x);
+    longint margin;
+    if (open[x] && overtaken[x] >= 0) begin
+      margin = overtaken[x] - last_read[x] - 1;
+      measured++;
+      if (least_at == "" || margin < least) begin
+        least = margin;
+        least_at = reader_name(x);
+      end
+      if (margin < 0)
+        fail($sformatf("the %s reads its bank until cycle %0d, but block %0d writes it at cycle %0d, margin %0d",
+                       reader_name(x), last_read[x], writer[x], overtaken[x], margin));
+    end
+    open[x] = 1'b0;
+  endtask
+
+  task automatic read(input int x);
+    if (open[x])
+      last_read[x] = cycle;
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst) begin
+      close(0);
+      close(1);
+      any_write = '{1'b0, 1'b0};
+    end else begin
+      for (int x = 0; x < 2; x++) begin
+        if ((cb_start && cb_bank == 1'(x)) || (wp_start && wp_bank == 1'(x))) begin
+          close(x);
+          open[x] = 1'b1;
+          pass[x] = wp_start && wp_bank == 1'(x);
+          block[x] = x == 0 ? reader_block0 : reader_block1;
+          started[x] = cycle;
+          last_read[x] = -1;
+          overtaken[x] = -1;
+          if (pass[x])
+            passes++;
+          else
+            combines++;
+          if (any_write[x] && last_writer[x] != block[x])
+            fail($sformatf("the %s finds its bank last written by block %0d", reader_name(x), last_writer[x]));
+        end
+      end
+
+      if (cb_spec_grant)
+        read(int'(cb_spec_bank));
+      if (|wp_spec_grant)
+        read(int'(wp_spec_bank));
+
+      for (int l = 0; l < LANES; l++) begin
+        if (write_grant[l]) begin
+          int x;
+          x = int'(word_bank[l]);
+          any_write[x] = 1'b1;
+          last_writer[x] = word_block[l];
+          if (open[x] && word_block[l] != block[x] && overtaken[x] < 0) begin
+            overtaken[x] = cycle;
+            writer[x] = word_block[l];
+          end
+        end
+        if (word_done[l]) begin
+          word_block[l] = word_tag[l].block;
+          word_bank[l] = word_tag[l].bank;
+        end
+      end
+    end
+  end
+
+  final begin
+    close(0);
+    close(1);
+    $display("MARGIN readers: %0d combines and %0d weight passes, %0d followed by a lane write of another block into their bank, smallest margin %s",
+             combines, passes, measured, least_at == "" ? "not measured" : $sformatf("%0d cycles (%s)", least, least_at));
+    if (failures > 0)
+      $error("%0d bank reader checks failed", failures);
+  end
 
 endmodule
 
@@ -681,13 +863,14 @@ module fde_buffer_probe (
 
 endmodule
 
-bind fde_sched fde_sched_hold_check #(.HOLD(HOLD)) u_hold_check (
+bind fde_sched fde_sched_hold_check #(.HOLD(HOLD), .REACHABLE(LANES == 2)) u_hold_check (
   .clk(clk),
   .rst(rst),
   .head_valid(head_valid),
   .head_inverse(head.inverse),
   .head_branch(head_branch),
   .head_bank(head.block[0]),
+  .head_block(head.block),
   .lane_any_free(lane_any_free),
   .bank_owned(bank_owned),
   .bank_reading(bank_reading),
@@ -695,6 +878,24 @@ bind fde_sched fde_sched_hold_check #(.HOLD(HOLD)) u_hold_check (
   .bank_age1(bank_age[1]),
   .issue_fwd(issue_fwd),
   .reader_go({(cb_go && cb_pick) || (wp_go && wp_req_bank), (cb_go && !cb_pick) || (wp_go && !wp_req_bank)})
+);
+
+bind fde fde_bank_reader_check #(.LANES(LANES)) u_reader_check (
+  .clk(clk),
+  .rst(rst),
+  .cb_start(cb_start),
+  .cb_bank(cb_bank),
+  .wp_start(wp_start),
+  .wp_bank(wp_bank),
+  .reader_block0(u_sched.bank_reader_block[0]),
+  .reader_block1(u_sched.bank_reader_block[1]),
+  .cb_spec_grant(cb_spec_grant),
+  .cb_spec_bank(cb_spec_bank),
+  .wp_spec_grant(wp_spec_grant),
+  .wp_spec_bank(wp_spec_bank),
+  .word_done(u_spec.word_done),
+  .word_tag(u_spec.in_tag),
+  .write_grant(u_spec.write_grant)
 );
 
 bind fde_spec_store fde_spec_conflict_check u_conflict_check (

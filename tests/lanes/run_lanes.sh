@@ -20,7 +20,7 @@ print('\n'.join(run for bench in config.get('extra_bench', []) if bench['top'] =
 
 out=${LANES_BUILD:-$root/build/lanes}
 jobs=${LANES_JOBS:-3}
-margins=4
+margins=5
 passed=0
 failed=0
 skipped=0
@@ -28,13 +28,15 @@ summary=()
 misses=()
 
 # lines that a run must print at a lane count, as "count pattern". The time-out runs place
-# their late block one cycle after the time-out at every lane count, and the accesses of
-# pass_access fall into the weight pass at one lane only.
+# their late block one cycle after the time-out at every lane count, timeout_steady places
+# each of its 44 blocks after the first there at two lanes, and the accesses of pass_access
+# fall into the weight pass at one lane only.
 probes_for() {
   case "$1 $2" in
     "timeout_data "*) echo "1 ^PROBE time-out .* data block accepted at cycle [0-9]*, 1 after the time-out$" ;;
     "timeout_pilot "*) echo "1 ^PROBE time-out .* pilot block accepted at cycle [0-9]*, 1 after the time-out$" ;;
     "timeout_pilot_late "*) echo "1 ^PROBE time-out .* data block accepted at cycle [0-9]*, 1 after the time-out$" ;;
+    "timeout_steady 2") echo "44 ^PROBE time-out .* block accepted at cycle [0-9]*, 1 after the time-out$" ;;
     "pass_access 1")
       echo "4 ^PROBE pass access: pilot reference write .* cycles after the pass read its word$"
       echo "2 ^PROBE pass access: estimate read .* cycles into the weight pass"
@@ -86,8 +88,11 @@ for lanes in ${@:-1 2 3}; do
   inverse_run=
   lane_least=
   lane_run=
+  reader_least=
+  reader_run=
+  holds=0
 
-  # the bind file adds the hold, bank-conflict, pilot and combine checkers and the probes
+  # the bind file adds the hold, bank-conflict, bank reader, pilot and combine checkers and the probes
   verilator --binary --timing --assert -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module fde_tb -Mdir "$dir/obj" -o fde_tb +define+FDE_LANES=$lanes \
     tests/models/ICGx1_ASAP7_75t_L.v rtl/macros/*.v $files tests/lanes/fde_lanes_bind.sv > "$dir/build.log" 2>&1 \
@@ -133,6 +138,12 @@ for lanes in ${@:-1 2 3}; do
       lane_least=$least
       lane_run=$name
     fi
+    least=$(figure "$log" readers "smallest margin")
+    if [ -n "$least" ] && { [ -z "$reader_least" ] || [ "$least" -lt "$reader_least" ]; }; then
+      reader_least=$least
+      reader_run=$name
+    fi
+    holds=$((holds + $(grep -c "^PROBE bank hold" "$log" || true)))
   done
 
   if [ -n "$pilot_run" ]; then
@@ -140,7 +151,7 @@ for lanes in ${@:-1 2 3}; do
   else
     pilot_text="not measured"
   fi
-  summary+=("lanes $lanes: pilot to weights $pilot_text, combine margins at least ${inverse_least:-none} cycles to the inverse (${inverse_run:-none}) and ${lane_least:-none} to the next lane write (${lane_run:-none})")
+  summary+=("lanes $lanes: pilot to weights $pilot_text, combine margins at least ${inverse_least:-none} cycles to the inverse (${inverse_run:-none}) and ${lane_least:-none} to the next lane write (${lane_run:-none}), bank readers at least ${reader_least:-none} (${reader_run:-none}), bank hold reached $holds times")
 done
 
 printf '%s\n' "${summary[@]}"
