@@ -900,6 +900,26 @@ def run_timeout_pilot_late(all_streams, lanes):
     return run.finish()
 
 
+def run_timeout_steady(all_streams, lanes):
+    run = Run("timeout_steady", "main", all_streams["main"], lanes)
+    run.write_reference()
+    run.configure(WORKLOAD)
+    run.go(run.hold())
+
+    # a block every 2561 cycles at two lanes, so that each after the first is accepted one
+    # cycle after a time-out there
+    period = TIMEOUT // 2 + 1
+    run.send_to(run.stream.length, pace=period)
+    run.wait_done()
+    run.counters()
+    run.finish()
+    if lanes == 2:
+        accepted = [f.cycle for f in run.model.formed if not f.dropped]
+        if {b - a for a, b in zip(accepted, accepted[1:])} != {period}:
+            raise AssertionError(f"timeout_steady: accepted blocks are not {period} cycles apart")
+    return run
+
+
 PASS_BINS = (0, 256, 128, 384)
 PASS_ESTIMATES = ((0, 0), (1, 100), (2, 300), (3, 511))
 
@@ -952,7 +972,7 @@ def check_pass_access(all_streams):
 
 RUNS = (run_workload, run_startup, run_core_reset, run_axi_reset, run_slow, run_sof, run_stall,
         run_settings, run_window, run_timeout_data, run_timeout_pilot, run_timeout_pilot_late, run_pass_access,
-        run_ready_hold)
+        run_ready_hold, run_timeout_steady)
 
 
 def main():
