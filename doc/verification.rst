@@ -180,11 +180,11 @@ Runs
 
 Each run is selected by ``+test=NAME``. The last column names the findings of the design
 review (Parsnip-FDE design review) that the run covers. The design's bench may hold twelve
-runs at most, so ``timeout_pilot_late`` and ``ready_hold`` are played as an extra bench of
-``fde_tb`` in both sign-off configurations. Sign-off plays an extra bench in its coverage
-and mutant checks, and the mutant check fails unless every run passes with no mutant on. Its
-bench check and a release hold only the design's own twelve runs, so the two runs are also
-in the lane-count runs at one lane.
+runs at most, so ``timeout_pilot_late``, ``ready_hold`` and ``timeout_steady`` are played as
+an extra bench of ``fde_tb`` in both sign-off configurations. Sign-off plays an extra bench
+in its coverage and mutant checks, and the mutant check fails unless every run passes with
+no mutant on. Its bench check and a release hold only the design's own twelve runs, so the
+three runs are also in the lane-count runs at one lane.
 
 ======================  =======================================================  ==========
 run                     drives and checks                                        findings
@@ -257,10 +257,17 @@ run                     drives and checks                                       
                         stall and 1 after the second, whose one lost block
                         is the only one allowed to be missing. Every other
                         symbol and counter
+``timeout_steady``      the ``main`` stream with every block completing 2561     D1
+                        cycles after the one before (at two lanes), so that
+                        each block after the first is accepted one cycle
+                        after a time-out. The pilots of the second and third
+                        frames meet two owed inverses queued by the
+                        time-out. Every symbol and counter, and every
+                        pilot's weights within two block periods
 ======================  =======================================================  ==========
 
-Finding R1 is also covered by the RTL assertions on the combined spectrum. The fourteen runs
-take about 9 s together at one lane in the lane-count build, which also carries the checkers
+Finding R1 is also covered by the RTL assertions on the combined spectrum. The fifteen runs
+take about 14 s together at one lane in the lane-count build, which also carries the checkers
 of Other lane counts.
 
 The scheduler times out in the cycle in which its count of cycles since the last acceptance
@@ -273,21 +280,21 @@ probe in the lane-count build prints the acceptance and its distance from the ti
 sender's phase must leave the three lane counts a common pace for the late block, so
 ``timeout_pilot`` starts with one sample 64 cycles slower. At the time-out the scheduler
 queues every owed inverse whose combine is done (both at one and two lanes, the older one at
-three), and the late block's forward transforms wait behind them.
+three). At one lane the late block's forward transforms wait behind them, and with more lanes
+they take a free lane while an inverse waits for the read port of the combined spectrum.
 
 In ``timeout_pilot_late`` the late block is the data block before a pilot, which the
 generator places with the same slower first sample as in ``timeout_pilot``. The pilot
 completes one rated block period after it (2560, 1280 and 854 cycles after its last sample
 at one, two and three lanes), and its weights are written as follows.
 
-=====  ================  =====  =================================================
+=====  ================  =====  ======
 lanes  pilot to weights  limit  result
-=====  ================  =====  =================================================
+=====  ================  =====  ======
 1      3682              5120   pass
-2      2402              2560   every symbol right, but the owner and hold checks
-                                fail as in ``timeout_data``
+2      1892              2560   pass
 3      1636              1706   pass
-=====  ================  =====  =================================================
+=====  ================  =====  ======
 
 At three lanes the time-out queues only the older owed inverse, and the late block's
 acceptance ends the time-out, so the inverse of the block before it is queued with the pilot,
@@ -297,6 +304,35 @@ alone, with the late block accepted 1 to 801 cycles after the time-out or the pi
 900 cycles later, gave between 1635 and 1687 cycles. With the late block one cycle later
 the probe shows the acceptance 2 cycles after the time-out at three lanes, and the script
 fails the run.
+
+``timeout_steady`` paces the whole ``main`` stream at 2561 cycles a block for two lanes,
+which the bench scales to 5122 cycles at one lane and to 1707 or 1708 at three. Its blocks
+are therefore accepted one cycle after a time-out at two lanes, two cycles after it at one
+lane, and one or two cycles after it at three. The generator stops unless the accepted blocks
+are 2561 cycles apart at two lanes, and the script requires all 44 acceptances after the
+first one cycle after the time-out there. From the idle start the time-outs at two lanes queue
+no owed inverse before an odd block and two before an even one, except before blocks 2, 18
+and 34, two blocks after a pilot, where only one is owed. The pilots of the second and third
+frames (blocks 16 and 32) therefore meet the case of two queued inverses that the
+specification works through (Schedule at two lanes).
+
+=====  =====================  ================  =====  ===================  ======
+lanes  acceptances after the  pilot to weights  limit  combine margin to    result
+       time-out (44)                                   the inverse
+=====  =====================  ================  =====  ===================  ======
+1      2 cycles: 44           3681              5120   1108                 pass
+2      1 cycle: 44            2148              2560   131                  pass
+3      1 cycle: 30, 2: 14     1636              1706   252                  pass
+=====  =====================  ================  =====  ===================  ======
+
+At two lanes the first pilot takes 1636 cycles, and the two later ones 2148, which is
+``2086 + p + q`` with the flat lane's p of 32 and the weight pass's q of 30. The combines of
+the odd blocks leave 1105 cycles to their inverse and those of the even blocks 2643 or 2644,
+except the first data block of each frame (blocks 1, 17 and 33) with 593 and the last block
+with 131. The inverse of the last block is queued by the time-out after the input stops, as
+soon as its combine is done. With the issue rule of release 1.1 in a copy of the
+RTL, both later pilots take 2658 cycles at two lanes, and the pilot check and ``PILOT_MAX``
+fail the run.
 
 In ``pass_access`` the accesses start 2370 cycles after the last sample of each pilot, about
 250 cycles into the weight pass at one lane and after the pass at two and three lanes. The
@@ -340,36 +376,47 @@ Other lane counts
 (or the counts given as arguments) and runs every run of the design's list, followed by the
 runs of ``fde_tb`` that the sign-off configuration adds. Output goes to
 ``build/lanes`` unless ``LANES_BUILD`` names another directory, and ``LANES_JOBS`` sets the
-build threads (3). For each lane count the script prints the largest pilot-to-weights figure
-and the smallest combine margins, and it ends with the line ``N passed, M failed, K
-skipped`` and exits non-zero on a failure. A run that holds no expectations at a lane count
-is not run there, and the script prints it as skipped with the reason. Only ``ready_hold``
-is skipped, at two and three lanes, because its stalls are sized and placed for the
-allowances at one lane. Scaled by ``2 / LANES`` they exceed the allowance at two and three
+build threads (3). For each lane count the script prints the largest pilot-to-weights figure,
+the smallest combine and bank reader margins and the number of times the bank hold was
+reached, and it ends with the line ``N passed, M failed, K skipped`` and exits non-zero on a
+failure. A run that holds no expectations at a lane count is not run there, and the script
+prints it as skipped with the reason. Only ``ready_hold`` is skipped, at two and three lanes,
+because its stalls are sized and placed for the allowances at one lane. Scaled by ``2 / LANES`` they exceed the allowance at two and three
 lanes (1653 and 799 cycles) and fall elsewhere in the block, and other blocks are discarded.
 
 =====  ===================  ============  ========================  ============
 lanes  runs passed          block_cycles  pilot_weights_cycles      run time (s)
 =====  ===================  ============  ========================  ============
-1      14 of 14             2560          3172 (limit 5120)         11
-2      10 of 13, 1 skipped  1280          1891 (limit 2560)         7
-3      13 of 13, 1 skipped  853           1636 (limit 1706)         7
+1      15 of 15             2560          3172 (limit 5120)         14
+2      14 of 14, 1 skipped  1280          1891 (limit 2560)         10
+3      14 of 14, 1 skipped  853           1636 (limit 1706)         7
 =====  ===================  ============  ========================  ============
 
 ``block_cycles`` and ``pilot_weights_cycles`` are the bench's figures of ``workload``. Finding
 R5 is covered by the three-lane row. The whole set takes about 100 s with the three builds on
-three threads each.
+four threads each.
 
-These builds also compile ``tests/lanes/fde_lanes_bind.sv``, which binds four checkers and
+These builds also compile ``tests/lanes/fde_lanes_bind.sv``, which binds five checkers and
 three probes into the RTL. They are kept out of the sign-off benches and are not run on
 netlists. The pilot and combine checkers and the probes see only unit ports, macro pins and
 scheduler signals, so they do not depend on the pipelines inside the weight engine and the
 combiner, whose width depends on the lane count.
 
-* ``fde_sched_hold_check`` in ``fde_sched`` fails if the spectra bank hold is ever reached:
-  a branch-0 forward at the head of the queue, with a lane free and its bank not owned,
-  whose bank has been read for fewer than ``HOLD`` cycles. It also fails if such a forward
-  is ever kept waiting because the forwards of another block still own its bank.
+* ``fde_sched_hold_check`` in ``fde_sched`` looks for the spectra bank hold: a branch-0
+  forward at the head of the queue, with a lane free and its bank not owned, whose bank has
+  been read for fewer than ``HOLD`` cycles. It also looks for such a forward kept waiting
+  because the forwards of another block still own its bank. At one and three lanes either
+  one fails the run. At two lanes, where the specification allows both (Spectra bank hold
+  at two lanes), it prints a ``PROBE bank hold`` or ``PROBE bank owner`` line at the start of
+  each wait and counts the waits in its ``MARGIN`` line, and the bank reader check judges the
+  outcome.
+* ``fde_bank_reader_check`` in ``fde`` follows every reader of a spectra bank, a combine from
+  ``cb_start`` or a weight pass from ``wp_start``, with the block that the scheduler gives it
+  (``bank_reader_block``). A lane write belongs to the block of the word that the spectra
+  store completed (``u_spec.in_tag`` at ``word_done``). The margin of a reader is the time
+  from its last granted read of the bank to the first write of another block into either
+  macro of that bank, less one cycle, and the check fails on a negative margin or on a reader
+  that starts on a bank last written by another block.
 * ``fde_spec_conflict_check`` in ``fde_spec_store`` fails if a lane writes either macro of
   the bank that the combine reads in the same cycle.
 * ``fde_pilot_check`` in ``fde`` times every pilot block from the clock edge that takes its
@@ -391,74 +438,96 @@ combiner, whose width depends on the lane count.
   every stretch of 100 cycles or more with ``sym_ready`` low, placed against the first
   offered symbol of the block in the port, and then each inverse that meets a predictor
   buffer with the cycles it had to spare or its discard. The script requires an acceptance
-  one cycle after the time-out in the three time-out runs at every lane count, in
-  ``pass_access`` at one lane four writes after the pass read their word and two estimate
-  reads inside a pass, and in ``ready_hold`` at one lane the three stalls starting at a first
-  offered symbol, two inverses with 1 cycle to spare and one discard.
+  one cycle after the time-out in the three time-out runs at every lane count, 44 such
+  acceptances in ``timeout_steady`` at two lanes, in ``pass_access`` at one lane four writes
+  after the pass read their word and two estimate reads inside a pass, and in ``ready_hold``
+  at one lane the three stalls starting at a first offered symbol, two inverses with 1 cycle
+  to spare and one discard.
 
 Each checker prints a ``MARGIN`` line at the end of a run, and the script fails a run that
-lacks any of the four, prints ``CHECK FAIL`` or stops on an assertion. The table holds the
+lacks any of the five, prints ``CHECK FAIL`` or stops on an assertion. The table holds the
 smallest margins and the largest pilot figure over the runs that pass.
 
-=====  ============  ===========  ============  ==========  ==========  ===============
-lanes  closest       forwards     closest lane  combine     combine     pilot to
-       branch-0      issued       write after   margin to   margin to   weights
-       forward       while the    a combine     the         the next    (limit)
+=====  ============  ===========  ============  ==========  ==========  ==========  ===============
+lanes  closest       forwards     closest lane  combine     combine     bank        pilot to
+       branch-0      issued       write after   margin to   margin to   reader      weights
+       forward       while the    a combine     the         the next    margin      (limit)
        after its     bank is      read of its   inverse     lane write
        bank's        read         bank
        reader        (workload)
        started
-=====  ============  ===========  ============  ==========  ==========  ===============
-1      1500 cycles   0 of 43      1030          2130        1029        4194 (5120)
-2      731           0 of 43      772           850         771         1892 (2560)
-3      133           40 of 43     174           252         173         1663 (1706)
-=====  ============  ===========  ============  ==========  ==========  ===============
+=====  ============  ===========  ============  ==========  ==========  ==========  ===============
+1      1500 cycles   0 of 43      1030          1108        1029        1029        4194 (5120)
+2      475           0 of 43      516           131         515         515         2148 (2560)
+3      133           40 of 43     174           252         173         173         1663 (1706)
+=====  ============  ===========  ============  ==========  ==========  ==========  ===============
 
-At one lane the largest pilot figure and the smallest margin to the next lane write come
-from the time-out runs (``timeout_pilot`` and ``timeout_data``), against 4199 and 961
-cycles that the specification derives with q at its budget of 64 (Schedule at one lane).
+The bank hold is reached in no run at any lane count. At one lane the largest pilot figure
+and the smallest margins to the next lane write come from the time-out runs
+(``timeout_pilot`` and ``timeout_data``), against 4199 and 961 cycles that the specification
+derives with q at its budget of 64 (Schedule at one lane). The smallest margin to the inverse
+at one and two lanes is that of the last block of ``timeout_steady``. At two lanes the closest
+branch-0 forward and the smallest margins to the next lane write come from ``timeout_data``
+and ``timeout_pilot_late``, where the forward of the block two after the late one is issued
+475 cycles after the combine of its bank started, while that combine still reads. The
+largest pilot figure is that of ``timeout_pilot`` and ``timeout_steady``.
 
-Three runs fail at two lanes and stay in the set, and the script lists them as misses. In
-``timeout_pilot`` the time-out queues both owed inverses ahead of the pilot's forward
-transforms. The second inverse waits about 512 cycles for the read port of the combined spectrum and, at the head of the queue, keeps
-the pilot's transforms from a free lane. The pilot's last weight word is therefore written
-2658 cycles after its last sample, beyond two block periods (2560). The bench fails on
-``PILOT_MAX`` and the pilot check on its own figure, while every symbol is right. At three
-lanes only the older inverse is queued and the figure stays at 1636. In ``timeout_data`` the
-owner and hold checks fail, because after the time-out a branch-0 forward waits first for
-the bank's ownership to pass to the combine and then for the bank hold, up to 60 cycles
-after the combine of its bank started. With the check's errors allowed the run
-passes with 101 cycles to the next lane write, and in a copy of the RTL without the hold it
-still passes, with 41 cycles. Both were measured on the RTL before the narrowing, which
-leaves two and three lanes unchanged. ``timeout_pilot_late`` fails at two lanes on the same
-owner and hold checks, in the cycles after its late block. With the check's errors allowed
-every symbol is right and the pilot's weights take 2402 cycles (limit 2560).
+No run fails at any lane count. With the issue rule of release 1.1 in a copy of the RTL,
+four runs fail at two lanes. In ``timeout_pilot`` and ``timeout_steady`` the time-out
+queues both owed inverses ahead of the pilot's forward transforms, and the second inverse,
+waiting about 512 cycles for the read port of the combined spectrum at the head of the queue,
+keeps them from a free lane. The pilot's last weight word is then written 2658 cycles after
+its last sample, and the bench fails on ``PILOT_MAX`` and the pilot check on its own figure,
+while every symbol is right. In ``timeout_data`` and ``timeout_pilot_late`` a branch-0
+forward then waits 37 cycles for its bank's ownership to pass to the combine and 60 more for
+the bank hold. The hold check prints both waits, and the runs pass with a bank reader margin
+of 101 cycles.
 
 Every check was seen to fail on a fault planted in a copy of the RTL or of the case files,
-before the narrowing. In the two combine faults the RTL assertions on the spectra banks fire
-first, so those runs were made with ``+verilator+error+limit+100000``.
+the first eight before the narrowing and the rest on the RTL with the issue rule of two lanes.
+In the combine and weight pass faults the RTL assertions on the spectra banks fire first, so
+those runs were made with ``+verilator+error+limit+100000``.
 
-=====================================  =====  =============  ================================
-fault                                  lanes  run            failure
-=====================================  =====  =============  ================================
-pilot timer starting at 4              1      workload       ``PILOT_LAST`` 2663 against
-                                                             2660 at the ports, with the
-                                                             bench passing
-weight pass started 1500 cycles late   1      timeout_pilot  5182 cycles, above 5120
-combine started 200 cycles late        3      workload       a lane writes the bank after
-                                                             486 of 512 reads, margin -27
-combine started 300 cycles late and    3      workload       the inverse reads word 156
-reported done on time                                        before it is written, margin
-                                                             -47
-bank ownership never released          1      workload       a branch-0 forward held back by
-                                                             a bank still owned, in every
-                                                             run (checked on the narrowed
-                                                             RTL)
-late block one cycle later             1      timeout_data   no acceptance one cycle after
-                                                             the time-out
-accesses 1000 cycles later             1      pass_access    no write inside the pass
-pilot check without its MARGIN line    1      workload       three MARGIN lines
-=====================================  =====  =============  ================================
+=====================================  =====  ==============  ================================
+fault                                  lanes  run             failure
+=====================================  =====  ==============  ================================
+pilot timer starting at 4              1      workload        ``PILOT_LAST`` 2663 against
+                                                              2660 at the ports, with the
+                                                              bench passing
+weight pass started 1500 cycles late   1      timeout_pilot   5182 cycles, above 5120
+combine started 200 cycles late        3      workload        a lane writes the bank after
+                                                              486 of 512 reads, margin -27
+combine started 300 cycles late and    3      workload        the inverse reads word 156
+reported done on time                                         before it is written, margin
+                                                              -47
+bank ownership never released          1      workload        a branch-0 forward held back by
+                                                              a bank still owned, in every
+                                                              run (checked on the narrowed
+                                                              RTL)
+late block one cycle later             1      timeout_data    no acceptance one cycle after
+                                                              the time-out
+accesses 1000 cycles later             1      pass_access     no write inside the pass
+pilot check without its MARGIN line    1      workload        three MARGIN lines
+combine started 200 cycles late        3      workload        bank reader check: combine of
+                                                              block 1 read until cycle 11208,
+                                                              block 3 writes at 11182, margin
+                                                              -27
+weight pass started 700 cycles late    3      workload        bank reader check: weight pass
+                                                              of block 0, margin -43, and
+                                                              pilot to weights 2334
+``HOLD`` 200 cycles longer             3      workload        hold check: forward held back
+                                                              133 cycles after its reader
+                                                              started (hold 261)
+issue rule of release 1.1              2      timeout_steady  pilot to weights 2658, above
+                                                              2560
+inverse issued ahead of an older       2      workload        ``a_inverse_behind`` in
+forward once it can be read                                   ``fde_sched``, 40 times, with
+                                                              the bench passing
+inverse count not decremented with     2      timeout_steady  ``a_kinds_count`` in
+two inverses queued                                           ``fde_sched``
+steady pace of 2562 cycles             2      timeout_steady  the generator stops: accepted
+                                                              blocks not 2561 cycles apart
+=====================================  =====  ==============  ================================
 
 Clock gating
 ------------
@@ -566,9 +635,9 @@ gating bench was added and gives the design bench's 28 of 30 and 17 of 20. The l
 (mutant 25) is caught by the ``rated`` run of the gating bench. The design's own bench alone
 catches 28 of 30 and 17 of 20. Mutants 1, 91, 100 and 90 survive as before. They cannot be
 reached at the ports. The hold and bank-conflict checks of the lane-count runs show that the
-conditions they change never arise at one and three lanes. At two lanes the hold is reached
-after a time-out (``timeout_data``), and a copy of the RTL without the hold gives the same
-output there (Other lane counts).
+conditions they change never arise at one and three lanes. At two lanes, under the issue rule
+of release 1.1, the hold was reached after a time-out (``timeout_data``), and a copy of the
+RTL without the hold gave the same output there.
 
 The three changes were also written together into a copy of the RTL (no hold, the odd macro read
 with every combine read, every lane clock running), and all nine runs pass with them at one, two
@@ -595,8 +664,18 @@ mutant         place                        why it survives
 90             ``u_spec.cb_hit``            as above
 =============  ===========================  ==========================================
 
-The owner and hold checks of the lane-count runs fail if either condition is ever reached.
-Neither is at one and three lanes, and both are in ``timeout_data`` at two lanes.
+The owner and hold checks of the lane-count runs fail if either condition is ever reached at
+one or three lanes, and neither is. At two lanes the issue rule of the derivative reaches
+neither in any run (the hold check counts no wait), so the runs there cannot catch the two
+mutants either. Planted by hand in copies of the RTL, mutant 4 as ``!(cb_go && cb_pick ==
+1'(x))`` and mutant 97 with ``!bank_reading[x]`` at 1, each lets every run pass at one, two
+and three lanes with the same figures as the RTL.
+
+With the issue rule of two lanes and ``timeout_steady`` in the extra bench (commit d7b2623),
+``signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j 4`` passes every
+check. It catches 29 of 30 mutants of the whole draw (28 by the design's own bench, 93.3%)
+and 18 of 20 of the control draw (90.0%), with one mutant proved equivalent and 16 set
+aside. Mutants 4, 90 and 97 survive as above.
 
 Coverage
 --------
@@ -605,7 +684,10 @@ The run above gives 99.1% of lines (2086 of 2106) and 98.2% of branches (1113 of
 the nine runs, with no exclusion. The 20 points not reached are listed below. On the narrowed RTL with the twelve runs
 (commit c21577b) the run gives 99.1% of lines (2097 of 2117) and 98.3% of branches (1121 of
 1140). The pilot reference write that waits for a weight pass is now reached, by
-``pass_access``, and the other points below are still not.
+``pass_access``, and the other points below are still not. With the issue rule of two lanes
+and ``timeout_steady`` (commit d7b2623) the design's own bench still gives 99.1% of lines and
+98.3% of branches, and the 19 points not reached are those of the table below. The logic
+that only two and three lanes build is switched off at one lane and is not counted.
 
 ==============  ==========================================================================
 unit            not reached
