@@ -292,18 +292,18 @@ at one, two and three lanes), and its weights are written as follows.
 lanes  pilot to weights  limit  result
 =====  ================  =====  ======
 1      3682              5120   pass
-2      1892              2560   pass
-3      1636              1706   pass
+2      1896              2560   pass
+3      1640              1706   pass
 =====  ================  =====  ======
 
 At three lanes the time-out queues only the older owed inverse, and the late block's
 acceptance ends the time-out, so the inverse of the block before it is queued with the pilot,
 behind the pilot's forward transforms. The figure of about 1810 cycles that the
-specification gives for this case (Schedule) is therefore not reached. Copies of the case built for three lanes
-alone, with the late block accepted 1 to 801 cycles after the time-out or the pilot up to
-900 cycles later, gave between 1635 and 1687 cycles. With the late block one cycle later
-the probe shows the acceptance 2 cycles after the time-out at three lanes, and the script
-fails the run.
+specification gives for this case (Schedule) is therefore not reached. On release 1.1's RTL,
+copies of the case built for three lanes alone, with the late block accepted 1 to 801 cycles
+after the time-out or the pilot up to 900 cycles later, gave between 1635 and 1687 cycles.
+With the late block one cycle later the probe shows the acceptance 2 cycles after the
+time-out at three lanes, and the script fails the run.
 
 ``timeout_steady`` paces the whole ``main`` stream at 2561 cycles a block for two lanes,
 which the bench scales to 5122 cycles at one lane and to 1707 or 1708 at three. Its blocks
@@ -321,18 +321,19 @@ lanes  acceptances after the  pilot to weights  limit  combine margin to    resu
        time-out (44)                                   the inverse
 =====  =====================  ================  =====  ===================  ======
 1      2 cycles: 44           3681              5120   1108                 pass
-2      1 cycle: 44            2148              2560   131                  pass
-3      1 cycle: 30, 2: 14     1636              1706   252                  pass
+2      1 cycle: 44            2152              2560   131                  pass
+3      1 cycle: 30, 2: 14     1640              1706   248                  pass
 =====  =====================  ================  =====  ===================  ======
 
-At two lanes the first pilot takes 1636 cycles, and the two later ones 2148, which is
-``2086 + p + q`` with the flat lane's p of 32 and the weight pass's q of 30. The combines of
-the odd blocks leave 1105 cycles to their inverse and those of the even blocks 2643 or 2644,
-except the first data block of each frame (blocks 1, 17 and 33) with 593 and the last block
-with 131. The inverse of the last block is queued by the time-out after the input stops, as
-soon as its combine is done. With the issue rule of release 1.1 in a copy of the
-RTL, both later pilots take 2658 cycles at two lanes, and the pilot check and ``PILOT_MAX``
-fail the run.
+At two lanes the first pilot takes 1640 cycles, and the two later ones 2152, which is
+``2086 + p + q`` with p of 36 (the flat lane's 32 and the 4 cycles of the lane boundary) and
+the weight pass's q of 30, as the specification derives (Schedule at two lanes). The
+combines of the odd blocks leave 1101 cycles to their inverse and those of the even blocks
+2639 or 2640, except the first data block of each frame (blocks 1, 17 and 33) with 589 and
+the last block with 131. The inverse of the last block is queued by the time-out after the
+input stops, as soon as its combine is done. Release 1.1's RTL fails the run at two lanes.
+In a copy of the RTL with its issue rule and without the lane boundary, both later pilots
+take 2658 cycles, and the pilot check and ``PILOT_MAX`` fail.
 
 In ``pass_access`` the accesses start 2370 cycles after the last sample of each pilot, about
 250 cycles into the weight pass at one lane and after the pass at two and three lanes. The
@@ -372,6 +373,14 @@ after it ("read of 0x0034 gave 0x00000001, expected 0x00000000") and at the lost
 Other lane counts
 -----------------
 
+Release 1.1 (commit 03aca2f) is the one-lane product, and one lane is the only size that
+sign-off builds. The two-lane derivative adds the lane boundary (Parsnip-FDE units,
+Two-lane derivative) and the issue rule at two lanes (Parsnip-FDE specification, Issue rule
+at two lanes). Both exist only at ``LANES`` of 2 and above, and at one lane the synthesized
+netlist is byte for byte that of release 1.1. Nothing changed there, and every one-lane
+figure below holds for release 1.1 as well. The runs at two and three lanes check the
+derivative and lie outside the one-lane product's sign-off.
+
 ``tests/lanes/run_lanes.sh`` builds the bench in Verilator with ``FDE_LANES`` at 1, 2 and 3
 (or the counts given as arguments) and runs every run of the design's list, followed by the
 runs of ``fde_tb`` that the sign-off configuration adds. Output goes to
@@ -388,12 +397,12 @@ lanes (1653 and 799 cycles) and fall elsewhere in the block, and other blocks ar
 lanes  runs passed          block_cycles  pilot_weights_cycles      run time (s)
 =====  ===================  ============  ========================  ============
 1      15 of 15             2560          3172 (limit 5120)         14
-2      14 of 14, 1 skipped  1280          1891 (limit 2560)         10
-3      14 of 14, 1 skipped  853           1636 (limit 1706)         7
+2      14 of 14, 1 skipped  1280          1895 (limit 2560)         10
+3      14 of 14, 1 skipped  853           1640 (limit 1706)         8
 =====  ===================  ============  ========================  ============
 
 ``block_cycles`` and ``pilot_weights_cycles`` are the bench's figures of ``workload``. Finding
-R5 is covered by the three-lane row. The whole set takes about 100 s with the three builds on
+R5 is covered by the three-lane row. The whole set takes about 90 s with the three builds on
 four threads each.
 
 These builds also compile ``tests/lanes/fde_lanes_bind.sv``, which binds five checkers and
@@ -458,35 +467,51 @@ lanes  closest       forwards     closest lane  combine     combine     bank    
        started
 =====  ============  ===========  ============  ==========  ==========  ==========  ===============
 1      1500 cycles   0 of 43      1030          1108        1029        1029        4194 (5120)
-2      475           0 of 43      516           131         515         515         2148 (2560)
-3      133           40 of 43     174           252         173         173         1663 (1706)
+2      471           0 of 43      516           131         515         515         2152 (2560)
+3      129           40 of 43     174           248         173         173         1667 (1706)
 =====  ============  ===========  ============  ==========  ==========  ==========  ===============
 
 The bank hold is reached in no run at any lane count. At one lane the largest pilot figure
 and the smallest margins to the next lane write come from the time-out runs
 (``timeout_pilot`` and ``timeout_data``), against 4199 and 961 cycles that the specification
 derives with q at its budget of 64 (Schedule at one lane). The smallest margin to the inverse
-at one and two lanes is that of the last block of ``timeout_steady``. At two lanes the closest
-branch-0 forward and the smallest margins to the next lane write come from ``timeout_data``
-and ``timeout_pilot_late``, where the forward of the block two after the late one is issued
-475 cycles after the combine of its bank started, while that combine still reads. The
-largest pilot figure is that of ``timeout_pilot`` and ``timeout_steady``.
+at one and two lanes comes from ``timeout_steady``, at one lane for every data block but the
+first of a frame and at two lanes for the last block. At two lanes the closest branch-0
+forward and the smallest margins to the next lane write come from ``timeout_data`` and
+``timeout_pilot_late``, where the forward of the block two after the late one is issued 471
+cycles after the combine of its bank started, while that combine still reads. The largest
+pilot figure is that of ``timeout_pilot`` and ``timeout_steady``. At three lanes every margin
+of the table is reached in ``workload``, and the largest pilot figure is that of the second
+pilot of ``axi_reset``, every other pilot taking 1639 or 1640 cycles.
 
-No run fails at any lane count. With the issue rule of release 1.1 in a copy of the RTL,
-four runs fail at two lanes. In ``timeout_pilot`` and ``timeout_steady`` the time-out
-queues both owed inverses ahead of the pilot's forward transforms, and the second inverse,
-waiting about 512 cycles for the read port of the combined spectrum at the head of the queue,
-keeps them from a free lane. The pilot's last weight word is then written 2658 cycles after
-its last sample, and the bench fails on ``PILOT_MAX`` and the pilot check on its own figure,
-while every symbol is right. In ``timeout_data`` and ``timeout_pilot_late`` a branch-0
-forward then waits 37 cycles for its bank's ownership to pass to the combine and 60 more for
-the bank hold. The hold check prints both waits, and the runs pass with a bank reader margin
-of 101 cycles.
+The lane boundary delays every lane output by 4 cycles at two and three lanes, while the
+scheduler issues the transforms as before. Combines and weight passes therefore start and
+end 4 cycles later. Every pilot figure grows by 4 cycles, and the margin to an inverse
+issued at a fixed time and the distance from a reader's start to the next forward shrink by
+4. An inverse that waits for its combine moves with it, so the last block of
+``timeout_steady`` keeps 131 cycles at two lanes. The margins to the next lane write and the
+closest lane write after a combine read stay as they were, since that write is delayed
+alike.
+
+No run fails at any lane count. Release 1.1's RTL, run at two lanes as a copy of the RTL
+with its issue rule and without the lane boundary, fails four runs. In ``timeout_pilot`` and
+``timeout_steady`` the time-out queues both owed inverses ahead of the pilot's forward
+transforms, and the second inverse, waiting about 512 cycles for the read port of the
+combined spectrum at the head of the queue, keeps them from a free lane. The pilot's last
+weight word is then written 2658 cycles after its last sample, and the bench fails on
+``PILOT_MAX`` and the pilot check on its own figure, while every symbol is right. In
+``timeout_data`` and ``timeout_pilot_late`` a branch-0 forward then waits 37 cycles for its
+bank's ownership to pass to the combine and 60 more for the bank hold. The hold check prints
+both waits, and the runs pass with a bank reader margin of 101 cycles. With the lane
+boundary the pilot would take 2663 cycles (Parsnip-FDE specification, Issue rule at two
+lanes).
 
 Every check was seen to fail on a fault planted in a copy of the RTL or of the case files,
-the first eight before the narrowing and the rest on the RTL with the issue rule of two lanes.
-In the combine and weight pass faults the RTL assertions on the spectra banks fire first, so
-those runs were made with ``+verilator+error+limit+100000``.
+the first eight before the narrowing and the rest on the RTL with the issue rule of two lanes
+before the lane boundary was merged. The cycle figures of those rows are of that RTL, and the
+row of the issue rule of release 1.1 is of release 1.1's RTL. In the combine and weight pass
+faults the RTL assertions on the spectra banks fire first, so those runs were made with
+``+verilator+error+limit+100000``.
 
 =====================================  =====  ==============  ================================
 fault                                  lanes  run             failure
@@ -574,7 +599,8 @@ run         drives                                              lane gate edges 
 ==========  ==================================================  ================  ========
 
 The figures are from a Verilator build at one lane. Every run gives 14 output blocks and
-``sym_last`` on each 384th symbol, and the three runs also pass at three lanes. With the
+``sym_last`` on each 384th symbol. The three runs also passed at three lanes before the lane
+boundary was added, and have not been run at two or three lanes with it. With the
 lane's clock enable stuck at 1 in a copy of the RTL, every run fails at the first idle
 check, the lane gate still passing edges 256 cycles after the reset, and again at the busy
 rule (65,877 edges against 51,364 in ``rated``). With the clock gate cell of
@@ -635,9 +661,9 @@ gating bench was added and gives the design bench's 28 of 30 and 17 of 20. The l
 (mutant 25) is caught by the ``rated`` run of the gating bench. The design's own bench alone
 catches 28 of 30 and 17 of 20. Mutants 1, 91, 100 and 90 survive as before. They cannot be
 reached at the ports. The hold and bank-conflict checks of the lane-count runs show that the
-conditions they change never arise at one and three lanes. At two lanes, under the issue rule
-of release 1.1, the hold was reached after a time-out (``timeout_data``), and a copy of the
-RTL without the hold gave the same output there.
+conditions they change never arise at one and three lanes. At two lanes on release 1.1's
+RTL, with its issue rule, the hold was reached after a time-out (``timeout_data``), and a
+copy of that RTL without the hold gave the same output there.
 
 The three changes were also written together into a copy of the RTL (no hold, the odd macro read
 with every combine read, every lane clock running), and all nine runs pass with them at one, two
@@ -667,15 +693,18 @@ mutant         place                        why it survives
 The owner and hold checks of the lane-count runs fail if either condition is ever reached at
 one or three lanes, and neither is. At two lanes the issue rule of the derivative reaches
 neither in any run (the hold check counts no wait), so the runs there cannot catch the two
-mutants either. Planted by hand in copies of the RTL, mutant 4 as ``!(cb_go && cb_pick ==
-1'(x))`` and mutant 97 with ``!bank_reading[x]`` at 1, each lets every run pass at one, two
-and three lanes with the same figures as the RTL.
+mutants either. Planted by hand in copies of the RTL before the lane boundary was merged,
+mutant 4 as ``!(cb_go && cb_pick == 1'(x))`` and mutant 97 with ``!bank_reading[x]`` at 1,
+each lets every run pass at one, two and three lanes with the same figures as the RTL.
 
 With the issue rule of two lanes and ``timeout_steady`` in the extra bench (commit d7b2623),
 ``signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j 4`` passes every
 check. It catches 29 of 30 mutants of the whole draw (28 by the design's own bench, 93.3%)
 and 18 of 20 of the control draw (90.0%), with one mutant proved equivalent and 16 set
-aside. Mutants 4, 90 and 97 survive as above.
+aside. Mutants 4, 90 and 97 survive as above. On the merged RTL with the lane boundary
+(commit aa698e4) the same five checks pass again. The draw changes with the RTL, and
+it catches 29 of 30 of the whole draw, all of them by the design's own bench (96.7%), and
+18 of 20 of the control draw (90.0%). Mutants 4, 90 and 97 survive as before.
 
 Coverage
 --------
@@ -686,8 +715,11 @@ the nine runs, with no exclusion. The 20 points not reached are listed below. On
 1140). The pilot reference write that waits for a weight pass is now reached, by
 ``pass_access``, and the other points below are still not. With the issue rule of two lanes
 and ``timeout_steady`` (commit d7b2623) the design's own bench still gives 99.1% of lines and
-98.3% of branches, and the 19 points not reached are those of the table below. The logic
-that only two and three lanes build is switched off at one lane and is not counted.
+98.3% of branches, and the 19 points not reached are those of the table below. On the
+merged RTL (commit aa698e4) the run gives 99.1% of lines (2096 of 2116) and 98.3% of
+branches (1121 of 1140), the same by the design's own bench alone, with the same points not
+reached. The logic that only two and three lanes build is switched off at one lane and is
+not counted.
 
 ==============  ==========================================================================
 unit            not reached
