@@ -94,12 +94,13 @@ Scheduler (``fde_sched``)
   stops at 255, so at one lane the forward waits for the reader to finish. At one lane the
   hold is never reached: the next forward into a bank that is read belongs to the block two
   later, and the lane takes it only after the five transforms of the block in between.
-  Measured over the twelve runs with the issue rule of release 1.1 and the lane boundary
-  registers, the closest such forward comes 1500 cycles after its reader started at one lane
-  and 727 at two, and none is issued while the bank is read, except in ``timeout_data`` at
-  two lanes, where the hold is reached. At three lanes the forward often comes while the bank
-  is read, but never sooner than 129 cycles after the reader started, 68 cycles beyond the
-  hold.
+  Measured over the lane-count runs (Parsnip-FDE verification, Other lane counts), the
+  closest such forward comes 1500 cycles after its reader started at one lane and 471 at
+  two. At one lane none is issued while the bank is read. At two lanes one forward in each of
+  ``timeout_data`` and ``timeout_pilot_late`` is, 471 cycles after its reader started and
+  long after the hold. At three lanes the forward often comes while the bank is read, but
+  never sooner than 129 cycles after the reader started, 68 cycles beyond the hold. The hold
+  is reached in no run at any lane count.
 
   At one lane the queue is issued strictly in order. At ``LANES`` of 2 and above a waiting
   inverse never holds back a forward: in a cycle with a free lane the scheduler takes the
@@ -141,8 +142,8 @@ Frequency-domain units (``fde_spec_store``, ``fde_weight``, ``fde_combine``)
   the pair is never displaced. The forwards of a block write their bank before its combine
   starts (the combine waits for all four spectra), and the scheduler's bank rule above holds
   the first write of a later block until after the reader's last read. The
-  closest lane write after a combine read of the same bank, over the twelve runs, is 1030
-  cycles at one lane, 772 at two and 174 at three.
+  closest lane write after a combine read of the same bank, over the lane-count runs, is 1030
+  cycles at one lane, 516 at two and 174 at three.
 
   At two and three lanes the weight engine and the combiner each take one bin a cycle. At one
   lane both are half as wide (``NARROW`` in each module) and take two cycles a bin, with the
@@ -221,7 +222,10 @@ derivative). ``fde_lane`` is hardened alone, with the modules below it, and ``fd
 instances of the hardened lane, with no parameter override. The registers below exist only
 at ``LANES`` of 2 and above, in the generate blocks ``g_port`` of ``fde_lane`` and
 ``g_run`` of ``fde``. At one lane the blocks ``g_pin`` and ``g_flat`` connect the same
-signals straight through, so the one-lane build is that of release 1.1.
+signals straight through, and the one-lane netlist is byte for byte that of release
+1.1 (commit 03aca2f), the one-lane product and the only size that sign-off builds. These
+registers and the issue rule at two lanes (Scheduler above) belong to the derivative and lie
+outside the one-lane product's sign-off.
 
 Lane ports
 ~~~~~~~~~~
