@@ -920,6 +920,58 @@ def run_timeout_steady(all_streams, lanes):
     return run
 
 
+def run_timeout_tie(all_streams, lanes):
+    run = Run("timeout_tie", "main", all_streams["main"], lanes)
+    run.write_reference()
+    run.configure(WORKLOAD)
+    run.go(run.hold())
+
+    # a block every 2560 cycles at two lanes, so that each after the first is accepted in the
+    # cycle in which the time-out would fall, at one lane as well
+    period = TIMEOUT // 2
+    run.send_to(run.stream.length, pace=period)
+    run.wait_done()
+    run.counters()
+    run.finish()
+    if lanes in (1, 2):
+        accepted = [f.cycle for f in run.model.formed if not f.dropped]
+        if {b - a for a, b in zip(accepted, accepted[1:])} != {TIMEOUT // lanes}:
+            raise AssertionError(f"timeout_tie: accepted blocks are not {TIMEOUT // lanes} cycles apart")
+    return run
+
+
+# the pause after block 8, and the wait from a block's last sample to the stall
+READY_STOP_IDLE = 16000
+READY_STOP_WAIT = 2105
+
+
+def run_ready_stop(all_streams, lanes):
+    run = Run("ready_stop", "main", all_streams["main"], lanes)
+    run.write_reference()
+    run.configure(fm.Settings(enable=1, order=3, avg_shift=2, sigma2=0x1000, taps=(12, -6, 3)))
+    run.go(run.hold())
+
+    # the input stops after block 8 of the first frame and again at the end of the stream
+    run.send_to(run.block_end(0, 8))
+    run.idle(READY_STOP_IDLE)
+    run.send_to(run.stream.length)
+
+    # Each stall starts as the first symbol of block 6 (or 10) is offered at two lanes, and the
+    # time-out queues the inverses of blocks 7 and 8 (or 11 and 12) together. The inverse of
+    # block 8 then meets the buffer of block 6 with no cycle to spare, and that of block 12 one
+    # cycle too early. Unscaled, the wait puts the stall before the offer at one lane and
+    # within the block at three.
+    for frame, last, low in ((0, 8, 1141), (2, 12, 1142)):
+        run.at(run.block_end(frame, last))
+        run.wait(READY_STOP_WAIT)
+        run.ready(READY_LOW, low)
+        lost = run.output_at(run.block_start(frame, last))
+        run.flags[lost] = run.flags.get(lost, 0) | FLAG_DISCARDABLE
+    run.wait_done()
+    run.counters()
+    return run.finish()
+
+
 PASS_BINS = (0, 256, 128, 384)
 PASS_ESTIMATES = ((0, 0), (1, 100), (2, 300), (3, 511))
 
@@ -972,7 +1024,7 @@ def check_pass_access(all_streams):
 
 RUNS = (run_workload, run_startup, run_core_reset, run_axi_reset, run_slow, run_sof, run_stall,
         run_settings, run_window, run_timeout_data, run_timeout_pilot, run_timeout_pilot_late, run_pass_access,
-        run_ready_hold, run_timeout_steady)
+        run_ready_hold, run_timeout_steady, run_timeout_tie, run_ready_stop)
 
 
 def main():
