@@ -652,6 +652,54 @@ module fde_combine_margin_check #(
 
 endmodule
 
+// A block that arrives in time is dropped when the transform queue has fewer than two free
+// entries or its block record is still held. The spacing rule keeps both from binding, so
+// such a drop fails the run. The largest occupancy seen at a formed block is reported.
+module fde_queue_room_check #(
+  parameter int DEPTH = 8
+) (
+  input logic       clk,
+  input logic       rst,
+  input logic       block_last,
+  input logic       enable,
+  input logic       window_ok,
+  input logic       spacing_ok,
+  input logic       room_ok,
+  input logic [3:0] queue_count,
+  input logic [3:0] rec_busy
+);
+
+  longint cycle = 0;
+  int formed = 0;
+  int most_entries = 0;
+  int most_records = 0;
+  int failures = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst && block_last && enable && window_ok) begin
+      formed++;
+      if (int'(queue_count) > most_entries)
+        most_entries = int'(queue_count);
+      if ($countones(rec_busy) > most_records)
+        most_records = $countones(rec_busy);
+      if (spacing_ok && !room_ok) begin
+        failures++;
+        $display("CHECK FAIL at cycle %0d: a block in time dropped for room, %0d of %0d queue entries and %0d of 4 block records in use",
+                 cycle, queue_count, DEPTH, $countones(rec_busy));
+      end
+    end
+  end
+
+  final begin
+    $display("MARGIN queue: %0d blocks formed, at most %0d of %0d queue entries and %0d of 4 block records in use, %0d dropped for room",
+             formed, most_entries, DEPTH, most_records, failures);
+    if (failures != 0)
+      $error("%0d blocks dropped for room", failures);
+  end
+
+endmodule
+
 // prints when a block is accepted after a time-out, and how far after it
 module fde_timeout_probe #(
   parameter int TIMEOUT = 5120
@@ -671,12 +719,20 @@ module fde_timeout_probe #(
   int flushed = 0;
   string flush_cycles = "";
   string kind;
+  string taken;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst) begin
       timeout_at = -1;
     end else begin
+      // an acceptance in the cycle in which the time-out falls due, which it must not take
+      if (accept && since_accept == 13'(TIMEOUT)) begin
+        kind = block_pilot ? "pilot" : "data";
+        taken = timed_out ? "taken" : "not taken";
+        $display("PROBE time-out due at cycle %0d, %0d cycles after an acceptance, %s: %s block accepted in that cycle",
+                 cycle, TIMEOUT, taken, kind);
+      end
       if (timed_out && timeout_at < 0 && since_accept == 13'(TIMEOUT)) begin
         timeout_at = cycle;
         flushed = 0;
@@ -941,6 +997,18 @@ bind fde fde_combine_margin_check #(.LANES(LANES)) u_combine_check (
   .lane_valid(lane_out_valid),
   .lane_first(lane_out_first),
   .lane_tag(lane_out_tag)
+);
+
+bind fde_sched fde_queue_room_check #(.DEPTH(QUEUE_DEPTH)) u_room_check (
+  .clk(clk),
+  .rst(rst),
+  .block_last(block_last),
+  .enable(settings_copy.enable),
+  .window_ok(window_ok),
+  .spacing_ok(spacing_ok),
+  .room_ok(room_ok),
+  .queue_count(queue_count),
+  .rec_busy(rec_busy)
 );
 
 bind fde_sched fde_timeout_probe #(.TIMEOUT(TIMEOUT)) u_timeout_probe (

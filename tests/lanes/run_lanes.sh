@@ -20,7 +20,7 @@ print('\n'.join(run for bench in config.get('extra_bench', []) if bench['top'] =
 
 out=${LANES_BUILD:-$root/build/lanes}
 jobs=${LANES_JOBS:-3}
-margins=5
+margins=6
 passed=0
 failed=0
 skipped=0
@@ -29,14 +29,29 @@ misses=()
 
 # lines that a run must print at a lane count, as "count pattern". The time-out runs place
 # their late block one cycle after the time-out at every lane count, timeout_steady places
-# each of its 44 blocks after the first there at two lanes, and the accesses of pass_access
-# fall into the weight pass at one lane only.
+# each of its 44 blocks after the first there at two lanes, timeout_tie in the cycle of the
+# time-out at one and two lanes, and the accesses of pass_access fall into the weight pass at
+# one lane only. The stalls of ready_stop are sized for two lanes.
 probes_for() {
   case "$1 $2" in
     "timeout_data "*) echo "1 ^PROBE time-out .* data block accepted at cycle [0-9]*, 1 after the time-out$" ;;
     "timeout_pilot "*) echo "1 ^PROBE time-out .* pilot block accepted at cycle [0-9]*, 1 after the time-out$" ;;
     "timeout_pilot_late "*) echo "1 ^PROBE time-out .* data block accepted at cycle [0-9]*, 1 after the time-out$" ;;
     "timeout_steady 2") echo "44 ^PROBE time-out .* block accepted at cycle [0-9]*, 1 after the time-out$" ;;
+    "timeout_tie 1"|"timeout_tie 2")
+      echo "44 ^PROBE time-out due at cycle [0-9]*, [0-9]* cycles after an acceptance, not taken: .* block accepted in that cycle$"
+      echo "0 ^PROBE time-out at cycle"
+      ;;
+    "ready_stop 1")
+      echo "0 ^PROBE predictor buffer [01]: inverse at cycle [0-9]* finds it busy, block discarded$"
+      ;;
+    "ready_stop 2")
+      for low in 1141 1142; do
+        echo "1 ^PROBE sym_ready low for $low cycles from cycle [0-9]*, 0 cycles after the first symbol of its block was offered$"
+      done
+      echo "1 ^PROBE predictor buffer [01]: inverse at cycle [0-9]*, free since cycle [0-9]*, 0 cycles to spare$"
+      echo "1 ^PROBE predictor buffer [01]: inverse at cycle [0-9]* finds it busy, block discarded$"
+      ;;
     "pass_access 1")
       echo "4 ^PROBE pass access: pilot reference write .* cycles after the pass read its word$"
       echo "2 ^PROBE pass access: estimate read .* cycles into the weight pass"
@@ -92,7 +107,7 @@ for lanes in ${@:-1 2 3}; do
   reader_run=
   holds=0
 
-  # the bind file adds the hold, bank-conflict, bank reader, pilot and combine checkers and the probes
+  # the bind file adds the hold, bank-conflict, bank reader, pilot, combine and queue room checkers and the probes
   verilator --binary --timing --assert -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module fde_tb -Mdir "$dir/obj" -o fde_tb +define+FDE_LANES=$lanes \
     tests/models/ICGx1_ASAP7_75t_L.v rtl/macros/*.v $files tests/lanes/fde_lanes_bind.sv > "$dir/build.log" 2>&1 \
