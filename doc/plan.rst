@@ -238,7 +238,14 @@ hold, and otherwise dropped whole:
 * the block completes no sooner than ``2560/LANES`` cycles after the previous accepted
   block, rounded down (853 at three lanes), and at three lanes also no sooner than 2560
   cycles after the third accepted block before it, so that at most three blocks are
-  accepted in any 2560 cycles.
+  accepted in any 2560 cycles;
+* the scheduler has room for the block: two of the eight entries of its transform queue
+  are free, and the block's record, one of four, is free (a record is freed when the
+  block's combine or weight pass starts).
+
+A block dropped by either of the last two rules is counted in ``DROP_EARLY``. The room rule
+never binds under the spacing rule in the cases worked here, and the lane-count runs fail
+if it ever does (Parsnip-FDE verification, Other lane counts).
 
 A ``br_sof`` that comes at any sample other than exactly 6144 samples (16 blocks) after the
 previous one restarts the frame: the partly received block is dropped and the new sample
@@ -250,9 +257,16 @@ Scheduling
 
 The scheduler follows the input. When a block is accepted its four forward transforms
 (branch 0 to 3, in that order) are queued, and behind them the inverse of the data block
-accepted two blocks earlier. A queued transform goes to the first free lane. Where no
-further block is accepted within two rated block periods, the inverses still owed are
-queued, so the last blocks are flushed when the input stops. A pilot block has no inverse.
+accepted two blocks earlier. A queued transform goes to the first free lane. A pilot block
+has no inverse.
+
+Where no further block is accepted within two rated block periods, the inverses still owed
+are queued, so the last blocks are flushed when the input stops. The time-out falls due
+``5120 / LANES`` cycles after the last acceptance and is not taken in a cycle that accepts a
+block. From the time-out until the next acceptance, each owed inverse is queued in the cycle
+in which its block's combine has written its last word, the older one first. An owed inverse
+not queued by then is queued with the acceptance of the second block after its own, or by a
+later time-out, and never in between.
 
 The spectra store keeps two blocks, by the parity of their count of accepted blocks (not
 their index in the frame). The weight pass of a pilot starts
@@ -262,22 +276,18 @@ the inverse of the block two earlier has read its last word of the combined spec
 The inverse of a block reads the combined spectrum in natural bin order.
 
 An inverse is issued only after its block's combine has written its last word of the
-combined spectrum, whichever way it was queued. After a time-out an owed inverse is queued
-once its combine is done, so that a combine still running never delays the forwards of a
-block accepted in the meantime.
+combined spectrum, whichever way it was queued.
 
-p is the lane pipeline beyond 512 cycles and q that of the weight engine or combiner, each
-budgeted at 64. The flat lane has p = 32, and at two and three lanes the lane's port
-registers and the top's pipeline registers make it 36 at the spectra store and 38 at the
-noise predictor. From the last spectra read to the last write, the weight pass takes q = 30
-and the combine 8 at two and three lanes, and 38 and 9 at one lane. The schedule at one lane
-is given below (Schedule at one lane), and that at two lanes with the three-lane figures in
-Two-lane derivative (Schedule at two lanes and Issue rule at two lanes). At three lanes the
-rated rate gives pilot to weights of 1575 + p + q, so ``p + q`` must stay at or below 131
-there.
-On the RTL of release 1.1 the run ``timeout_pilot_late`` (a pilot one block period after a
-data block accepted one cycle after a time-out) measures 1636 cycles at three lanes. The
-case that exceeds 1706 there is another one (Issue rule at two lanes).
+p is the lane pipeline beyond 512 cycles and q the pipeline of the weight engine or the
+combiner, each budgeted at 64. A weight pass ends 512 + q cycles after its start at two and
+three lanes and 1024 + q at one lane, and a combine 513 + q and 1024 + q. The flat lane has
+p = 32, and at two and three lanes the lane's port registers and the top's pipeline
+registers make it 36 at the spectra store and 38 at the noise predictor. q is 30 for the
+weight pass and 8 for the combine at two and three lanes, and 30 and 9 at one lane, where
+the narrowed weight engine reads its last spectra word about 1016 cycles into a pass, 38
+cycles before its last weight write. The schedule at one lane is given below (Schedule at
+one lane), and that at two lanes, with the figures of three lanes, which are outside
+sign-off, in Two-lane derivative (Schedule at two lanes and Issue rule at two lanes).
 
 Unit widths
 ~~~~~~~~~~~
@@ -302,44 +312,57 @@ rules are the same at every width, so the output is the same bit for bit. Only p
 registers are added. A pass or a combine at one lane reads its bins in 1024 cycles and ends
 1024 + q cycles after its start.
 
-Each unit keeps its own multipliers. At two and three lanes the weight pass of a pilot and
-the combine of the data block before it can run at the same time (for up to 56 cycles at two
-lanes after a time-out, and about 230 at three lanes at the rated rate). At one lane the
-schedule below keeps them at least 456 cycles apart, but sharing would put a multiplexer in
-front of every multiplier and tie the two schedules together, so the units stay separate.
+Each unit keeps its own multipliers. At three lanes the weight pass of a pilot and the
+combine of the data block before it run side by side for about 150 cycles at the rated rate.
+At two lanes they come within 21 cycles of each other when the pilot follows a data block
+accepted one cycle after a time-out by one block period, and overlap by up to 35 cycles with
+the combine's q at its budget. At one lane the schedule below keeps them at least 533 cycles
+apart (478 at the budget), but sharing would put a multiplexer in front of every multiplier
+and tie the two schedules together, so the units stay separate.
 
 Schedule at one lane
 ~~~~~~~~~~~~~~~~~~~~
 
-At one lane the forward transforms run one after another, so the last forward output
-(branch 3) runs from 2048 + p to 2560 + p cycles after the block's last sample. The weight
-pass reads branch 3's bins in the order the lane writes them, at half its rate, so it never
-reads a bin before it is written. The worst case for every figure below is a block accepted
-one cycle after a time-out: the two inverses still owed are queued first, and its forward
-transforms wait up to 1023 cycles for the lane.
+The times follow the rules of the two-lane schedule (Schedule at two lanes): a transform
+issued in cycle ``c`` delivers its words to the spectra store from ``c + 517 + p`` to
+``c + 1028 + p``, a weight pass starts 32 cycles behind the first word of its pilot's
+branch 3, and a combine starts two cycles after the last word of its block. At one lane the
+forward transforms run one after another, issued at 1, 513, 1025 and 1537 at the rated rate.
+The weight pass reads branch 3's bins in the order the lane writes them, at half its rate, so
+it never reads a bin before it is written. The worst case for every figure below is a block
+accepted one cycle after a time-out: the two inverses still owed are issued first, at 0 and
+512, and its forward transforms wait 1023 cycles for the lane.
 
 ========================================  ==================  ==================  =====================
 event, cycles from the block's last       rated input         accepted one cycle  limit
 sample                                                        after a time-out
 ========================================  ==================  ==================  =====================
-last forward output                       2048 + p            3071 + p
-                                          to 2560 + p         to 3583 + p
-weight pass of a pilot ends               3080 + p + q        4103 + p + q        5120 (pilot to
+branch 3 output at the spectra store      2054 + p            3077 + p
+                                          to 2565 + p         to 3588 + p
+weight pass of a pilot ends               3110 + p + q        4133 + p + q        5120 (pilot to
                                                                                   weights)
-combine of a data block ends              3584 + p + q        4607 + p + q        5120 and 5632 + p
+combine of a data block ends              3591 + p + q        4614 + p + q        5121 and 5638 + p
+design's values (pilot, combine)          3172, 3632          4195, 4655
+budgets (pilot, combine)                  3238, 3719          4261, 4742
 ========================================  ==================  ==================  =====================
 
 Pilot to weights is counted to the last weight word written, so it equals the end of the
-pass. The combine has two limits. The next time-out can queue the block's own inverse from
-5120 cycles on. The inverse is issued only once the combine has written its last word, so a
-late combine would delay the output rather than corrupt it, but the schedule keeps it clear
-of that point. The next block of the same parity, which shares the spectra bank, is accepted
-2 x 2560 cycles or more after the block, and its first lane write into the bank comes at
-least 512 + p cycles after that, at 5632 + p. With p = 32 and q at most 64 the rated figures
-are at most 3176 and 3680 cycles, and after a time-out 4199 and 4703, so the combine ends at
-least 417 cycles before its inverse can be queued and 961 cycles before the next write of
-its bank. The testbench's checkers print the measured figures (Parsnip-FDE verification,
-Other lane counts).
+pass. With the design's values (p = 32, q = 30 for the pass and 9 for the combine) it is 3172
+cycles at the rated rate and 4195 after a time-out. The runs ``workload`` and
+``timeout_pilot`` measure 3172 and 4194, as on release 1.1, the second one cycle less because
+a step of the pass starts only on an even cycle. At the budgets pilot to weights stays 859
+cycles inside the limit of 5120.
+
+The combine has two limits. The next time-out, 5120 cycles after the block's acceptance, can
+queue the block's own inverse from cycle 5121 on. The inverse is issued only once the
+combine has written its last word, so a late combine would delay the output rather than
+corrupt it, but the schedule keeps it clear of that point. The next block of the same
+parity, which shares the spectra bank, is accepted 2 x 2560 cycles or more after the block,
+and its first lane write into the bank comes 517 + p cycles after that issue or later, at
+5638 + p. With p = 32 and q at most 64 the rated figures are at most 3206 and 3687 cycles,
+and after a time-out 4229 and 4710, so the combine ends at least 411 cycles before its
+inverse can be queued and 960 cycles before the next write of its bank. The testbench's
+checkers print the measured figures (Parsnip-FDE verification, Other lane counts).
 
 The bank rule of the scheduler lets the branch-0 forward of a new block start into a bank
 that is still being read once the reader has run for ``HOLD`` cycles, because the lane's
@@ -368,13 +391,27 @@ and the next inverse tries the same buffer.
 
 With ``sym_ready`` high, a buffer is busy for 908 cycles from the first output of its
 inverse: 512 cycles of writing, 12 through the predictor and 384 symbols. The inverse two
-blocks later comes two block periods after that first output (at least 2560 cycles at two
-lanes and 1706 at three) and meets the buffer one cycle after it arrives. With the input at
-the rated rate, ``sym_ready`` may therefore be held low for up to 1653 cycles at a time at
-two lanes, and 799 at three, with no block lost. At one lane the inverse two
-blocks later comes 5120 cycles after the first output, so ``sym_ready`` may be held low for
-up to 4213 cycles. When the input stops, the time-out queues the last two inverses together,
-and the two inverses that share a buffer then start 3584 cycles apart, which leaves 2677.
+later, which takes the same buffer, may arrive one cycle after it is freed. ``sym_ready`` may
+therefore be held low, from the offer of a block's first symbol, for the gap between the two
+inverses less 907 cycles with no block lost. At the rated rate the gap is two block periods.
+When the input stops or pauses, the time-out queues the last two owed inverses together, and
+the second of them starts 512 cycles after the first, since they share the read port of the
+combined spectrum. It then follows the inverse that shares its buffer more closely. At two
+lanes that inverse is issued 1025 cycles after the last block and the time-out issues the
+last two at 2561 and 3073, 2048 cycles after it.
+
+=====  ===========================  ==========================  ==========================
+lanes  gap between the inverses     ``sym_ready`` low, rated    ``sym_ready`` low, any
+       of a buffer: rated, after a  input (cycles)              input (cycles)
+       stop
+=====  ===========================  ==========================  ==========================
+1      5120, 3584                   4213                        2677
+2      2560, 2048                   1653                        1141
+3      1706, 1535                   799                         628
+=====  ===========================  ==========================  ==========================
+
+The allowance under any input is the last column. The rated figures hold only while no
+time-out comes between the two inverses.
 
 Settings and commit
 -------------------
@@ -506,17 +543,18 @@ derivative is taped out after the update. Synthesis and repair never use a banne
 wire estimates, extraction and every timed corner carry the kit's 8% of added capacitance.
 There is no stock-kit database of the derivative to preserve, so it has no ECO stage.
 
-The one-lane product stays as released in 1.1, with its stock-kit closure and its ECO.
-Every change that the derivative makes to a shared module applies only at ``LANES`` of 2
-and above, and the one-lane build must stay bit for bit that of release 1.1. The
-synthesized netlist and the DEF of every layout stage are compared with release 1.1's, as
-release 1.0.1 was compared with run R13, so that the ECO of the one-lane product still runs
-on the database it was written for. The lane's chain ports are the one change present at
-every lane count. ``fde_lane`` declares them always, and at one lane ``fde`` leaves them
-unconnected and the lane ties ``scan_out`` to 0, so they leave no cell in the flat netlist.
-The comparison shows whether this holds. If it does not, the one-lane product is closed
-again, carried onto the updated kit and signed off as a release of its own before the
-derivative's. ``make`` builds and signs off both products from one checkout.
+The one-lane product stays as released in 1.1, with its stock-kit closure and its ECO. Every
+change that the derivative makes to a shared module applies only at ``LANES`` of 2 and
+above, and the one-lane build must stay bit for bit that of release 1.1. Every existing
+instance and register name is kept, since a renamed one changes the flat netlist and the
+DEF. The synthesized netlist and the DEF of every layout stage are compared with release
+1.1's, as release 1.0.1 was compared with run R13, so that the ECO of the one-lane product
+still runs on the database it was written for. The lane's chain ports are the one change
+present at every lane count. ``fde_lane`` declares them always, and at one lane ``fde``
+leaves them unconnected and the lane ties ``scan_out`` to 0, so they leave no cell in the
+flat netlist. The comparison shows whether this holds. If it does not, the one-lane product
+is closed again, carried onto the updated kit and signed off as a release of its own before
+the derivative's. ``make`` builds and signs off both products from one checkout.
 
 Lane boundary
 ~~~~~~~~~~~~~
@@ -527,7 +565,8 @@ The ports of ``fde_lane``:
 port           dir  width  function
 =============  ===  =====  ==============================================================
 ``clk``        in   1      core clock, the root of the lane's own clock tree
-``rst``        in   1      core reset, active high, synchronous, registered once in the lane
+``rst``        in   1      core reset, active high, synchronous, at two lanes and above
+                           registered once in the lane
 ``scan_en``    in   1      shift enable, to the scan flops and the clock gate's test enable
 ``scan_in``    in   4      inputs of the lane's four chain segments
 ``scan_out``   out  4      outputs of the four chain segments
@@ -577,42 +616,64 @@ through the multiplexers is delayed alike and a selection still meets the stream
 Every frame then reaches its lane 3 cycles later than it does in the flat design, a lane
 still takes a new frame 512 cycles after the last, and the scheduler needs no change for the
 registers. The scheduler takes the lane outputs at the same stage as the spectra store and
-never earlier, because the combine and the weight pass start from what it sees. The core
-reset reaches the lanes four cycles after the rest of the core, so the top treats the lane
-outputs as idle while the reset is asserted and for five cycles after it. A frame cut short
-by a reset of fewer than four cycles then cannot reach the units that have left it.
+never earlier, because the combine and the weight pass start from what it sees.
 
-The top therefore sees a lane latency of 3 + 545 = 548 cycles from a read stream at the
-multiplexers to the first word at the spectra store and the scheduler, and 550 at the noise
-predictor. The lane pipeline beyond 512 cycles is p = 36 for forward transforms and 38 for
-inverse output at the noise predictor, against the budget of 64 (the flat lane's 32, one for
-the port registers and three for the top's stages). The bank hold stays 61, since it relies
-only on the first lane write coming ``RD_LAT`` + 512 cycles or more after its issue.
+The core reset reaches the lanes four cycles after the rest of the core, so the top treats
+the lane outputs as idle while the reset is asserted and for five cycles after it. With the
+reset high for ``d`` cycles from cycle 0, a lane's output registers take it at the end of
+cycle 4, so the lane pins can show a stale word in cycles 0 to 4, while the mask covers
+cycles 0 to ``d + 4``. The mask is applied at the lane pins, ahead of the two stages to the
+noise predictor, and those stages take the core reset themselves, so every consumer of the
+lane outputs has ``d`` cycles to spare. The reset synchronizer holds the core reset for two
+cycles at least, and a frame cut short by any reset cannot reach a unit that has left it.
+
+The top therefore sees a lane latency of 3 + 545 = 548 cycles from the start of a read
+stream at the input buffers or the combined spectrum, ahead of the three stages, to the
+first word at the spectra store and the scheduler, and 550 at the noise predictor. The lane
+pipeline beyond 512 cycles is p = 36 for forward transforms and 38 for inverse output at the
+noise predictor, against the budget of 64 (the flat lane's 32, one for the port registers
+and three for the top's stages). The bank hold stays 61, since it relies only on the first
+lane write coming ``RD_LAT`` + 512 cycles or more after its issue.
 
 The lane's port budgets are given like those of the block (Parsnip-FDE integration notes,
-Port budgets), as the share of the 0.714 ns period outside the lane. At the slow corner the
-lane's input path is a port buffer (about 0.035 ns) and the setup of an LVT scan flop (about
-0.025 ns). Its output path is the flop's clock-to-output (about 0.070 ns), an inverter
-(about 0.015 ns) and a port buffer, because the only flop allowed has an inverted output.
-With 0.020 ns of uncertainty the output side needs about 0.140 ns. The lane keeps 0.160 ns
-on both sides, which leaves at least 0.020 ns for the skew between the two levels' trees,
-and the top's wire gets the rest.
+Port budgets), as the share of the 0.714 ns period outside the lane, and they count from the
+clock arrival at the lane's port registers. The lane's constraints name the clock pin of an
+input port register as the reference of the input budgets and that of an output register,
+behind the clock gate, as the reference of the output budgets, so the lane's own insertion
+delay, from its ``clk`` pin on the west edge to registers up to 80 um away, uses none of
+either budget. What each side must still leave is the skew between the levels. The top's
+tree reaches each lane's ``clk`` pin earlier than its own registers by the lane's insertion
+delay at the slow corner (Clock tree), where setup is timed. At the fast corner the two
+trees scale differently. On the one-lane block the ``clk`` and ``axi_clk`` trees, whose
+registers are reached 18.0 ps apart at SS, are 3.7 ps apart at FF (Parsnip-FDE integration
+notes, Clocks), a shift of 14.3 ps between trees of about 300 ps. The lanes allow 0.040 ns
+of skew between the levels at either corner, for that shift and for the spread of the port
+registers about the lane's mean.
+
+At the slow corner the lane's input path is a port buffer (about 0.035 ns) and the setup of
+an LVT scan flop (about 0.025 ns). Its output path is the flop's clock-to-output (about
+0.070 ns), an inverter (about 0.015 ns) and a port buffer (about 0.035 ns), because the only
+flop allowed has an inverted output. With 0.020 ns of uncertainty and the 0.040 ns of skew,
+the input side needs 0.120 ns and the output side 0.180 ns. The lane keeps 0.160 ns on its
+inputs and 0.200 ns on its outputs, and the top's wire gets the rest.
 
 ==============================  ==========  ===========  ==========================================
 lane ports                      lane keeps  top's share  top's share holds
 ==============================  ==========  ===========  ==========================================
 ``in_*``, ``rst`` (input max)   0.160 ns    0.554 ns     launching register (about 0.070 ns), the
                                                          multiplexer and at most 120 um of wire
-``out_*`` (output max)          0.160 ns    0.554 ns     at most 120 um of wire and the setup of
-                                                         the capturing register
+``out_*`` (output max)          0.200 ns    0.514 ns     at most 120 um of wire, the reset mask
+                                                         and the setup of the capturing register
 ==============================  ==========  ===========  ==========================================
 
 Minimum delays are 0 on every port. ``scan_en`` is held low in the functional mode as in the
 block, and ``scan_in`` and ``scan_out`` have 3.0 ns each way against the 10 ns clock of the
 shift mode. A flat timing script reads both levels' netlists and extracted wires as one
 design at the slow and fast corners in both modes. It checks setup and hold on every path
-that crosses a lane boundary, with the derates and uncertainty of the levels, which the
-budgets alone cannot show.
+that crosses a lane boundary, with the derates and uncertainty of the levels, and reports
+the skew between each lane's port registers and the top's registers that exchange data with
+them, which the budgets alone cannot show. The lane's sign-off reports its port budgets on
+``out_*`` at the slow corner.
 
 Outlines
 ~~~~~~~~
@@ -636,11 +697,13 @@ lane core and outline (W x H)    79.488 x 108.000 um (1,472 sites, 400 rows), 8,
 top cells with scan growth       11,352.4 + 16,330 x 0.0729 + 722 x 0.3645
                                  = 11,352.4 + 1,190.46 + 263.17 = 12,806.0 um2
 top, needed less the keep-out    (12,806.0 + 23,173.9 + 2 x 8,584.7) / 0.63 = 84,364 um2
-top core height                  1.46 H\ :sup:`2` = 84,364 um2 gives H = 240.38 um
-top core (W x H)                 360.450 x 240.300 um (6,675 sites, 890 rows)
-keep-out (southwest corner)      48.060 um square
-top die (core plus 2.16 um)      364.770 x 244.620 um, 89,230 um2
-top utilization at the start     63.0%
+top core height                  1.46 H\ :sup:`2` = 84,364 um2 gives H = 240.38 um, rounded
+                                 up to 891 rows
+top core (W x H)                 360.882 x 240.570 um (6,683 sites, 891 rows)
+keep-out (southwest corner)      48.114 um square
+top, usable                      360.882 x 240.570 - 48.114\ :sup:`2` = 84,502 um2
+top die (core plus 2.16 um)      365.202 x 244.890 um, 89,434 um2
+top utilization at the start     53,149.3 / 84,502 = 62.9%
 ===============================  ==============================================================
 
 The top's flops with a scan twin are its registers less the 8 synchronizer flops. Both
@@ -649,7 +712,7 @@ outline of ``fde2`` joins the locked limits at that freeze.
 
 The lane core is a little under half the top's core height, so that the two lanes with 8 um
 channels between and beside them fill the third column (2 x 108.00 + 3 x 8 = 240.00 um of
-240.30). Its height is the most whole rows that leave room for those channels, and its width
+240.57). Its height is the most whole rows that leave room for those channels, and its width
 is the needed area over that height, rounded up to whole sites. The top keeps the columns of the one-lane block in data-flow order, west to east:
 
 ======  ==========  ==================================================================
@@ -686,10 +749,12 @@ Clock tree
 Each lane builds its own tree from its ``clk`` pin, with its clock gate inside that tree
 and its port registers on the tree ahead of the gate. The lane's insertion delay at the slow
 and fast corners is written into its timing model. The top's tree treats each lane's
-``clk`` pin as a sink that must be reached that much earlier than the top's own registers,
-so that the lane's registers and the top's registers around them are balanced. The skew
-across the levels is measured by the flat timing script, with each lane's registers and the
-top's registers that exchange data with it reported apart.
+``clk`` pin as a sink that must be reached earlier than the top's own registers by the
+lane's insertion delay at the slow corner, so that the lane's registers and the top's
+registers around them are balanced there. At the fast corner the same offset may leave at
+most 0.040 ns of skew between the levels either way (Lane boundary). The skew across the
+levels is measured by the flat timing script at both corners, with each lane's registers and
+the top's registers that exchange data with it reported apart.
 
 Power
 ~~~~~
@@ -751,10 +816,11 @@ their budgets of 64.
 
 The rule that an inverse is issued only after its block's combine has written its last word
 (Scheduling) is needed at two lanes. A block accepted one cycle after a time-out at which
-two owed inverses are queued (phase B below) has its combine end 8 + p + q cycles after the
-next time-out, 52 with the design's values and 136 at the budgets. That time-out therefore
-does not queue the block's inverse, and an inverse queued with a later block's acceptance
-waits for its combine at the head of the inverse order.
+two owed inverses are queued (phase B below) has its combine end 7 + p + q cycles after the
+next time-out, 51 with the design's values and 135 at the budgets. That time-out queues the
+block's inverse when the combine ends, unless a block is accepted first. The inverse is then
+queued with the acceptance of the second block after its own, where it waits for its
+combine at the head of the inverse order, or by a later time-out.
 
 At the rated rate the two lanes are busy all the time. A block's forward transforms are
 issued at 1, 257, 513 and 769 and the inverse of the block two earlier at 1025, behind them,
@@ -810,9 +876,9 @@ before the next time-out, which queues its inverse together with that of the pha
 before it. The older inverse is issued at once and the phase A inverse at 3073, when the
 read port is free. A phase B block's combine ends after the next time-out, and the next
 block is accepted before the combine ends, so its inverse is queued by the time-out after
-that, at 5121, and issued at 5122. From an idle start with a frame that begins with a
-pilot, blocks 2, 4, 6 and on fall in phase B (block 2 with its branch 3 at 1024, since only
-one inverse is owed before it), so every pilot after the first does.
+that and issued in the same cycle, at 5122. From an idle start with a frame that begins with
+a pilot, blocks 2, 4, 6 and on fall in phase B (block 2 with its branch 3 at 1024, since
+only one inverse is owed before it), so every pilot after the first does.
 
 ===========================================  ==================  ================  ================
 event, one block every 2561 cycles           cycles              design's values   budgets
@@ -827,10 +893,10 @@ pilot to weights, phase B                    2086 + p + q        2152           
 ===========================================  ==================  ================  ================
 
 The first lane write of a later block into the spectra bank that a combine reads comes at
-least 512 cycles after the combine's last read in these cases. The next block of the same
-bank is accepted 2560 cycles or more after the block, its branch 0 is issued no earlier, and
-its first word arrives 517 + p cycles after the issue, while the latest combine (phase B) has
-read its last word by about 2566 + p.
+least 510 cycles after the combine's last read in these cases. The next block of the same
+bank is accepted 2560 cycles or more after the block, its branch 0 is issued at 2561 or
+later, and its first word arrives 517 + p cycles after the issue, at 3078 + p or later,
+while the latest combine (phase B) reads its last word at 2568 + p, q cycles before its end.
 
 Issue rule at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -844,9 +910,10 @@ run ``timeout_pilot`` measures (2658), 2663 with the derivative's registers and 
 budgets, against 2560. A steady input of one block every 2561 cycles repeats the case for
 every phase B block.
 
-At ``LANES`` of 2 and above a waiting inverse never holds back a forward. The queue keeps its
-eight entries and the acceptance rule on room is unchanged. In each cycle with a free lane
-the scheduler looks at the oldest queued inverse and the oldest queued forward:
+At ``LANES`` of 2 and above a waiting inverse never holds back a forward. The queue keeps
+its eight entries, and the room rule of acceptance (Frames and drops) is unchanged. In each
+cycle with a free lane the scheduler looks at the oldest queued inverse and the oldest
+queued forward:
 
 * Forwards keep their order: branches 0 to 3 of a block, and blocks in the order they were
   accepted. The bank rule applies to branch 0 as before.
@@ -862,30 +929,51 @@ Where no inverse waits at the head the order is that of release 1.1, so the rate
 is unchanged. A passed inverse is issued on the next lane to free once it can be read, since
 it is then older than every queued forward.
 
-Under this rule a pilot's branch 3 is issued at most 1025 cycles after its acceptance. At
+Under this rule a pilot's branch 3 is issued at most 1025 cycles after its last sample. At
 most two inverses can stand ahead of the pilot's forwards: the two owed by the blocks before
 it when a time-out has queued them, or the one queued with the block before it. Any inverse
 queued later is younger than the pilot's forwards and never passes them, and two inverses
 start at least 512 cycles apart, since they share the read port. The worst arrangement is
 phase B: one inverse takes a lane as the pilot is accepted and the other 512 cycles later,
-and the pilot's four forwards fill the remaining lane time, branch 3 at 1025. Pilot to weights is then at most
+and the pilot's four forwards fill the remaining lane time, branch 3 at 1025. Pilot to
+weights is then at most
 
 ``1025 + 5 + (512 + p) + 32 + (512 + q) = 2086 + p + q``
 
 which is 2152 cycles with the design's values and 2214 at the budgets, 346 cycles inside the
-limit of 2560.
+limit of 2560. The time-out of phase B comes one cycle before the pilot's acceptance at the
+latest, since it is not taken in a cycle that accepts a block (Scheduling). Were it taken
+there, both inverses would still go ahead of the pilot's forwards, branch 3 would be issued
+at 1026 and the bound would be 2087 + p + q.
 
-At three lanes the same change removes the case that exceeds 1706 today. There, after a
-time-out only the older owed inverse is queued, since the newer combine is not yet done. It
-is queued when that combine ends, 2056 + p + q cycles after the last block, while the older
-one holds the read port until 1707 + 512 = 2219. A pilot accepted just after the newer
-inverse is queued waits behind it at the head of the queue until 2219, its branch 3 is
-issued 512 cycles later, and its weights come ``1734 + q_pass - q_combine`` cycles after its
-last sample, with p cancelling out. That is 1756 cycles with the design's values and 1790
-with the weight pass's q at its budget, against 1706. Under the change the pilot's forwards take the free lanes at once and branch 3
-is issued by 514, as at the rated rate, so pilot to weights is at most 1575 + p + q: 1641
-with the design's values and 1703 at the budgets. Three lanes then meet 1706 as long as
-p + q stays at or below 131. They stay outside sign-off either way.
+At three lanes the same change removes the case that exceeded 1706 under the issue rule of
+release 1.1. There the time-out at 1707 queues only the older owed inverse, since the newer
+combine ends 2057 + p + q cycles after the last block, and the older inverse holds the read
+port until 1707 + 512 = 2219. With no block accepted in between, the newer inverse is queued
+when its combine ends. Under the old rule a pilot accepted just after that waited behind it
+at the head of the queue until 2219, its branch 3 was issued 512 cycles later, and its
+weights came ``1734 + q_pass - q_combine`` cycles after its last sample, with p cancelling
+out: 1756 cycles with the design's values and 1790 with the weight pass's q at its budget,
+against 1706. Under the derivative's rule the pilot's forwards take the free lanes at once
+and branch 3 is issued by 514, as at the rated rate. Where a block is accepted before the
+newer combine ends, for example 1709 cycles after the last block and followed by a pilot 853
+cycles later, the newer inverse is queued with the pilot's acceptance, behind the pilot's
+forwards (Scheduling), and the pilot takes 1640 cycles with the design's values and 1702 at
+the budgets. Had that inverse been queued at the end of its combine, after the acceptance,
+it would have kept all three lanes busy until about 2735, and the pilot would take 1808 and
+1870 cycles.
+
+At three lanes a weight pass can also lose cycles to lane writes. Three lanes run a pilot's
+branches 1, 2 and 3 side by side, and at the rated rate branch 1 is issued about 342 cycles
+before branch 3, so it still writes the pilot's spectra bank for about 138 cycles after the
+pass starts. Branches 1 and 3 share a macro pair, which then carries two lane streams besides
+the pass's reads. A lane write takes a macro first, and a step of the pass starts only on an
+even cycle, so the pass falls behind: in ``axi_reset`` the second pilot's pass takes 570
+cycles instead of 542, and pilot to weights is 1667. At two lanes branch 3 is issued 512
+cycles or more after branch 1, whose last word then comes 33 cycles or more before the pass
+starts, so the figures above hold. At three lanes pilot to weights is 1575 + p + q plus the
+cycles that the pass loses, up to 27 in the lane-count runs, for which no bound is derived.
+Three lanes stay outside sign-off.
 
 Spectra bank hold at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -932,8 +1020,12 @@ Every run of the design's bench must pass at two lanes, among them ``timeout_pil
 block completing 2561 cycles after the one before, so that each is accepted one cycle after a
 time-out, for at least two frames from an idle start. Its pilots after the first fall in
 phase B, and it checks every symbol and counter and ``PILOT_MAX`` against 2560. Under the
-issue rule of release 1.1 it fails with about 2663 cycles. The lane-count checkers also run
-at two lanes: the pilot checker against 2560 and the bank checks as given above.
+issue rule of release 1.1 it fails with about 2663 cycles. Two more runs place every block
+2560 cycles after the one before, in the cycle in which the time-out falls due, and hold
+``sym_ready`` low for 1141 and then 1142 cycles after the input stops, which must leave no
+cycle to spare and then lose exactly one block. The lane-count checkers also run at two
+lanes: the pilot checker against 2560, the bank checks as given above and the check that no
+block is dropped for room.
 
 Each level is signed off against its own limits, with the lane's port budgets above, and
 the flat timing script must pass on the routed levels. ``make signoff`` runs the chains of
