@@ -145,3 +145,10 @@ or more after the previous accepted block, and ``DROP_EARLY`` counts the others.
 ``PILOT_MAX`` stays at or below 2,560 cycles under any input, and an ``ESTIMATE`` read that
 meets a weight pass waits at most 512 + q cycles. Port budgets, clocks, resets and the
 sixteen scan chains are those of ``fde`` (Parsnip-FDE integration notes).
+
+``sym_ready`` may be held low for up to 1141 cycles at a time, counted from the first offer
+of a block's first symbol, with no block lost under any input. While the input runs at the
+rated rate with no pause, the allowance is 1653 cycles. It is shorter after a pause because
+the time-out then issues the last two inverses 512 cycles apart. A longer hold discards a
+whole block and counts it in ``NP_DISCARDS``. The one-lane block allows 2677 and 4213
+cycles.

@@ -107,8 +107,14 @@ Scheduler (``fde_sched``)
   older of the oldest queued inverse and the oldest queued forward, and the forward when
   the inverse cannot be issued (``slot_ready`` of its slot low, or ``inv_port_free`` low).
   Forwards keep their order and inverses theirs, and an inverse never passes a forward. The
-  queue keeps its eight entries and the room rule of acceptance (Parsnip-FDE specification,
-  Issue rule at two lanes).
+  queue keeps its eight entries and the room rule of acceptance (``room_ok``, Parsnip-FDE
+  specification, Frames and drops).
+
+  The time-out (``timed_out``) falls due when ``since_accept`` reaches ``5120 / LANES`` in a
+  cycle with no acceptance, and holds until the next acceptance. While it holds, an owed
+  inverse is queued in the cycle in which its combine is done (``flush_older`` and
+  ``flush_newer``). An acceptance queues the inverse owed by the block two before it, and
+  the other owed inverse stays owed.
 
 Transform lane (``fde_lane``)
   In: ``in_valid``, ``in_first``, ``in_data``, ``in_tag``. Out: ``out_valid``,
@@ -309,3 +315,10 @@ words to units that have already left it. ``fde`` holds ``lane_quiet`` high whil
 is high and for five cycles after it falls. The spectra store, the scheduler and the stages
 to the noise predictor take the lanes' ``valid`` and ``first`` bits as low while it is high.
 No frame is issued in that time, since a block needs 128 samples after the reset.
+
+The mask acts at the lane pins (``lane_out_valid`` and ``lane_out_first``), ahead of the two
+stages to the noise predictor, and those stages take ``rst`` themselves. A lane's output
+registers clear at the end of the fourth cycle after ``rst`` rises, so with ``rst`` high for
+``d`` cycles a stale word can reach the pins in the first five cycles, while the mask holds
+for ``d + 5``. Every consumer therefore has ``d`` cycles to spare, and the core reset
+synchronizer makes ``d`` two at least.
