@@ -154,7 +154,7 @@ plusargs = ["+test=rated", "+test=pause", "+test=reset"]
 [[extra_bench]]
 top = "fde_tb"
 files = ["tb/fde_tb.sv"]
-plusargs = ["+test=timeout_pilot_late", "+test=ready_hold", "+test=timeout_steady"]
+plusargs = ["+test=timeout_pilot_late", "+test=ready_hold", "+test=timeout_steady", "+test=timeout_tie", "+test=ready_stop"]
 
 [[allow]]
 what = "unread_input"
