@@ -180,11 +180,12 @@ Runs
 
 Each run is selected by ``+test=NAME``. The last column names the findings of the design
 review (Parsnip-FDE design review) that the run covers. The design's bench may hold twelve
-runs at most, so ``timeout_pilot_late``, ``ready_hold`` and ``timeout_steady`` are played as
-an extra bench of ``fde_tb`` in both sign-off configurations. Sign-off plays an extra bench
-in its coverage and mutant checks, and the mutant check fails unless every run passes with
-no mutant on. Its bench check and a release hold only the design's own twelve runs, so the
-three runs are also in the lane-count runs at one lane.
+runs at most, so ``timeout_pilot_late``, ``ready_hold``, ``timeout_steady``, ``timeout_tie``
+and ``ready_stop`` are played as an extra bench of ``fde_tb`` in both sign-off
+configurations. Sign-off plays an extra bench in its coverage and mutant checks, and the
+mutant check fails unless every run passes with no mutant on. Its bench check and a release
+hold only the design's own twelve runs, so the five runs are also in the lane-count runs at
+one lane.
 
 ======================  =======================================================  ==========
 run                     drives and checks                                        findings
@@ -264,11 +265,23 @@ run                     drives and checks                                       
                         frames meet two owed inverses queued by the
                         time-out. Every symbol and counter, and every
                         pilot's weights within two block periods
+``timeout_tie``         the ``main`` stream with every block completing 2560     S4
+                        cycles after the one before (at two lanes), so that
+                        each block after the first is accepted in the cycle
+                        in which the time-out falls due. Every symbol and
+                        counter
+``ready_stop``          the ``main`` stream at the rated rate, stopped after     S3
+                        block 8 of the first frame and at the end, with
+                        ``sym_ready`` held low for 1141 and 1142 cycles (at
+                        two lanes) from the first offered symbol of the
+                        block two before the last. Every symbol and counter,
+                        the block two after each stalled one allowed to be
+                        discarded
 ======================  =======================================================  ==========
 
-Finding R1 is also covered by the RTL assertions on the combined spectrum. The fifteen runs
-take about 14 s together at one lane in the lane-count build, which also carries the checkers
-of Other lane counts.
+Finding R1 is also covered by the RTL assertions on the combined spectrum. The seventeen
+runs take about 16 s together at one lane in the lane-count build, which also carries the
+checkers of Other lane counts.
 
 The scheduler times out in the cycle in which its count of cycles since the last acceptance
 reaches ``5120 / LANES`` while no block is accepted (``timed_out`` in ``fde_sched``). The
@@ -325,15 +338,40 @@ lanes  acceptances after the  pilot to weights  limit  combine margin to    resu
 3      1 cycle: 30, 2: 14     1640              1706   248                  pass
 =====  =====================  ================  =====  ===================  ======
 
-At two lanes the first pilot takes 1640 cycles, and the two later ones 2152, which is
-``2086 + p + q`` with p of 36 (the flat lane's 32 and the 4 cycles of the lane boundary) and
-the weight pass's q of 30, as the specification derives (Schedule at two lanes). The
-combines of the odd blocks leave 1101 cycles to their inverse and those of the even blocks
-2639 or 2640, except the first data block of each frame (blocks 1, 17 and 33) with 589 and
-the last block with 131. The inverse of the last block is queued by the time-out after the
-input stops, as soon as its combine is done. Release 1.1's RTL fails the run at two lanes.
-In a copy of the RTL with its issue rule and without the lane boundary, both later pilots
-take 2658 cycles, and the pilot check and ``PILOT_MAX`` fail.
+At two lanes the first pilot takes 1640 cycles, and the two later ones 2152, which is ``2086
++ p + q`` with p of 36 (the flat lane's 32 and the 4 cycles of the lane boundary) and the
+weight pass's q of 30, as the specification derives (Schedule at two lanes). The combines of
+the odd blocks leave 1101 cycles to their inverse and those of the even blocks 2639 or 2640,
+except the first data block of each frame (blocks 1, 17 and 33) with 589 and the last block
+with 131. A probe of the issue times in a copy of the lane-count build shows the inverses of
+the odd blocks issued 3073 cycles after their block's last sample and those of the even
+blocks 5122, as the specification derives (Schedule at two lanes). The inverse of the last
+block is queued by the time-out after the input stops, as soon as its combine is done.
+Release 1.1's RTL fails the run at two lanes. In a copy of the RTL with its issue rule and
+without the lane boundary, both later pilots take 2658 cycles, and the pilot check and
+``PILOT_MAX`` fail.
+
+``timeout_tie`` paces the ``main`` stream at 2560 cycles a block for two lanes, 5120 at one
+lane and 1706 or 1707 at three. At one and two lanes every block after the first completes
+in the cycle in which the time-out falls due, and the scheduler takes the acceptance and not
+the time-out (Parsnip-FDE specification, Scheduling). The generator stops unless the
+accepted blocks are 2560 cycles apart at two lanes and 5120 at one, and a probe prints each
+such acceptance and whether the time-out was taken there. The script requires 44 acceptances
+with the time-out not taken and none after a time-out. Each acceptance then queues the
+inverse of the block two before it behind its own forwards, and every pilot finds both lanes
+free.
+
+=====  ===========================  ================  =====  ===================  ======
+lanes  acceptances in the cycle of  pilot to weights  limit  combine margin to    result
+       the time-out (44)                                     the inverse
+=====  ===========================  ================  =====  ===================  ======
+1      44                           3171              5120   2130                 pass
+2      44                           1640              2560   1101                 pass
+3      14, and 30 one cycle after   1640              1706   248                  pass
+=====  ===========================  ================  =====  ===================  ======
+
+In a copy of the RTL whose time-out is also taken in a cycle that accepts a block, the probe
+prints all 44 acceptances with the time-out taken, which the script's count rejects.
 
 In ``pass_access`` the accesses start 2370 cycles after the last sample of each pilot, about
 250 cycles into the weight pass at one lane and after the pass at two and three lanes. The
@@ -370,6 +408,32 @@ the first stall lengthened to 4214 cycles in a copy of the case, the run fails a
 after it ("read of 0x0034 gave 0x00000001, expected 0x00000000") and at the lost block
 ("1 expected blocks from stream block 8 on never came out", block 7 of the first frame).
 
+``ready_stop`` stops the input twice at the rated rate, after block 8 of the first frame for
+16,000 cycles and at the end of the stream. Each time, the time-out queues the inverses of the
+last two blocks together, and the stall holds the buffer of the block two before the last,
+which the last inverse meets. The stalls are sized and placed for two lanes: they start in
+the cycle in which the first symbol of block 6 (or block 10 of the last frame) is offered
+there, 2105 cycles after the last sample of block 8 (or 12). The wait is not scaled, so the
+stall starts before the offer at one lane and within the block at three. The block whose
+inverse meets the stalled buffer may be discarded at any lane count, and the script requires
+the figures of two lanes below.
+
+=====  ==============  ===========================  =============================
+lanes  stall (cycles)  start                        inverse of the last block
+=====  ==============  ===========================  =============================
+1      2282, 2284      before the first offer       1413 and 1411 cycles to spare
+2      1141            at the first offer           0 cycles to spare
+2      1142            at the first offer           buffer busy, block discarded
+3      761, 762        341 cycles after the offer   buffer busy, block discarded
+=====  ==============  ===========================  =============================
+
+At two lanes the inverse of block 8 is issued 2048 cycles after that of block 6, and 1141
+cycles is the allowance to the cycle, against 1653 at the rated rate (Parsnip-FDE
+specification, Predictor buffers). At three lanes both stalls exceed the 628 cycles allowed
+there, and each loses one block. With the stalls placed 455 cycles too early in a first
+version of the case, the first stall ended before block 6 was offered, the script found no
+stall starting at an offer, and the inverse of block 8 had 455 cycles to spare.
+
 Other lane counts
 -----------------
 
@@ -396,16 +460,16 @@ lanes (1653 and 799 cycles) and fall elsewhere in the block, and other blocks ar
 =====  ===================  ============  ========================  ============
 lanes  runs passed          block_cycles  pilot_weights_cycles      run time (s)
 =====  ===================  ============  ========================  ============
-1      15 of 15             2560          3172 (limit 5120)         14
-2      14 of 14, 1 skipped  1280          1895 (limit 2560)         10
-3      14 of 14, 1 skipped  853           1640 (limit 1706)         8
+1      17 of 17             2560          3172 (limit 5120)         16
+2      16 of 16, 1 skipped  1280          1895 (limit 2560)         12
+3      16 of 16, 1 skipped  853           1640 (limit 1706)         10
 =====  ===================  ============  ========================  ============
 
 ``block_cycles`` and ``pilot_weights_cycles`` are the bench's figures of ``workload``. Finding
-R5 is covered by the three-lane row. The whole set takes about 90 s with the three builds on
+R5 is covered by the three-lane row. The whole set takes about 100 s with the three builds on
 four threads each.
 
-These builds also compile ``tests/lanes/fde_lanes_bind.sv``, which binds five checkers and
+These builds also compile ``tests/lanes/fde_lanes_bind.sv``, which binds six checkers and
 three probes into the RTL. They are kept out of the sign-off benches and are not run on
 netlists. The pilot and combine checkers and the probes see only unit ports, macro pins and
 scheduler signals, so they do not depend on the pipelines inside the weight engine and the
@@ -441,20 +505,28 @@ combiner, whose width depends on the lane count.
   lane write is the time from the combine's last read of its spectra bank to the first write
   of the next block into either macro of that bank, less one cycle, so the whole bank must
   be read first.
+* ``fde_queue_room_check`` in ``fde_sched`` fails if a block that completes in time, enabled
+  and with its window received, is dropped because the transform queue has fewer than two
+  free entries or its block record is held (``room_ok``). Its ``MARGIN`` line gives the
+  largest occupancy of both when a block completes.
 * ``fde_timeout_probe`` in ``fde_sched`` prints every acceptance that follows a time-out,
-  with its distance from it, and ``fde_pass_access_probe`` in ``fde`` every pilot reference
-  or estimate access made during a weight pass. ``fde_buffer_probe`` in ``fde_np`` prints
+  with its distance from it, and every acceptance in the cycle in which the time-out falls
+  due, with whether the time-out was taken there. ``fde_pass_access_probe`` in ``fde``
+  prints every pilot reference or estimate access made during a weight pass. ``fde_buffer_probe`` in ``fde_np`` prints
   every stretch of 100 cycles or more with ``sym_ready`` low, placed against the first
   offered symbol of the block in the port, and then each inverse that meets a predictor
   buffer with the cycles it had to spare or its discard. The script requires an acceptance
   one cycle after the time-out in the three time-out runs at every lane count, 44 such
   acceptances in ``timeout_steady`` at two lanes, in ``pass_access`` at one lane four writes
-  after the pass read their word and two estimate reads inside a pass, and in ``ready_hold``
+  after the pass read their word and two estimate reads inside a pass, in ``ready_hold``
   at one lane the three stalls starting at a first offered symbol, two inverses with 1 cycle
-  to spare and one discard.
+  to spare and one discard, in ``timeout_tie`` at one and two lanes 44 acceptances in the
+  cycle of the time-out with the time-out not taken, and in ``ready_stop`` no discard at one
+  lane and at two lanes both stalls starting at a first offered symbol, one inverse with 0
+  cycles to spare and one discard.
 
 Each checker prints a ``MARGIN`` line at the end of a run, and the script fails a run that
-lacks any of the five, prints ``CHECK FAIL`` or stops on an assertion. The table holds the
+lacks any of the six, prints ``CHECK FAIL`` or stops on an assertion. The table holds the
 smallest margins and the largest pilot figure over the runs that pass.
 
 =====  ============  ===========  ============  ==========  ==========  ==========  ===============
@@ -473,7 +545,7 @@ lanes  closest       forwards     closest lane  combine     combine     bank    
 
 The bank hold is reached in no run at any lane count. At one lane the largest pilot figure
 and the smallest margins to the next lane write come from the time-out runs
-(``timeout_pilot`` and ``timeout_data``), against 4199 and 961 cycles that the specification
+(``timeout_pilot`` and ``timeout_data``), against 4229 and 960 cycles that the specification
 derives with q at its budget of 64 (Schedule at one lane). The smallest margin to the inverse
 at one and two lanes comes from ``timeout_steady``, at one lane for every data block but the
 first of a frame and at two lanes for the last block. At two lanes the closest branch-0
@@ -484,6 +556,22 @@ pilot figure is that of ``timeout_pilot`` and ``timeout_steady``. At three lanes
 of the table is reached in ``workload``, and the largest pilot figure is that of the second
 pilot of ``axi_reset``, every other pilot taking 1639 or 1640 cycles.
 
+That pilot's branch 3 is issued 513 cycles after its acceptance, as at the rated rate, but its
+weight pass takes 570 cycles where the others take 542 or 543. Its branch 1 was issued 342
+cycles before branch 3 and still writes the pilot's spectra bank for the first 138 cycles of
+the pass. Branches 1 and 3 share a macro pair, which then carries two lane streams besides
+the pass's reads, and a lane write takes a macro first. Lane writes refused 142 of the pass's
+read requests on that pair, and since a step of the pass starts only on an even cycle, the
+pass fell 27 cycles behind. The other three-lane pilots of the runs meet up to 122 such
+refusals and lose at most one cycle, so the loss depends on how the lanes' phases fall. A
+probe of the spectra store's grants in a copy of the lane-count build showed this. The
+specification's three-lane bound of 1575 + p + q (1641) did not count the loss, and the
+specification now states it, with no bound (Parsnip-FDE specification, Issue rule at two
+lanes). At two lanes branch 1 has written its last word before the pass starts.
+
+The room check finds at most 2 of the 8 queue entries and 1 of the 4 block records in use
+when a block completes, at every lane count, and no block dropped for room.
+
 The lane boundary delays every lane output by 4 cycles at two and three lanes, while the
 scheduler issues the transforms as before. Combines and weight passes therefore start and
 end 4 cycles later. Every pilot figure grows by 4 cycles, and the margin to an inverse
@@ -492,6 +580,19 @@ issued at a fixed time and the distance from a reader's start to the next forwar
 ``timeout_steady`` keeps 131 cycles at two lanes. The margins to the next lane write and the
 closest lane write after a combine read stay as they were, since that write is delayed
 alike.
+
+The mask that holds the lane outputs idle around a core reset (Parsnip-FDE units, Top
+stages) was checked at two lanes in a copy of the lane-count build running ``workload``. A
+probe forced the synchronized core reset inside ``fde`` for one or two cycles, one cycle
+being shorter than the synchronizer allows, starting 1, 2, 3 or 4 cycles before the first
+word of the sixth inverse frame reached the lane pins. In all eight cases the lane pins still
+showed words after the reset rose, and in the 30 cycles after it neither the spectra store
+nor the noise predictor took a lane word once the reset had fallen, and ``sym_valid`` stayed
+low. With ``lane_quiet`` held low in the same copy, 2 or 3 stale words reached both units
+where the reset began one cycle before the first word (and two, for a two-cycle reset). In
+the other five cases the stale first word of the inverse reached the noise predictor, which
+stopped on its assertion that every inverse comes with its ``np_info``. A four-state
+simulation of the case was not run.
 
 No run fails at any lane count. Release 1.1's RTL, run at two lanes as a copy of the RTL
 with its issue rule and without the lane boundary, fails four runs. In ``timeout_pilot`` and
@@ -507,11 +608,11 @@ boundary the pilot would take 2663 cycles (Parsnip-FDE specification, Issue rule
 lanes).
 
 Every check was seen to fail on a fault planted in a copy of the RTL or of the case files,
-the first eight before the narrowing and the rest on the RTL with the issue rule of two lanes
-before the lane boundary was merged. The cycle figures of those rows are of that RTL, and the
-row of the issue rule of release 1.1 is of release 1.1's RTL. In the combine and weight pass
-faults the RTL assertions on the spectra banks fire first, so those runs were made with
-``+verilator+error+limit+100000``.
+the first eight before the narrowing, the next seven on the RTL with the issue rule of two
+lanes before the lane boundary was merged, and the last three on the merged RTL. The cycle
+figures of the middle rows are of that RTL, and the row of the issue rule of release 1.1 is
+of release 1.1's RTL. In the combine and weight pass faults the RTL assertions on the
+spectra banks fire first, so those runs were made with ``+verilator+error+limit+100000``.
 
 =====================================  =====  ==============  ================================
 fault                                  lanes  run             failure
@@ -552,6 +653,14 @@ inverse count not decremented with     2      timeout_steady  ``a_kinds_count`` 
 two inverses queued                                           ``fde_sched``
 steady pace of 2562 cycles             2      timeout_steady  the generator stops: accepted
                                                               blocks not 2561 cycles apart
+room rule needing an empty queue       2      timeout_steady  room check: a block in time
+                                                              dropped for room, 1 of 8 queue
+                                                              entries in use
+time-out also taken in a cycle that    2      timeout_tie     44 acceptances with the time-out
+accepts a block                                               taken, none with it not taken
+stalls of ``ready_stop`` 455 cycles    2      ready_stop      no stall starts at an offered
+early (case files)                                            symbol, and the inverse of
+                                                              block 8 has 455 cycles to spare
 =====================================  =====  ==============  ================================
 
 Clock gating
@@ -704,7 +813,9 @@ and 18 of 20 of the control draw (90.0%), with one mutant proved equivalent and 
 aside. Mutants 4, 90 and 97 survive as above. On the merged RTL with the lane boundary
 (commit aa698e4) the same five checks pass again. The draw changes with the RTL, and
 it catches 29 of 30 of the whole draw, all of them by the design's own bench (96.7%), and
-18 of 20 of the control draw (90.0%). Mutants 4, 90 and 97 survive as before.
+18 of 20 of the control draw (90.0%). Mutants 4, 90 and 97 survive as before. With
+``timeout_tie`` and ``ready_stop`` added to the extra bench (commit 364fc71), the five checks
+pass with the same figures, in 597 s for the mutants on four threads.
 
 Coverage
 --------
@@ -718,7 +829,7 @@ and ``timeout_steady`` (commit d7b2623) the design's own bench still gives 99.1%
 98.3% of branches, and the 19 points not reached are those of the table below. On the
 merged RTL (commit aa698e4) the run gives 99.1% of lines (2096 of 2116) and 98.3% of
 branches (1121 of 1140), the same by the design's own bench alone, with the same points not
-reached. The logic that only two and three lanes build is switched off at one lane and is
+reached. The two runs added at commit 364fc71 reach no further point. The logic that only two and three lanes build is switched off at one lane and is
 not counted.
 
 ==============  ==========================================================================
