@@ -368,3 +368,161 @@ R11-5). The runs named below were made on the narrowed RTL.
      - None: the hold works as specified, the run passes with 101 cycles to the next lane
        write, and a copy of the RTL without the hold gives the same output with 41.
      - Run ``timeout_data`` at two lanes, in which the hold checker fails by design.
+
+Two-lane derivative
+-------------------
+
+The plan of the two-lane derivative (Parsnip-FDE specification, Two-lane derivative) was
+reviewed once before design work, against the requirements and the plan (D1 to D5). The
+derivative's specification was reviewed once more before its RTL changes, by a reviewer who
+had only the requirements and the changed documents: the specification, the units and the
+interface (S1 to S10). The runs named below were made on the RTL with the lane boundary and
+the issue rule of two lanes, and those at two and three lanes lie outside the one-lane
+product's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - At two lanes an inverse issued by the time-out could read a slot before its combine
+       ended: a data block accepted one cycle after a time-out, and a steady input of one
+       block every 2561 cycles repeats it.
+     - medium
+     - An inverse is issued only after its block's combine has written its last word.
+     - Runs ``timeout_data`` and ``timeout_steady`` at two lanes, bit for bit. The combine
+       margin to each inverse is never negative, 131 cycles at the least, and
+       ``timeout_steady`` measures 2152 cycles pilot to weights (Parsnip-FDE verification,
+       Runs and Other lane counts).
+   * - D2
+     - The derivative has no stock-kit closure and no ECO.
+     - low
+     - Not adopted: both levels are closed directly on the updated kit, and synthesis and
+       repair never use a banned cell.
+     - Not run: the derivative's sign-off runs on the updated kit's corners and the cell
+       report over both levels.
+   * - D3
+     - The outline estimate missed 63% at the start, with the keep-out left out and the
+       lanes sized at 60%.
+     - medium
+     - Both levels are sized at 63% from trial syntheses of each level with the keep-out
+       subtracted, and again at the RTL freeze.
+     - Not run: the utilization report of both levels at the start of placement.
+   * - D4
+     - Shared RTL changes could alter the one-lane product's frozen database.
+     - high
+     - The one-lane build stays bit for bit that of release 1.1: every change to a shared
+       module applies only at two lanes and above.
+     - The synthesized one-lane netlist is byte for byte release 1.1's after the lane
+       boundary, after the issue rule and at commit 364fc71 (93,789 instances). The DEF of
+       every layout stage has not been compared yet.
+   * - D5
+     - Four whole sign-off runs may not fit one session.
+     - medium
+     - The chains of the two products run side by side at fixed shares of the cores, and
+       ``make signoff`` must finish within five hours.
+     - Not run.
+   * - S1
+     - The lane's 0.160 ns on ``out_*`` held 0.140 ns of flop, inverter, port buffer and
+       uncertainty and left 0.020 ns for the lane's own clock insertion delay and the skew
+       between the levels. With the budget referred to the ``clk`` pin, an output register
+       80 um from the pin at SS fails by 0.03 to 0.13 ns.
+     - medium
+     - The lane's budgets count from its port registers' clock, so its insertion delay uses
+       none of them. The top's tree is balanced at SS, and 0.040 ns of skew between the
+       levels is allowed at either corner. The lane keeps 0.160 ns on its inputs (0.120
+       needed) and 0.200 ns on ``out_*`` (0.180 needed), and the top 0.554 and 0.514 ns.
+     - Not run: the lane sign-off's port budget report at SS on ``out_*``, and the flat
+       timing script's skew between the levels and hold at FF.
+   * - S2
+     - The time-out rule for an owed inverse whose combine still runs had two readings. Under
+       the one that queues it at the end of its combine after a later acceptance, three
+       lanes take 1808 cycles pilot to weights (1870 at the budgets) against 1706.
+     - medium
+     - The specification states the reading that the scheduler implements: from the time-out
+       to the next acceptance an owed inverse is queued when its combine ends, and otherwise
+       with the acceptance of the second block after its own or by a later time-out. The
+       three-lane case then takes 1640 and 1702 cycles.
+     - Run ``timeout_pilot_late`` at three lanes (block one cycle after the time-out, pilot
+       one block period later): 1640 cycles. ``timeout_steady`` at two lanes: the phase B
+       inverses issued at 5122, the phase A inverses at 3073.
+   * - S3
+     - The ``sym_ready`` allowances of 1653 and 799 cycles at two and three lanes hold only
+       for uninterrupted rated input. After the input stops, two inverses that share a
+       buffer start 2048 cycles apart at two lanes and 1535 at three.
+     - medium
+     - The specification and the interface give both allowances: 1141 cycles at two lanes,
+       628 at three and 2677 at one under any input, and 1653, 799 and 4213 at the rated
+       rate. At one lane ``ready_hold`` already measured 4213 and 2677.
+     - Run ``ready_stop`` at two lanes: a stall of 1141 cycles leaves the last inverse 0
+       cycles to spare, and one of 1142 loses that block alone. It passes with no discard at
+       one lane and loses the two blocks at three.
+   * - S4
+     - The time-out and the acceptance of a block 2560 cycles after the one before fall in
+       the same cycle, and the plan did not order them. Taking the time-out would put the
+       pilot's branch 3 at 1026 and pilot to weights at 2087 + p + q.
+     - low
+     - The scheduler takes the acceptance and not the time-out, and the specification says
+       so. The bound 2086 + p + q (2152, 2214 at the budgets) holds.
+     - Run ``timeout_tie``: 44 acceptances in the cycle of the time-out with the time-out not
+       taken at one and two lanes, pilot to weights 1640 cycles at two lanes.
+   * - S5
+     - The reset mask of the lane outputs had no stated margin at the noise predictor, two
+       stages behind the lane pins. Applied there, a one-cycle reset would let a stale word
+       through.
+     - low
+     - None in the RTL: the mask acts at the lane pins, ahead of the two stages, which take
+       the core reset themselves, so every consumer has as many cycles to spare as the
+       reset is long, two at least. The units document and the specification state it.
+     - A copy of the lane-count build with forced resets of one and two cycles, 1 to 4
+       cycles before an inverse's first word reached the lane pins: no lane word after the
+       reset, ``sym_valid`` low. With the mask held off, stale words and an inverse without
+       its ``np_info`` at the noise predictor. A four-state simulation was not run.
+   * - S6
+     - The top's core was rounded down to 890 rows, 63.04% at the start.
+     - low
+     - 891 rows: a core of 360.882 x 240.570 um, a 48.114 um keep-out, 84,502 um2 usable and
+       62.9%. The lane column still fits (240.00 of 240.57 um).
+     - Not run: the floorplan check on utilization, and the locked outline at the
+       derivative's freeze.
+   * - S7
+     - The one-lane schedule table did not follow the latency and pass offset of the two-lane
+       rules, so its figures could not be checked.
+     - low
+     - The table follows the same rules, with q of the one-lane pass taken as its end less
+       1024 cycles (30): 3172 cycles rated and 4195 after a time-out, 4261 at the budgets,
+       against 5120. The limits hold, and release 1.1's figures are unchanged.
+     - Runs ``workload`` and ``timeout_pilot`` at one lane: 3172 and 4194 cycles, as release
+       1.1 measured.
+   * - S8
+     - Small errors: the phase B combine's end after the time-out (7 + p + q), the cycle of
+       the phase B queueing (5122), the bank margin (510), the origin of the 548-cycle
+       latency, the ``rst`` port text at one lane and the newer combine at three lanes
+       (2057 + p + q).
+     - low
+     - Corrected in the specification.
+     - The bench's printed figures; none needed beyond them.
+   * - S9
+     - The pass and combine overlap figures could not be reproduced.
+     - low
+     - Recomputed: about 150 cycles of overlap at three lanes, 21 cycles apart at two lanes
+       (35 of overlap with the combine's q at its budget), 533 apart at one lane.
+     - A probe of the pass and combine times in a copy of the lane-count build.
+   * - S10
+     - The issue rule referred to a room rule that the acceptance rules did not list.
+     - low
+     - Frames and drops states the rule (two free queue entries and a free block record,
+       counted in ``DROP_EARLY``), which never binds in the cases worked.
+     - The queue room check of the lane-count runs: at most 2 of 8 entries and 1 of 4
+       records in use when a block completes, no block dropped for room.
+
+The three-lane bound of the specification, 1575 + p + q (1641 cycles), stood against 1667
+that ``axi_reset`` measures at three lanes. There the pilot's branch 1 still writes its
+spectra bank when the weight pass starts, lane writes take the macro pair that the pass
+reads, and the pass falls 27 cycles behind. The specification now gives that loss at three
+lanes, with no bound, and the runs measure at most 1667 against 1706.
