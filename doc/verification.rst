@@ -180,11 +180,12 @@ Runs
 
 Each run is selected by ``+test=NAME``. The last column names the findings of the design
 review (Parsnip-FDE design review) that the run covers. The design's bench may hold twelve
-runs at most, so ``timeout_pilot_late`` and ``ready_hold`` are played as an extra bench of
-``fde_tb`` in both sign-off configurations. Sign-off plays an extra bench in its coverage
-and mutant checks, and the mutant check fails unless every run passes with no mutant on. Its
-bench check and a release hold only the design's own twelve runs, so the two runs are also
-in the lane-count runs at one lane.
+runs at most, so ``timeout_pilot_late``, ``ready_hold``, ``timeout_steady``, ``timeout_tie``
+and ``ready_stop`` are played as an extra bench of ``fde_tb`` in both sign-off
+configurations. Sign-off plays an extra bench in its coverage and mutant checks, and the
+mutant check fails unless every run passes with no mutant on. Its bench check and a release
+hold only the design's own twelve runs, so the five runs are also in the lane-count runs at
+one lane.
 
 ======================  =======================================================  ==========
 run                     drives and checks                                        findings
@@ -257,11 +258,30 @@ run                     drives and checks                                       
                         stall and 1 after the second, whose one lost block
                         is the only one allowed to be missing. Every other
                         symbol and counter
+``timeout_steady``      the ``main`` stream with every block completing 2561     D1
+                        cycles after the one before (at two lanes), so that
+                        each block after the first is accepted one cycle
+                        after a time-out. The pilots of the second and third
+                        frames meet two owed inverses queued by the
+                        time-out. Every symbol and counter, and every
+                        pilot's weights within two block periods
+``timeout_tie``         the ``main`` stream with every block completing 2560     S4
+                        cycles after the one before (at two lanes), so that
+                        each block after the first is accepted in the cycle
+                        in which the time-out falls due. Every symbol and
+                        counter
+``ready_stop``          the ``main`` stream at the rated rate, stopped after     S3
+                        block 8 of the first frame and at the end, with
+                        ``sym_ready`` held low for 1141 and 1142 cycles (at
+                        two lanes) from the first offered symbol of the
+                        block two before the last. Every symbol and counter,
+                        the block two after each stalled one allowed to be
+                        discarded
 ======================  =======================================================  ==========
 
-Finding R1 is also covered by the RTL assertions on the combined spectrum. The fourteen runs
-take about 9 s together at one lane in the lane-count build, which also carries the checkers
-of Other lane counts.
+Finding R1 is also covered by the RTL assertions on the combined spectrum. The seventeen
+runs take about 16 s together at one lane in the lane-count build, which also carries the
+checkers of Other lane counts.
 
 The scheduler times out in the cycle in which its count of cycles since the last acceptance
 reaches ``5120 / LANES`` while no block is accepted (``timed_out`` in ``fde_sched``). The
@@ -273,30 +293,85 @@ probe in the lane-count build prints the acceptance and its distance from the ti
 sender's phase must leave the three lane counts a common pace for the late block, so
 ``timeout_pilot`` starts with one sample 64 cycles slower. At the time-out the scheduler
 queues every owed inverse whose combine is done (both at one and two lanes, the older one at
-three), and the late block's forward transforms wait behind them.
+three). At one lane the late block's forward transforms wait behind them, and with more lanes
+they take a free lane while an inverse waits for the read port of the combined spectrum.
 
 In ``timeout_pilot_late`` the late block is the data block before a pilot, which the
 generator places with the same slower first sample as in ``timeout_pilot``. The pilot
 completes one rated block period after it (2560, 1280 and 854 cycles after its last sample
 at one, two and three lanes), and its weights are written as follows.
 
-=====  ================  =====  =================================================
+=====  ================  =====  ======
 lanes  pilot to weights  limit  result
-=====  ================  =====  =================================================
+=====  ================  =====  ======
 1      3682              5120   pass
-2      2402              2560   every symbol right, but the owner and hold checks
-                                fail as in ``timeout_data``
-3      1636              1706   pass
-=====  ================  =====  =================================================
+2      1896              2560   pass
+3      1640              1706   pass
+=====  ================  =====  ======
 
 At three lanes the time-out queues only the older owed inverse, and the late block's
 acceptance ends the time-out, so the inverse of the block before it is queued with the pilot,
 behind the pilot's forward transforms. The figure of about 1810 cycles that the
-specification gives for this case (Schedule) is therefore not reached. Copies of the case built for three lanes
-alone, with the late block accepted 1 to 801 cycles after the time-out or the pilot up to
-900 cycles later, gave between 1635 and 1687 cycles. With the late block one cycle later
-the probe shows the acceptance 2 cycles after the time-out at three lanes, and the script
-fails the run.
+specification gives for this case (Schedule) is therefore not reached. On release 1.1's RTL,
+copies of the case built for three lanes alone, with the late block accepted 1 to 801 cycles
+after the time-out or the pilot up to 900 cycles later, gave between 1635 and 1687 cycles.
+With the late block one cycle later the probe shows the acceptance 2 cycles after the
+time-out at three lanes, and the script fails the run.
+
+``timeout_steady`` paces the whole ``main`` stream at 2561 cycles a block for two lanes,
+which the bench scales to 5122 cycles at one lane and to 1707 or 1708 at three. Its blocks
+are therefore accepted one cycle after a time-out at two lanes, two cycles after it at one
+lane, and one or two cycles after it at three. The generator stops unless the accepted blocks
+are 2561 cycles apart at two lanes, and the script requires all 44 acceptances after the
+first one cycle after the time-out there. From the idle start the time-outs at two lanes queue
+no owed inverse before an odd block and two before an even one, except before blocks 2, 18
+and 34, two blocks after a pilot, where only one is owed. The pilots of the second and third
+frames (blocks 16 and 32) therefore meet the case of two queued inverses that the
+specification works through (Schedule at two lanes).
+
+=====  =====================  ================  =====  ===================  ======
+lanes  acceptances after the  pilot to weights  limit  combine margin to    result
+       time-out (44)                                   the inverse
+=====  =====================  ================  =====  ===================  ======
+1      2 cycles: 44           3681              5120   1108                 pass
+2      1 cycle: 44            2152              2560   131                  pass
+3      1 cycle: 30, 2: 14     1640              1706   248                  pass
+=====  =====================  ================  =====  ===================  ======
+
+At two lanes the first pilot takes 1640 cycles, and the two later ones 2152, which is ``2086
++ p + q`` with p of 36 (the flat lane's 32 and the 4 cycles of the lane boundary) and the
+weight pass's q of 30, as the specification derives (Schedule at two lanes). The combines of
+the odd blocks leave 1101 cycles to their inverse and those of the even blocks 2639 or 2640,
+except the first data block of each frame (blocks 1, 17 and 33) with 589 and the last block
+with 131. A probe of the issue times in a copy of the lane-count build shows the inverses of
+the odd blocks issued 3073 cycles after their block's last sample and those of the even
+blocks 5122, as the specification derives (Schedule at two lanes). The inverse of the last
+block is queued by the time-out after the input stops, as soon as its combine is done.
+Release 1.1's RTL fails the run at two lanes. In a copy of the RTL with its issue rule and
+without the lane boundary, both later pilots take 2658 cycles, and the pilot check and
+``PILOT_MAX`` fail.
+
+``timeout_tie`` paces the ``main`` stream at 2560 cycles a block for two lanes, 5120 at one
+lane and 1706 or 1707 at three. At one and two lanes every block after the first completes
+in the cycle in which the time-out falls due, and the scheduler takes the acceptance and not
+the time-out (Parsnip-FDE specification, Scheduling). The generator stops unless the
+accepted blocks are 2560 cycles apart at two lanes and 5120 at one, and a probe prints each
+such acceptance and whether the time-out was taken there. The script requires 44 acceptances
+with the time-out not taken and none after a time-out. Each acceptance then queues the
+inverse of the block two before it behind its own forwards, and every pilot finds both lanes
+free.
+
+=====  ===========================  ================  =====  ===================  ======
+lanes  acceptances in the cycle of  pilot to weights  limit  combine margin to    result
+       the time-out (44)                                     the inverse
+=====  ===========================  ================  =====  ===================  ======
+1      44                           3171              5120   2130                 pass
+2      44                           1640              2560   1101                 pass
+3      14, and 30 one cycle after   1640              1706   248                  pass
+=====  ===========================  ================  =====  ===================  ======
+
+In a copy of the RTL whose time-out is also taken in a cycle that accepts a block, the probe
+prints all 44 acceptances with the time-out taken, which the script's count rejects.
 
 In ``pass_access`` the accesses start 2370 cycles after the last sample of each pilot, about
 250 cycles into the weight pass at one lane and after the pass at two and three lanes. The
@@ -333,43 +408,88 @@ the first stall lengthened to 4214 cycles in a copy of the case, the run fails a
 after it ("read of 0x0034 gave 0x00000001, expected 0x00000000") and at the lost block
 ("1 expected blocks from stream block 8 on never came out", block 7 of the first frame).
 
+``ready_stop`` stops the input twice at the rated rate, after block 8 of the first frame for
+16,000 cycles and at the end of the stream. Each time, the time-out queues the inverses of the
+last two blocks together, and the stall holds the buffer of the block two before the last,
+which the last inverse meets. The stalls are sized and placed for two lanes: they start in
+the cycle in which the first symbol of block 6 (or block 10 of the last frame) is offered
+there, 2105 cycles after the last sample of block 8 (or 12). The wait is not scaled, so the
+stall starts before the offer at one lane and within the block at three. The block whose
+inverse meets the stalled buffer may be discarded at any lane count, and the script requires
+the figures of two lanes below.
+
+=====  ==============  ===========================  =============================
+lanes  stall (cycles)  start                        inverse of the last block
+=====  ==============  ===========================  =============================
+1      2282, 2284      before the first offer       1413 and 1411 cycles to spare
+2      1141            at the first offer           0 cycles to spare
+2      1142            at the first offer           buffer busy, block discarded
+3      761, 762        341 cycles after the offer   buffer busy, block discarded
+=====  ==============  ===========================  =============================
+
+At two lanes the inverse of block 8 is issued 2048 cycles after that of block 6, and 1141
+cycles is the allowance to the cycle, against 1653 at the rated rate (Parsnip-FDE
+specification, Predictor buffers). At three lanes both stalls exceed the 628 cycles allowed
+there, and each loses one block. With the stalls placed 455 cycles too early in a first
+version of the case, the first stall ended before block 6 was offered, the script found no
+stall starting at an offer, and the inverse of block 8 had 455 cycles to spare.
+
 Other lane counts
 -----------------
+
+Release 1.1 (commit 03aca2f) is the one-lane product, and one lane is the only size that
+sign-off builds. The two-lane derivative adds the lane boundary (Parsnip-FDE units,
+Two-lane derivative) and the issue rule at two lanes (Parsnip-FDE specification, Issue rule
+at two lanes). Both exist only at ``LANES`` of 2 and above, and at one lane the synthesized
+netlist is byte for byte that of release 1.1. Nothing changed there, and every one-lane
+figure below holds for release 1.1 as well. The runs at two and three lanes check the
+derivative and lie outside the one-lane product's sign-off.
 
 ``tests/lanes/run_lanes.sh`` builds the bench in Verilator with ``FDE_LANES`` at 1, 2 and 3
 (or the counts given as arguments) and runs every run of the design's list, followed by the
 runs of ``fde_tb`` that the sign-off configuration adds. Output goes to
 ``build/lanes`` unless ``LANES_BUILD`` names another directory, and ``LANES_JOBS`` sets the
-build threads (3). For each lane count the script prints the largest pilot-to-weights figure
-and the smallest combine margins, and it ends with the line ``N passed, M failed, K
-skipped`` and exits non-zero on a failure. A run that holds no expectations at a lane count
-is not run there, and the script prints it as skipped with the reason. Only ``ready_hold``
-is skipped, at two and three lanes, because its stalls are sized and placed for the
-allowances at one lane. Scaled by ``2 / LANES`` they exceed the allowance at two and three
+build threads (3). For each lane count the script prints the largest pilot-to-weights figure,
+the smallest combine and bank reader margins and the number of times the bank hold was
+reached, and it ends with the line ``N passed, M failed, K skipped`` and exits non-zero on a
+failure. A run that holds no expectations at a lane count is not run there, and the script
+prints it as skipped with the reason. Only ``ready_hold`` is skipped, at two and three lanes,
+because its stalls are sized and placed for the allowances at one lane. Scaled by ``2 / LANES`` they exceed the allowance at two and three
 lanes (1653 and 799 cycles) and fall elsewhere in the block, and other blocks are discarded.
 
 =====  ===================  ============  ========================  ============
 lanes  runs passed          block_cycles  pilot_weights_cycles      run time (s)
 =====  ===================  ============  ========================  ============
-1      14 of 14             2560          3172 (limit 5120)         11
-2      10 of 13, 1 skipped  1280          1891 (limit 2560)         7
-3      13 of 13, 1 skipped  853           1636 (limit 1706)         7
+1      17 of 17             2560          3172 (limit 5120)         16
+2      16 of 16, 1 skipped  1280          1895 (limit 2560)         12
+3      16 of 16, 1 skipped  853           1640 (limit 1706)         10
 =====  ===================  ============  ========================  ============
 
 ``block_cycles`` and ``pilot_weights_cycles`` are the bench's figures of ``workload``. Finding
 R5 is covered by the three-lane row. The whole set takes about 100 s with the three builds on
-three threads each.
+four threads each.
 
-These builds also compile ``tests/lanes/fde_lanes_bind.sv``, which binds four checkers and
+These builds also compile ``tests/lanes/fde_lanes_bind.sv``, which binds six checkers and
 three probes into the RTL. They are kept out of the sign-off benches and are not run on
 netlists. The pilot and combine checkers and the probes see only unit ports, macro pins and
 scheduler signals, so they do not depend on the pipelines inside the weight engine and the
 combiner, whose width depends on the lane count.
 
-* ``fde_sched_hold_check`` in ``fde_sched`` fails if the spectra bank hold is ever reached:
-  a branch-0 forward at the head of the queue, with a lane free and its bank not owned,
-  whose bank has been read for fewer than ``HOLD`` cycles. It also fails if such a forward
-  is ever kept waiting because the forwards of another block still own its bank.
+* ``fde_sched_hold_check`` in ``fde_sched`` looks for the spectra bank hold: a branch-0
+  forward at the head of the queue, with a lane free and its bank not owned, whose bank has
+  been read for fewer than ``HOLD`` cycles. It also looks for such a forward kept waiting
+  because the forwards of another block still own its bank. At one and three lanes either
+  one fails the run. At two lanes, where the specification allows both (Spectra bank hold
+  at two lanes), it prints a ``PROBE bank hold`` or ``PROBE bank owner`` line at the start of
+  each wait and counts the waits in its ``MARGIN`` line, and the bank reader check judges the
+  outcome.
+* ``fde_bank_reader_check`` in ``fde`` follows every reader of a spectra bank, a combine from
+  ``cb_start`` or a weight pass from ``wp_start``, with the block that the scheduler gives it
+  (``bank_reader_block``). A lane write belongs to the block of the word that the spectra
+  store completed (``u_spec.in_tag`` at ``word_done``). The margin of a reader is the time
+  from its last granted read of the bank to the first write of another block into either
+  macro of that bank, less one cycle, and the check fails on a negative margin or on a reader
+  that starts on a bank last written by another block.
 * ``fde_spec_conflict_check`` in ``fde_spec_store`` fails if a lane writes either macro of
   the bank that the combine reads in the same cycle.
 * ``fde_pilot_check`` in ``fde`` times every pilot block from the clock edge that takes its
@@ -385,80 +505,163 @@ combiner, whose width depends on the lane count.
   lane write is the time from the combine's last read of its spectra bank to the first write
   of the next block into either macro of that bank, less one cycle, so the whole bank must
   be read first.
+* ``fde_queue_room_check`` in ``fde_sched`` fails if a block that completes in time, enabled
+  and with its window received, is dropped because the transform queue has fewer than two
+  free entries or its block record is held (``room_ok``). Its ``MARGIN`` line gives the
+  largest occupancy of both when a block completes.
 * ``fde_timeout_probe`` in ``fde_sched`` prints every acceptance that follows a time-out,
-  with its distance from it, and ``fde_pass_access_probe`` in ``fde`` every pilot reference
-  or estimate access made during a weight pass. ``fde_buffer_probe`` in ``fde_np`` prints
+  with its distance from it, and every acceptance in the cycle in which the time-out falls
+  due, with whether the time-out was taken there. ``fde_pass_access_probe`` in ``fde``
+  prints every pilot reference or estimate access made during a weight pass. ``fde_buffer_probe`` in ``fde_np`` prints
   every stretch of 100 cycles or more with ``sym_ready`` low, placed against the first
   offered symbol of the block in the port, and then each inverse that meets a predictor
   buffer with the cycles it had to spare or its discard. The script requires an acceptance
-  one cycle after the time-out in the three time-out runs at every lane count, in
-  ``pass_access`` at one lane four writes after the pass read their word and two estimate
-  reads inside a pass, and in ``ready_hold`` at one lane the three stalls starting at a first
-  offered symbol, two inverses with 1 cycle to spare and one discard.
+  one cycle after the time-out in the three time-out runs at every lane count, 44 such
+  acceptances in ``timeout_steady`` at two lanes, in ``pass_access`` at one lane four writes
+  after the pass read their word and two estimate reads inside a pass, in ``ready_hold``
+  at one lane the three stalls starting at a first offered symbol, two inverses with 1 cycle
+  to spare and one discard, in ``timeout_tie`` at one and two lanes 44 acceptances in the
+  cycle of the time-out with the time-out not taken, and in ``ready_stop`` no discard at one
+  lane and at two lanes both stalls starting at a first offered symbol, one inverse with 0
+  cycles to spare and one discard.
 
 Each checker prints a ``MARGIN`` line at the end of a run, and the script fails a run that
-lacks any of the four, prints ``CHECK FAIL`` or stops on an assertion. The table holds the
+lacks any of the six, prints ``CHECK FAIL`` or stops on an assertion. The table holds the
 smallest margins and the largest pilot figure over the runs that pass.
 
-=====  ============  ===========  ============  ==========  ==========  ===============
-lanes  closest       forwards     closest lane  combine     combine     pilot to
-       branch-0      issued       write after   margin to   margin to   weights
-       forward       while the    a combine     the         the next    (limit)
+=====  ============  ===========  ============  ==========  ==========  ==========  ===============
+lanes  closest       forwards     closest lane  combine     combine     bank        pilot to
+       branch-0      issued       write after   margin to   margin to   reader      weights
+       forward       while the    a combine     the         the next    margin      (limit)
        after its     bank is      read of its   inverse     lane write
        bank's        read         bank
        reader        (workload)
        started
-=====  ============  ===========  ============  ==========  ==========  ===============
-1      1500 cycles   0 of 43      1030          2130        1029        4194 (5120)
-2      731           0 of 43      772           850         771         1892 (2560)
-3      133           40 of 43     174           252         173         1663 (1706)
-=====  ============  ===========  ============  ==========  ==========  ===============
+=====  ============  ===========  ============  ==========  ==========  ==========  ===============
+1      1500 cycles   0 of 43      1030          1108        1029        1029        4194 (5120)
+2      471           0 of 43      516           131         515         515         2152 (2560)
+3      129           40 of 43     174           248         173         173         1667 (1706)
+=====  ============  ===========  ============  ==========  ==========  ==========  ===============
 
-At one lane the largest pilot figure and the smallest margin to the next lane write come
-from the time-out runs (``timeout_pilot`` and ``timeout_data``), against 4199 and 961
-cycles that the specification derives with q at its budget of 64 (Schedule at one lane).
+The bank hold is reached in no run at any lane count. At one lane the largest pilot figure
+and the smallest margins to the next lane write come from the time-out runs
+(``timeout_pilot`` and ``timeout_data``), against 4229 and 960 cycles that the specification
+derives with q at its budget of 64 (Schedule at one lane). The smallest margin to the inverse
+at one and two lanes comes from ``timeout_steady``, at one lane for every data block but the
+first of a frame and at two lanes for the last block. At two lanes the closest branch-0
+forward and the smallest margins to the next lane write come from ``timeout_data`` and
+``timeout_pilot_late``, where the forward of the block two after the late one is issued 471
+cycles after the combine of its bank started, while that combine still reads. The largest
+pilot figure is that of ``timeout_pilot`` and ``timeout_steady``. At three lanes every margin
+of the table is reached in ``workload``, and the largest pilot figure is that of the second
+pilot of ``axi_reset``, every other pilot taking 1639 or 1640 cycles.
 
-Three runs fail at two lanes and stay in the set, and the script lists them as misses. In
-``timeout_pilot`` the time-out queues both owed inverses ahead of the pilot's forward
-transforms. The second inverse waits about 512 cycles for the read port of the combined spectrum and, at the head of the queue, keeps
-the pilot's transforms from a free lane. The pilot's last weight word is therefore written
-2658 cycles after its last sample, beyond two block periods (2560). The bench fails on
-``PILOT_MAX`` and the pilot check on its own figure, while every symbol is right. At three
-lanes only the older inverse is queued and the figure stays at 1636. In ``timeout_data`` the
-owner and hold checks fail, because after the time-out a branch-0 forward waits first for
-the bank's ownership to pass to the combine and then for the bank hold, up to 60 cycles
-after the combine of its bank started. With the check's errors allowed the run
-passes with 101 cycles to the next lane write, and in a copy of the RTL without the hold it
-still passes, with 41 cycles. Both were measured on the RTL before the narrowing, which
-leaves two and three lanes unchanged. ``timeout_pilot_late`` fails at two lanes on the same
-owner and hold checks, in the cycles after its late block. With the check's errors allowed
-every symbol is right and the pilot's weights take 2402 cycles (limit 2560).
+That pilot's branch 3 is issued 513 cycles after its acceptance, as at the rated rate, but its
+weight pass takes 570 cycles where the others take 542 or 543. Its branch 1 was issued 342
+cycles before branch 3 and still writes the pilot's spectra bank for the first 138 cycles of
+the pass. Branches 1 and 3 share a macro pair, which then carries two lane streams besides
+the pass's reads, and a lane write takes a macro first. Lane writes refused 142 of the pass's
+read requests on that pair, and since a step of the pass starts only on an even cycle, the
+pass fell 27 cycles behind. The other three-lane pilots of the runs meet up to 122 such
+refusals and lose at most one cycle, so the loss depends on how the lanes' phases fall. A
+probe of the spectra store's grants in a copy of the lane-count build showed this. The
+specification's three-lane bound of 1575 + p + q (1641) did not count the loss, and the
+specification now states it, with no bound (Parsnip-FDE specification, Issue rule at two
+lanes). At two lanes branch 1 has written its last word before the pass starts.
+
+The room check finds at most 2 of the 8 queue entries and 1 of the 4 block records in use
+when a block completes, at every lane count, and no block dropped for room.
+
+The lane boundary delays every lane output by 4 cycles at two and three lanes, while the
+scheduler issues the transforms as before. Combines and weight passes therefore start and
+end 4 cycles later. Every pilot figure grows by 4 cycles, and the margin to an inverse
+issued at a fixed time and the distance from a reader's start to the next forward shrink by
+4. An inverse that waits for its combine moves with it, so the last block of
+``timeout_steady`` keeps 131 cycles at two lanes. The margins to the next lane write and the
+closest lane write after a combine read stay as they were, since that write is delayed
+alike.
+
+The mask that holds the lane outputs idle around a core reset (Parsnip-FDE units, Top
+stages) was checked at two lanes in a copy of the lane-count build running ``workload``. A
+probe forced the synchronized core reset inside ``fde`` for one or two cycles, one cycle
+being shorter than the synchronizer allows, starting 1, 2, 3 or 4 cycles before the first
+word of the sixth inverse frame reached the lane pins. In all eight cases the lane pins still
+showed words after the reset rose, and in the 30 cycles after it neither the spectra store
+nor the noise predictor took a lane word once the reset had fallen, and ``sym_valid`` stayed
+low. With ``lane_quiet`` held low in the same copy, 2 or 3 stale words reached both units
+where the reset began one cycle before the first word (and two, for a two-cycle reset). In
+the other five cases the stale first word of the inverse reached the noise predictor, which
+stopped on its assertion that every inverse comes with its ``np_info``. A four-state
+simulation of the case was not run.
+
+No run fails at any lane count. Release 1.1's RTL, run at two lanes as a copy of the RTL
+with its issue rule and without the lane boundary, fails four runs. In ``timeout_pilot`` and
+``timeout_steady`` the time-out queues both owed inverses ahead of the pilot's forward
+transforms, and the second inverse, waiting about 512 cycles for the read port of the
+combined spectrum at the head of the queue, keeps them from a free lane. The pilot's last
+weight word is then written 2658 cycles after its last sample, and the bench fails on
+``PILOT_MAX`` and the pilot check on its own figure, while every symbol is right. In
+``timeout_data`` and ``timeout_pilot_late`` a branch-0 forward then waits 37 cycles for its
+bank's ownership to pass to the combine and 60 more for the bank hold. The hold check prints
+both waits, and the runs pass with a bank reader margin of 101 cycles. With the lane
+boundary the pilot would take 2663 cycles (Parsnip-FDE specification, Issue rule at two
+lanes).
 
 Every check was seen to fail on a fault planted in a copy of the RTL or of the case files,
-before the narrowing. In the two combine faults the RTL assertions on the spectra banks fire
-first, so those runs were made with ``+verilator+error+limit+100000``.
+the first eight before the narrowing, the next seven on the RTL with the issue rule of two
+lanes before the lane boundary was merged, and the last three on the merged RTL. The cycle
+figures of the middle rows are of that RTL, and the row of the issue rule of release 1.1 is
+of release 1.1's RTL. In the combine and weight pass faults the RTL assertions on the
+spectra banks fire first, so those runs were made with ``+verilator+error+limit+100000``.
 
-=====================================  =====  =============  ================================
-fault                                  lanes  run            failure
-=====================================  =====  =============  ================================
-pilot timer starting at 4              1      workload       ``PILOT_LAST`` 2663 against
-                                                             2660 at the ports, with the
-                                                             bench passing
-weight pass started 1500 cycles late   1      timeout_pilot  5182 cycles, above 5120
-combine started 200 cycles late        3      workload       a lane writes the bank after
-                                                             486 of 512 reads, margin -27
-combine started 300 cycles late and    3      workload       the inverse reads word 156
-reported done on time                                        before it is written, margin
-                                                             -47
-bank ownership never released          1      workload       a branch-0 forward held back by
-                                                             a bank still owned, in every
-                                                             run (checked on the narrowed
-                                                             RTL)
-late block one cycle later             1      timeout_data   no acceptance one cycle after
-                                                             the time-out
-accesses 1000 cycles later             1      pass_access    no write inside the pass
-pilot check without its MARGIN line    1      workload       three MARGIN lines
-=====================================  =====  =============  ================================
+=====================================  =====  ==============  ================================
+fault                                  lanes  run             failure
+=====================================  =====  ==============  ================================
+pilot timer starting at 4              1      workload        ``PILOT_LAST`` 2663 against
+                                                              2660 at the ports, with the
+                                                              bench passing
+weight pass started 1500 cycles late   1      timeout_pilot   5182 cycles, above 5120
+combine started 200 cycles late        3      workload        a lane writes the bank after
+                                                              486 of 512 reads, margin -27
+combine started 300 cycles late and    3      workload        the inverse reads word 156
+reported done on time                                         before it is written, margin
+                                                              -47
+bank ownership never released          1      workload        a branch-0 forward held back by
+                                                              a bank still owned, in every
+                                                              run (checked on the narrowed
+                                                              RTL)
+late block one cycle later             1      timeout_data    no acceptance one cycle after
+                                                              the time-out
+accesses 1000 cycles later             1      pass_access     no write inside the pass
+pilot check without its MARGIN line    1      workload        three MARGIN lines
+combine started 200 cycles late        3      workload        bank reader check: combine of
+                                                              block 1 read until cycle 11208,
+                                                              block 3 writes at 11182, margin
+                                                              -27
+weight pass started 700 cycles late    3      workload        bank reader check: weight pass
+                                                              of block 0, margin -43, and
+                                                              pilot to weights 2334
+``HOLD`` 200 cycles longer             3      workload        hold check: forward held back
+                                                              133 cycles after its reader
+                                                              started (hold 261)
+issue rule of release 1.1              2      timeout_steady  pilot to weights 2658, above
+                                                              2560
+inverse issued ahead of an older       2      workload        ``a_inverse_behind`` in
+forward once it can be read                                   ``fde_sched``, 40 times, with
+                                                              the bench passing
+inverse count not decremented with     2      timeout_steady  ``a_kinds_count`` in
+two inverses queued                                           ``fde_sched``
+steady pace of 2562 cycles             2      timeout_steady  the generator stops: accepted
+                                                              blocks not 2561 cycles apart
+room rule needing an empty queue       2      timeout_steady  room check: a block in time
+                                                              dropped for room, 1 of 8 queue
+                                                              entries in use
+time-out also taken in a cycle that    2      timeout_tie     44 acceptances with the time-out
+accepts a block                                               taken, none with it not taken
+stalls of ``ready_stop`` 455 cycles    2      ready_stop      no stall starts at an offered
+early (case files)                                            symbol, and the inverse of
+                                                              block 8 has 455 cycles to spare
+=====================================  =====  ==============  ================================
 
 Clock gating
 ------------
@@ -505,7 +708,8 @@ run         drives                                              lane gate edges 
 ==========  ==================================================  ================  ========
 
 The figures are from a Verilator build at one lane. Every run gives 14 output blocks and
-``sym_last`` on each 384th symbol, and the three runs also pass at three lanes. With the
+``sym_last`` on each 384th symbol. The three runs also passed at three lanes before the lane
+boundary was added, and have not been run at two or three lanes with it. With the
 lane's clock enable stuck at 1 in a copy of the RTL, every run fails at the first idle
 check, the lane gate still passing edges 256 cycles after the reset, and again at the busy
 rule (65,877 edges against 51,364 in ``rated``). With the clock gate cell of
@@ -566,9 +770,9 @@ gating bench was added and gives the design bench's 28 of 30 and 17 of 20. The l
 (mutant 25) is caught by the ``rated`` run of the gating bench. The design's own bench alone
 catches 28 of 30 and 17 of 20. Mutants 1, 91, 100 and 90 survive as before. They cannot be
 reached at the ports. The hold and bank-conflict checks of the lane-count runs show that the
-conditions they change never arise at one and three lanes. At two lanes the hold is reached
-after a time-out (``timeout_data``), and a copy of the RTL without the hold gives the same
-output there (Other lane counts).
+conditions they change never arise at one and three lanes. At two lanes on release 1.1's
+RTL, with its issue rule, the hold was reached after a time-out (``timeout_data``), and a
+copy of that RTL without the hold gave the same output there.
 
 The three changes were also written together into a copy of the RTL (no hold, the odd macro read
 with every combine read, every lane clock running), and all nine runs pass with them at one, two
@@ -595,8 +799,23 @@ mutant         place                        why it survives
 90             ``u_spec.cb_hit``            as above
 =============  ===========================  ==========================================
 
-The owner and hold checks of the lane-count runs fail if either condition is ever reached.
-Neither is at one and three lanes, and both are in ``timeout_data`` at two lanes.
+The owner and hold checks of the lane-count runs fail if either condition is ever reached at
+one or three lanes, and neither is. At two lanes the issue rule of the derivative reaches
+neither in any run (the hold check counts no wait), so the runs there cannot catch the two
+mutants either. Planted by hand in copies of the RTL before the lane boundary was merged,
+mutant 4 as ``!(cb_go && cb_pick == 1'(x))`` and mutant 97 with ``!bank_reading[x]`` at 1,
+each lets every run pass at one, two and three lanes with the same figures as the RTL.
+
+With the issue rule of two lanes and ``timeout_steady`` in the extra bench (commit d7b2623),
+``signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j 4`` passes every
+check. It catches 29 of 30 mutants of the whole draw (28 by the design's own bench, 93.3%)
+and 18 of 20 of the control draw (90.0%), with one mutant proved equivalent and 16 set
+aside. Mutants 4, 90 and 97 survive as above. On the merged RTL with the lane boundary
+(commit aa698e4) the same five checks pass again. The draw changes with the RTL, and
+it catches 29 of 30 of the whole draw, all of them by the design's own bench (96.7%), and
+18 of 20 of the control draw (90.0%). Mutants 4, 90 and 97 survive as before. With
+``timeout_tie`` and ``ready_stop`` added to the extra bench (commit 364fc71), the five checks
+pass with the same figures, in 597 s for the mutants on four threads.
 
 Coverage
 --------
@@ -605,7 +824,13 @@ The run above gives 99.1% of lines (2086 of 2106) and 98.2% of branches (1113 of
 the nine runs, with no exclusion. The 20 points not reached are listed below. On the narrowed RTL with the twelve runs
 (commit c21577b) the run gives 99.1% of lines (2097 of 2117) and 98.3% of branches (1121 of
 1140). The pilot reference write that waits for a weight pass is now reached, by
-``pass_access``, and the other points below are still not.
+``pass_access``, and the other points below are still not. With the issue rule of two lanes
+and ``timeout_steady`` (commit d7b2623) the design's own bench still gives 99.1% of lines and
+98.3% of branches, and the 19 points not reached are those of the table below. On the
+merged RTL (commit aa698e4) the run gives 99.1% of lines (2096 of 2116) and 98.3% of
+branches (1121 of 1140), the same by the design's own bench alone, with the same points not
+reached. The two runs added at commit 364fc71 reach no further point. The logic that only two and three lanes build is switched off at one lane and is
+not counted.
 
 ==============  ==========================================================================
 unit            not reached
