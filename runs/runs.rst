@@ -28,7 +28,8 @@ R16    release 1.1, routed           +25.5       0         +8.6      0         0
 R17    release 1.1, sign-off timing  +22.1       0         +7.0      0         0     14,819     107,071  -       0      12
 R18    release 1.1, routed           +18.8       0         +8.3      0         0     14,773     106,944  -       0      12
 R19    release 1.1, sign-off timing  +15.1       0         +8.3      0         0     14,702     105,926  -       0      12
-R20    release 1.1, sign-off timing  +37.3       0         +8.4      0         0     14,708     105,898  20.2%   0      12
+R20    release 1.1, make signoff     +37.3       0         +8.4      0         0     14,708     105,898  20.2%   0      12, 13
+E20    ECO of R20, updated kit       +33.5       0         +8.6      0         0     14,713     105,980  20.2%   0      13
 =====  ============================  ==========  ========  ========  ========  ====  =========  =======  ======  =====  ==========
 
 (1) Ideal clocks and fan-out wires before any repair; synthesis's own layout estimate met
@@ -36,7 +37,8 @@ R20    release 1.1, sign-off timing  +37.3       0         +8.4      0         0
 tree.
 
 R14 and E14 come from one ``make signoff`` of commit 440b82a (release 1.0.1). R15 to R20
-are layouts of the narrowed RTL of release 1.1 on its new outline. R15's hold and WNS are
+are layouts of the narrowed RTL of release 1.1 on its new outline. R20 and E20 were rebuilt
+bit for bit by one ``make signoff`` of commit 03aca2f (release 1.1), which signed both off. R15's hold and WNS are
 read at global route before repair, and R15's cell count after the clock tree.
 
 The routed runs before R11 were not timed with the updated kit. R11 reads +15.0 ps setup
