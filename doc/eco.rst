@@ -267,10 +267,12 @@ SS and +8.7 ps hold at FF, within 0.2 ps of the ECO's report. The update costs R
 4 ps of setup at SS and moves hold by at most 0.3 ps. The drop estimate shares the workload map among
 the cells of each bin and the ECO leaves the grid as it is, so the drop did not move.
 
-Sign-off has not judged E20 in this record, so its frozen check's own counts and its
-timing, drop and power on the updated kit are not given. On R20 sign-off read 6.1 ps more
+The whole sign-off run of E20, part of the ``make signoff`` of commit 03aca2f (record 13),
+passed: ``frozen`` found logic, pins, pin order and outline unchanged against R20, with
+``cells_added`` 82, ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0,
+``nets_rerouted`` 164 and ``eco_touched_pct`` 0.077 against 8. On the updated kit sign-off
+read +33.5 ps setup at SS, +8.6 ps hold at FF, 1.89% and 2.23% drop and 191.0 mW. On R20 sign-off read 6.1 ps more
 setup at SS than the flow (+37.3 against +31.2 ps, record 12 in ``runs/``), because its
 extraction gives less capacitance. Neither ``make kit-timing`` nor ``make eco-timing`` was
-run. Of the own checks on E20, the floorplan check passed on its DEF and the scan chains
-traced on its netlist match those of R20. The scan shift and reset simulations were not
-run on it.
+run. The project's own checks on E20 (scan shift, reset X check, cell report and floorplan
+check) passed within the same ``make signoff``.

@@ -206,7 +206,8 @@ VSS   3% of 0.70 V (21.0 mV)   2.36% (16.5 mV), worst cell at (98.5, 197.6)
 ====  =======================  ==================================================
 
 Both figures are the flow's estimate after routing. Sign-off computes the drop from the
-same feed points, and its figure for these runs is not given here.
+same feed points and reads 1.88% VDD and 2.23% VSS on R20, and 1.89% and 2.23% on E20, with
+190.6 and 191.0 mW at the typical corner on the workload (record 13 in ``runs/``).
 
 Clocks
 ------
@@ -494,8 +495,8 @@ chip reads each copy's SPEF for its own instance. Placing two copies needs the f
 Not measured
 ------------
 
-These notes give no sign-off figure of runs R20 and E20. The static drop and the power
-above are the flow's estimates. There is no model or SPEF at the typical corner, and the
+Apart from the drop and power quoted from the release's whole sign-off runs (record 13),
+the figures here are measured on the views and databases, not taken from sign-off. There is no model or SPEF at the typical corner, and the
 macros are timed from their single typical view. The GDS was checked for its top cell and
 outline only, not for design rules or against the LEF and netlist. The chip's own timing of
 two copies with its clock drivers, and its connection of the bump rows, were not modelled.
