@@ -419,8 +419,10 @@ product's sign-off.
      - The one-lane build stays bit for bit that of release 1.1: every change to a shared
        module applies only at two lanes and above.
      - The synthesized one-lane netlist is byte for byte release 1.1's after the lane
-       boundary, after the issue rule and at commit 364fc71 (93,789 instances). The DEF of
-       every layout stage has not been compared yet.
+       boundary, after the issue rule and at commit 364fc71 (93,789 instances). A clean
+       build of commit d219aa1, which holds all of them, gives the synthesized netlist and
+       the DEF of every layout stage from the floorplan to ``fde.def`` byte for byte as the
+       release build of commit 03aca2f.
    * - D5
      - Four whole sign-off runs may not fit one session.
      - medium
