@@ -146,8 +146,25 @@ items each: every view present, LEF and both Liberty files with all 272 ports, e
 named for its corner). The closed hand-off took 79.5 s and the ECO hand-off 80.5 s, each
 under 2 GB. Parsnip-FDE integration notes describe release 1.1 from these views.
 
+Release bars
+------------
+
+After the ``make signoff``, and with nothing else running, ``signoff run signoff/fde.toml
+--release -j 8 -D layout=build/fde`` in the same checkout and build ran every check on the
+closed layout with the release bars, in which only the design's own bench counts for
+mutants and coverage, and compared the figures with ``runs/signoff.csv``. It took 50 min at
+eight jobs, with at most 12.5 GB in one process, and ended::
+
+  PASS  mutants      2 of 2 items passed, 2662 s
+  PASS  drc          3 of 3 items passed, 3000 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS fde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+No release bar was missed, so nothing was added to ``signoff/pending``. The release run was
+not made on the ECO's configuration.
+
 Not run
 -------
 
-The release bars (``signoff run --release``) are not part of ``make signoff`` and were not run with it. The drop and power figures
+The drop and power figures
 of the integration notes are the flow's estimates, and those above are sign-off's.
