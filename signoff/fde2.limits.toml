@@ -67,12 +67,10 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "M7"
 
+# the top's own SRAMs; the register files stand inside the hardened lane, whose own run counts them
 [power.macro_mw]
 fakeram_256x64 = 2.0
 fakeram_256x128 = 2.0
-fakeregfile_128x64 = 1.0
-fakeregfile_64x64 = 1.0
-fakeregfile_32x46 = 1.0
 
 [[goal]]
 figure = "lane_block_cycles"
@@ -89,3 +87,9 @@ max = 2
 figure = "pilot_weights_over_cycles"
 value = "bench_pilot_weights_cycles - 2 * bench_block_cycles"
 max = 0
+
+# the outline frozen with the derivative's RTL: die 365.202 x 244.890 um
+[[goal]]
+figure = "die_area_um2"
+min = 89420
+max = 89450

@@ -26,3 +26,9 @@ top_layer = "M7"
 fakeregfile_128x64 = 1.0
 fakeregfile_64x64 = 1.0
 fakeregfile_32x46 = 1.0
+
+# the outline frozen with the derivative's RTL: 79.326 x 108.000 um
+[[goal]]
+figure = "die_area_um2"
+min = 8560
+max = 8575
