@@ -12,7 +12,7 @@ LANE_EQUIV_LIBS := $(LEVEL_EQUIV_LIBS) $(addprefix $(KIT_LIB_DIR)/,$(addsuffix .
 # outputs are free
 TOP2_EQUIV_LIBS := $(LEVEL_EQUIV_LIBS) $(addprefix $(KIT_LIB_DIR)/,$(addsuffix .lib,$(TOP2_MACROS))) $(LANE_SLOW_LIB)
 
-# $(call level_equiv,DIR,TOP,FILES,DEFINES,LIBS,NETLIST,STAGES,CLOCKS,CONTROL_RULE,OPEN_PINS)
+# $(call level_equiv,DIR,TOP,FILES,DEFINES,LIBS,NETLIST,STAGES,CLOCKS,CONTROL_RULE)
 define level_equiv
 	@for file in $(6) $(7) $(5) $(3); do test -e $$file || { echo "$$file is missing"; exit 1; }; done
 	@echo "equivalence of $(6) with the RTL of $(2), log in $(1)/eqcheck.out"
@@ -22,7 +22,6 @@ define level_equiv
 		--remove-port scan_out --findings $(1)/in/reference.found -o $(1)/in/reference.v $(3) \
 		> $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 	@tclsh tools/eqcheck/remove_ports.tcl $(6) $(1)/in/netlist.v scan_out
-	$(if $(10),@tclsh tools/eqcheck/open_pins.tcl $(1)/in/netlist.v $(1)/in/netlist.v $(10))
 	@cp -r $(7) $(1)/in/stages
 	@sed -e "s|@TOP@|$(2)|; s|@CLOCKS@|$(foreach clock,$(8),'$(clock)',)|; s|@CONTROL_RULE@|$(9)|" \
 		-e "s|@LIBERTY@|$$(printf "'%s'," $$(realpath $(5)))|; s|,\]|]|" -e "s|@THREADS@|$(THREADS)|" \
@@ -45,16 +44,16 @@ $(LANE_EQUIV_DIR)/pass: $(LANE_EQUIV_DIR)/inputs.sha
 	$(call level_equiv,$(LANE_EQUIV_DIR),fde_lane,$(LANE_FILES),$(LANE_DEFINES),\
 	  $(LANE_EQUIV_LIBS),$(LANE_EQUIV_NETLIST),$(LANE_BUILD)/synth/stages,clk,on)
 
-# the top, with two clocks. The lanes' chain inputs are open in the RTL and stitched in the layout, so they are
-# opened in the copy of the netlist too; the lanes ignore them while scan_en is 0, which is compared at their pins.
+# the top, with two clocks. The RTL joins the lanes' chain inputs to the scan_in ports of chains 4 to 11, as the
+# layout does, so every input pin of a lane is compared as it stands.
 $(TOP2_EQUIV_DIR)/inputs.sha: FORCE
 	$(call digest,$(TOP2_EQUIV_NETLIST) $(TOP2_FILES) designs/fde2.json $(TOP2_BUILD)/synth/stages/* \
-	  $(TOP2_EQUIV_LIBS) tools/level_equiv.mk tools/eqcheck/level_job.yaml tools/eqcheck/remove_ports.tcl \
-	  tools/eqcheck/open_pins.tcl,$(TOP2_EQUIV_NETLIST) $(shell eqcheck --version))
+	  $(TOP2_EQUIV_LIBS) tools/level_equiv.mk tools/eqcheck/level_job.yaml tools/eqcheck/remove_ports.tcl,\
+	  $(TOP2_EQUIV_NETLIST) $(shell eqcheck --version))
 
 $(TOP2_EQUIV_DIR)/pass: $(TOP2_EQUIV_DIR)/inputs.sha
 	$(call level_equiv,$(TOP2_EQUIV_DIR),fde,$(TOP2_FILES),$(TOP2_DEFINES),\
-	  $(TOP2_EQUIV_LIBS),$(TOP2_EQUIV_NETLIST),$(TOP2_BUILD)/synth/stages,clk axi_clk,off,fde_lane scan_in)
+	  $(TOP2_EQUIV_LIBS),$(TOP2_EQUIV_NETLIST),$(TOP2_BUILD)/synth/stages,clk axi_clk,off)
 
 .PHONY: equiv-lane equiv-top2 equiv-lane-bad equiv-top2-bad
 equiv-lane: $(LANE_EQUIV_DIR)/pass
