@@ -575,12 +575,12 @@ RTL freeze at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's RTL is frozen at the sources of commit 9263b89. The first layouts of both
-levels, their whole sign-off runs and the project's own checks over both levels called for no
-change to the logic. The equivalence check's complaint about the lanes' ``scan_in`` pins, which
-the RTL leaves open and the layout joins to the top's chains, stands as a tool row of the
-top's sign-off and not as an RTL change; tying the segments to the top's scan ports in the
-RTL, with the stitch starting each of chains 4 to 11 at its lane, would answer it in the RTL
-(record 14). The last change before the freeze moved the first check of each
+levels, their whole sign-off runs and the project's own checks over both levels called for one
+change after the freeze. The top's functional equivalence compared the lanes' ``scan_in``
+pins, which the RTL left open and the layout joined to the top's chains, and found 8 of 2,474
+box inputs different (record 14). The top's RTL now joins each lane's four segment inputs to
+the ``scan_in`` ports of its chains at two lanes and more (Scan chains), which changes no
+netlist at one lane and neither the lane's RTL nor its layout. The last change before the freeze moved the first check of each
 assertion one clock edge later, which leaves every netlist as it was. Both outlines are sized
 from the frozen netlists (Outlines). From here an RTL change needs a reason from a report, a
 review finding or a failing test.
@@ -807,13 +807,14 @@ Scan
 south edge. Each lane carries four chain segments, one for each of its ``scan_in`` and
 ``scan_out`` pairs, over four bands of the lane, south to north, whose counts differ by at
 most one flop. Each segment runs west to east through its band, so that it starts at its
-``scan_in`` pin on the west edge and ends at its ``scan_out`` pin on the east edge. The four
-segments of lane 0 stand in chains 4 to 7 and those of lane 1 in chains 8 to 11, between the
-two runs of the chain through the top's flops, and the top fills every chain with its own
-flops to the same length. A ``DLLx1`` lockup latch sits wherever a chain changes clock tree.
-The lane ends each segment with one, clocked with the segment's last flop, and the top puts
-one before a lane segment that follows a top flop, besides those at each change between
-``clk`` and ``axi_clk``.
+``scan_in`` pin on the west edge and ends at its ``scan_out`` pin on the east edge. Chains 4
+to 7 start at the four segments of lane 0 and chains 8 to 11 at those of lane 1. The RTL joins
+each segment's ``scan_in`` pin to its chain's ``scan_in`` port, and the top's stitch continues
+the chain from the segment's ``scan_out`` pin through the top's flops, starting at the flop
+nearest that pin. The top fills every chain with its own flops to the same length. A
+``DLLx1`` lockup latch sits wherever a chain changes clock tree. The lane ends each segment
+with one, clocked with the segment's last flop, so the top needs none behind a lane, and the
+top's own stand at each change between ``clk`` and ``axi_clk``.
 
 The counts below come from the trial syntheses (Levels). Every register of ``fde_lane`` is
 a scan flop, and the derivative adds 43 port registers to each lane (``rst``, ``in_valid``,

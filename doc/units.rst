@@ -280,9 +280,12 @@ above).
 
 The layout cuts the lane's scan flops into four bands, west to east, and stitches segment
 ``k`` from ``scan_in[k]`` to ``scan_out[k]``, taking the tie off ``scan_out`` as it does for
-the block's chains. ``fde`` leaves the chain ports open at every lane count. At one lane they
-therefore leave no cell in the flat netlist, and in ``fde2`` the layout joins the segments of
-lane 0 to chains 4 to 7 and those of lane 1 to chains 8 to 11.
+the block's chains. At one lane ``fde`` leaves the segment inputs open, so they leave no cell
+in the flat netlist. At two lanes and more it joins the four ``scan_in`` pins of lane ``l`` to
+the top's ``scan_in`` ports ``4 + 4l`` to ``7 + 4l``, so lane 0 starts chains 4 to 7 and lane 1
+chains 8 to 11, and the layout continues each of these chains from the lane's ``scan_out`` pin.
+Every input pin of a hardened lane is then driven alike in the RTL, the synthesized netlist and
+the layout.
 
 Top stages
 ~~~~~~~~~~

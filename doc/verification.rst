@@ -747,8 +747,9 @@ installed kit's cell models serve. The netlists are taken as they stand from
 ``make scan-shift-levels`` traces the chains with ``tests/scan/chains.py``, which is given
 the lane's netlist as a module of the top. It traces the lane's four segments from
 ``scan_in[i]`` to ``scan_out[i]`` first, and requires every scan flop of the lane on one of
-them. A chain of the top that reaches a lane's ``scan_in`` pin continues from the matching
-``scan_out`` pin and counts the segment's flops, lockup latches and inversions. Every scan
+them. Chains 4 to 11 enter a lane's ``scan_in`` pin straight from their ``scan_in`` port,
+continue from the matching ``scan_out`` pin and count the segment's flops, lockup latches and
+inversions. Every scan
 flop of the top and of both lane copies must be on exactly one chain. ``fde_scan_tb`` then
 shifts random bits through all sixteen chains, 128 beyond the longest, and checks each output
 against the chain's length and polarity. ``make scan-shift-levels-broken`` feeds a flop of

@@ -118,6 +118,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set others [lsearch -all -inline -not -exact -index 3 $order $home]
     set order [concat [lrange $own 0 [expr {$meet - 1}]] $others [lrange $own $meet end]]
   }
+
+  # a chain that starts in a lane segment goes on from the segment's scan_out pin, so it starts at the flop
+  # nearest that pin and runs round its slice from there
+  if {[dict exists $segments $chain]} {
+    lassign [dict get $segments $chain] lane segment
+    lassign [[$lane findITerm "scan_out\[$segment\]"] getAvgXY] found pin_x pin_y
+    set nearest {}
+    set start 0
+    set position 0
+    foreach flop $order {
+      set distance [expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+        set start $position
+      }
+      incr position
+    }
+    set order [concat [lrange $order $start end] [lrange $order 0 [expr {$start - 1}]]]
+  }
   lappend chains $order
 }
 
@@ -151,59 +170,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set previous {}
   set order [lindex $chains $chain]
-  # a lane segment goes in where the chain passes closest to the segment's scan_in pin
-  set lane_at -1
+  set first_feed [$scan_in getNet]
+
+  # the RTL joins the port to the lane segment's scan_in pin; the chain goes on from its scan_out pin, which
+  # ends on the lane's own lockup latch
   if {[dict exists $segments $chain]} {
     lassign [dict get $segments $chain] lane segment
-    lassign [[$lane findITerm "scan_in\[$segment\]"] getAvgXY] found pin_x pin_y
-    set nearest {}
-    set position 0
-    foreach flop $order {
-      set distance [expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}]
-      if {$nearest eq {} || $distance < $nearest} {
-        set nearest $distance
-        set lane_at $position
-      }
-      incr position
+    if {[[$lane findITerm "scan_in\[$segment\]"] getNet] ne [$scan_in getNet]} {
+      error "scan_in\[$chain\] does not reach segment $segment of [plain_name $lane] in the netlist"
     }
-    incr lane_at
-    if {$lane_at >= [llength $order]} {
-      set lane_at [expr {[llength $order] - 1}]
+    set lane_out [$lane findITerm "scan_out\[$segment\]"]
+    if {[$lane_out getNet] eq "NULL"} {
+      $lane_out connect [odb::dbNet_create $block "scan_lane_${chain}_q"]
     }
+    set first_feed [$lane_out getNet]
   }
-  set position 0
   foreach flop $order {
     lassign $flop inst x y clock
 
-    # the lane segment, behind a lockup latch on the tree of the flop before it
-    if {$position == $lane_at} {
-      lassign [dict get $segments $chain] lane segment
-      set feed [expr {$previous eq {} ? [$scan_in getNet] : [output_net [lindex $previous 0]]}]
-      if {$previous ne {}} {
-        set last_inst [lindex $previous 0]
-        set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_$lockups"]
-        [$latch findITerm D] connect $feed
-        [$latch findITerm CLK] connect [[$last_inst findITerm CLK] getNet]
-        set feed [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
-        [$latch findITerm Q] connect $feed
-        $latch setLocation {*}[$last_inst getLocation]
-        $latch setPlacementStatus PLACED
-        incr lockups
-      }
-      [$lane findITerm "scan_in\[$segment\]"] connect $feed
-      set lane_out [$lane findITerm "scan_out\[$segment\]"]
-      if {[$lane_out getNet] eq "NULL"} {
-        $lane_out connect [odb::dbNet_create $block "scan_lane_${chain}_q"]
-      }
-      [$inst findITerm SI] connect [$lane_out getNet]
-      set previous $flop
-      incr position
-      continue
-    }
-    incr position
-
     if {$previous eq {}} {
-      set feed [$scan_in getNet]
+      set feed $first_feed
     } else {
       lassign $previous last_inst last_x last_y last_clock
       set feed [output_net $last_inst]

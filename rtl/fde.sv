@@ -438,12 +438,17 @@ module fde
       endcase
     end
 
-    // the chain ports stay open here and are stitched in the layout
+    // At two lanes and more, each lane's four chain segments start chains 4 + 4l to 7 + 4l at the top's
+    // scan_in ports, and the layout continues those chains from the lane's scan_out pins. At one lane the
+    // segments are unused and the ports stay open.
+    logic [3:0] lane_scan_in;
+    assign lane_scan_in = (LANES > 1) ? scan_in[4 + 4 * l +: 4] : '0;
+
     fde_lane u_lane (
       .clk(clk),
       .rst(lane_rst),
       .scan_en(scan_en),
-      .scan_in(),
+      .scan_in(lane_scan_in),
       .scan_out(),
       .in_valid(in_valid),
       .in_first(in_first),

@@ -387,8 +387,8 @@ def check_chains(report, settings, design, lanes=None, segment_chains=None):
             entries.append((lane, segment))
             if segment_chains and segment_chains.get((lane, segment)) != chain:
                 broken.append(f"chain {chain} runs through {lane} segment {segment}")
-            if before == "flop":
-                broken.append(f"chain {chain} enters {lane} segment {segment} from a flop, not a lockup latch")
+            if before is not None:
+                broken.append(f"chain {chain} enters {lane} segment {segment} after a {before}, not at its scan_in port")
     for (lane, segment), chain in sorted((segment_chains or {}).items(), key=lambda item: item[1]):
         if entries.count((lane, segment)) != 1:
             broken.append(f"{lane} segment {segment} is in {entries.count((lane, segment))} chains, wants chain {chain}")
@@ -400,7 +400,7 @@ def check_chains(report, settings, design, lanes=None, segment_chains=None):
         chains = sorted(segment_chains.values())
         sizes = [size for lane in lanes.values() for size in lane]
         detail += (f", {len(entries)} lane segments of {min(sizes)} to {max(sizes)} flops in chains "
-                   f"{chains[0]} to {chains[-1]}, each behind a lockup latch")
+                   f"{chains[0]} to {chains[-1]}, each at the start of its chain")
     if broken:
         detail += "; " + "; ".join(broken[:3])
     report.result("scan_chains", not broken and even, detail)

@@ -142,10 +142,10 @@ names = ["scan_lockup_*"]
 reason = "a DLLx1 lockup latch, clocked by the flop before it, stands where a scan chain changes clock, so shift holds across the clk and axi_clk trees"
 
 [[inserted]]
-hold = { scan_en = 0, "g_lane*u_lane/scan_in*" = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the 16 scan chains are stitched by placement after the first global placement, through the lanes' chain segments; the lanes' scan_in pins, which the RTL leaves open and the layout joins to the top's chains, are read only in shift, so the functional comparison holds them at 0"
+reason = "the 16 scan chains are stitched by placement after the first global placement; chains 4 to 11 start in the lanes' chain segments, whose scan_in pins the RTL joins to those chains' scan_in ports, and go on from the lanes' scan_out pins through the top's flops"
 
 # clock gating is part of the function, checked by a bench that binds to the kit clock gate
 [[extra_bench]]
