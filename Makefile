@@ -132,7 +132,7 @@ kit-timing: kit layout
 
 # the ECO and the hand-offs follow the layouts they are made from, also when make runs targets side by side
 ci: bench synth layout equiv early gate checks kit-timing eco eco-replace-test handoff-closed handoff-eco \
-	handoff-check-bad ci-derivative
+	handoff-check-bad ci-derivative handoff-derivative
 
 $(HANDOFF_DIR)/closed/inputs.sha: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/fde.gds
 $(HANDOFF_DIR)/eco/inputs.sha: $(ECO_DIR)/6_final.odb $(ECO_DIR)/fde.gds

@@ -24,12 +24,12 @@ foreach corner {slow fast} {
 }
 read_db [file join $layout_dir 6_final.odb]
 foreach corner {slow fast} {
-  read_spef -corner $corner [stage_path fde_$corner.spef]
+  read_spef -corner $corner [stage_path ${design}_$corner.spef]
 }
 
 # the mode's own constraints, driving cells included, as the timer reads them after the tree
 set ::clock_tree_built 1
-read_sdc [file join constraints $mode.sdc]
+read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-write_sdc [stage_path fde_$mode.sdc]
+write_sdc [stage_path ${design}_$mode.sdc]
 report_clock_trees $mode

@@ -27,8 +27,8 @@ read_db [file join $layout_dir 6_final.odb]
 
 # extracted wires
 extract_parasitics -ext_model_file $rules
-write_spef [stage_path fde_$corner.spef]
-read_spef [stage_path fde_$corner.spef]
+write_spef [stage_path ${design}_$corner.spef]
+read_spef [stage_path ${design}_$corner.spef]
 
 # Port budgets count from the built tree, and scan_en is held low as in sign-off's functional
 # mode. The constraints have no driving cell, which the model would add to every arc.
@@ -37,21 +37,29 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
 # views
-write_timing_model -library_name fde_$corner [stage_path fde_$corner.lib]
+write_timing_model -library_name ${design}_$corner [stage_path ${design}_$corner.lib]
 if {[info exists ::env(HANDOFF_LEF)]} {
   write_abstract_lef $::env(HANDOFF_LEF)
 }
 
-# insertion delay and skew, and the slack between the two clocks, which bounds their phase at the ports
+# insertion delay and skew, and the slack between each two clocks, which bounds their phase at the ports
 report_clock_trees $corner
+set clocks [lmap clock [all_clocks] {get_name $clock}]
 set lines {}
-foreach {from to} {clk axi_clk axi_clk clk} {
-  foreach check {max min} {
-    set path [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $check] 0]
-    lappend lines [format "%-8s %-8s %-5s %8.1f" $from $to $check [get_property $path slack]]
+foreach from $clocks {
+  foreach to $clocks {
+    if {$from eq $to} {
+      continue
+    }
+    foreach check {max min} {
+      set path [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $check] 0]
+      lappend lines [format "%-8s %-8s %-5s %8.1f" $from $to $check [get_property $path slack]]
+    }
   }
 }
-set stream [open [stage_path reports/${corner}_crossings.txt] w]
-puts $stream [join [linsert $lines 0 [format "%-8s %-8s %-5s %8s" from to check slack]] \n]
-close $stream
-puts [join $lines \n]
+if {[llength $lines]} {
+  set stream [open [stage_path reports/${corner}_crossings.txt] w]
+  puts $stream [join [linsert $lines 0 [format "%-8s %-8s %-5s %8s" from to check slack]] \n]
+  close $stream
+  puts [join $lines \n]
+}
