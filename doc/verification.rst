@@ -434,6 +434,43 @@ there, and each loses one block. With the stalls placed 455 cycles too early in 
 version of the case, the first stall ended before block 6 was offered, the script found no
 stall starting at an offer, and the inverse of block 8 had 455 cycles to spare.
 
+``ready_hold_two`` and ``ready_hold_two_over`` hold ``sym_ready`` low at the rated rate for
+the two-lane allowance of 1653 cycles and for one cycle more (Parsnip-FDE specification,
+Predictor buffers). Both play the ``main`` stream with the settings of ``ready_hold``, and
+the stall starts in the cycle in which the first symbol of block 5 of the first frame is
+offered at two lanes, 825 cycles after the last sample of block 8. The inverse of block 7 is
+issued 2560 cycles after that of block 5 and meets the stalled buffer. ``NP_DISCARDS`` is
+read once block 11 has arrived and again at the end, and must read 0 in the first run and 1
+in the second. The expected output of the second run marks block 7 as the one block allowed
+to be missing, so the bench also fails if another block is lost in its place.
+
+The figures below are from the lane-count build at two lanes. Each run accepts 45 blocks,
+three of them pilots, and expects 41 at the output. Pilot to weights is at most 1895 cycles
+in both.
+
+=======================  ======  ==================  ====================  ==========  ===============
+run                      cycles  start               inverse of block 7    blocks out  ``NP_DISCARDS``
+=======================  ======  ==================  ====================  ==========  ===============
+``ready_hold_two``       1653    at the first offer  0 cycles to spare     41          0
+``ready_hold_two_over``  1654    at the first offer  buffer busy, block    40          1
+                                                     discarded
+=======================  ======  ==================  ====================  ==========  ===============
+
+The inverse of block 8 takes the buffer that block 7 was refused, and every other block comes
+out bit for bit. With the expected output of ``ready_hold_two`` in place of its own,
+``ready_hold_two_over`` fails at the missing block ("1 expected blocks from stream block 8 on
+never came out, output block 6 is stream block 9", block 7 of the first frame) and at the
+count ("NP_DISCARDS reads 1, but 0 blocks were missing"). With both stalls started 15 cycles
+before the offer, ``ready_hold_two`` passes the bench with 15 cycles to spare and the script
+fails it for want of a stall that starts at an offer, while ``ready_hold_two_over`` loses no
+block and fails at both reads of ``NP_DISCARDS``.
+
+The wait is not scaled. At one lane the stalls last 3306 and 3308 cycles from 262 cycles after
+the offer, within the allowance of 4213, and the inverse of block 7 has 907 and 905 cycles to
+spare. At three lanes they last 1102 and 1103 cycles from before the offer, beyond the
+allowance of 799, and block 7 is discarded. The script therefore runs ``ready_hold_two`` at
+one and two lanes and ``ready_hold_two_over`` at two and three.
+
 Other lane counts
 -----------------
 

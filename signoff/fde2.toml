@@ -154,11 +154,13 @@ files = ["tests/gating/fde_gating_tb.sv"]
 plusargs = ["+test=rated", "+test=pause", "+test=reset"]
 
 # the design's bench takes twelve runs at most, so the later runs of fde_tb stand here; ready_hold holds
-# sym_ready low for the one-lane allowance, which exceeds the allowance at two lanes, and is left out
+# sym_ready low for the one-lane allowance, which exceeds the allowance at two lanes, and is left out, while
+# ready_hold_two and ready_hold_two_over hold it for the two-lane allowance at the rated rate and one cycle more
 [[extra_bench]]
 top = "fde_tb"
 files = ["tb/fde_tb.sv"]
-plusargs = ["+test=timeout_pilot_late", "+test=timeout_steady", "+test=timeout_tie", "+test=ready_stop"]
+plusargs = ["+test=timeout_pilot_late", "+test=timeout_steady", "+test=timeout_tie", "+test=ready_stop", "+test=ready_hold_two",
+  "+test=ready_hold_two_over", "+test=ready_stop_shifted"]
 
 [[allow]]
 what = "unread_input"

@@ -972,6 +972,71 @@ def run_ready_stop(all_streams, lanes):
     return run.finish()
 
 
+def run_ready_stop_shifted(all_streams, lanes):
+    run = Run("ready_stop_shifted", "main", all_streams["main"], lanes)
+    run.write_reference()
+    run.configure(fm.Settings(enable=1, order=3, avg_shift=2, sigma2=0x1000, taps=(12, -6, 3)))
+    run.go(run.hold())
+
+    # ready_stop with its input one cycle later, which moves every scheduler event to the other
+    # parity of the cycle count from the reset. At two lanes the inverse of block 12 still meets
+    # its buffer one cycle too early, so exactly one block is discarded there.
+    run.idle(1)
+    run.send_to(run.block_end(0, 8))
+    run.idle(READY_STOP_IDLE)
+    run.send_to(run.stream.length)
+
+    for frame, last, low in ((0, 8, 1141), (2, 12, 1142)):
+        run.at(run.block_end(frame, last))
+        run.wait(READY_STOP_WAIT)
+        run.ready(READY_LOW, low)
+        lost = run.output_at(run.block_start(frame, last))
+        run.flags[lost] = run.flags.get(lost, 0) | FLAG_DISCARDABLE
+    run.wait_done()
+    run.read(fm.REG_NP_DISCARDS, expect=1)
+    run.counters()
+    return run.finish()
+
+
+# the wait from the last sample of block 8 to the offer of block 5's first symbol at two lanes,
+# and the two-lane allowance at the rated rate
+READY_HOLD_TWO_WAIT = 825
+READY_HOLD_TWO_LOW = 1653
+
+
+def ready_hold_two(all_streams, lanes, name, low):
+    run = Run(name, "main", all_streams["main"], lanes)
+    run.write_reference()
+    run.configure(fm.Settings(enable=1, order=3, avg_shift=2, sigma2=0x1000, taps=(12, -6, 3)))
+    run.go(run.hold())
+    run.send_to(run.stream.length)
+
+    # The stall starts as the first symbol of block 5 of the first frame is offered at two
+    # lanes, and the inverse of block 7 meets its buffer 2560 cycles after that of block 5.
+    # One cycle past the allowance, block 7 is discarded and block 8 takes the buffer.
+    lost = int(low > READY_HOLD_TWO_LOW)
+    run.at(run.block_end(0, 8))
+    run.wait(READY_HOLD_TWO_WAIT)
+    run.ready(READY_LOW, low)
+    run.at(run.block_end(0, 11))
+    run.read(fm.REG_NP_DISCARDS, expect=lost)
+    run.wait_done()
+    if lost:
+        late = run.output_at(run.block_start(0, 7))
+        run.flags[late] = run.flags.get(late, 0) | FLAG_DISCARDABLE
+    run.read(fm.REG_NP_DISCARDS, expect=lost)
+    run.counters()
+    return run.finish()
+
+
+def run_ready_hold_two(all_streams, lanes):
+    return ready_hold_two(all_streams, lanes, "ready_hold_two", READY_HOLD_TWO_LOW)
+
+
+def run_ready_hold_two_over(all_streams, lanes):
+    return ready_hold_two(all_streams, lanes, "ready_hold_two_over", READY_HOLD_TWO_LOW + 1)
+
+
 PASS_BINS = (0, 256, 128, 384)
 PASS_ESTIMATES = ((0, 0), (1, 100), (2, 300), (3, 511))
 
@@ -1024,7 +1089,9 @@ def check_pass_access(all_streams):
 
 RUNS = (run_workload, run_startup, run_core_reset, run_axi_reset, run_slow, run_sof, run_stall,
         run_settings, run_window, run_timeout_data, run_timeout_pilot, run_timeout_pilot_late, run_pass_access,
-        run_ready_hold, run_timeout_steady, run_timeout_tie, run_ready_stop)
+        run_ready_hold, run_timeout_steady, run_timeout_tie, run_ready_stop, run_ready_hold_two,
+        run_ready_hold_two_over)
+RUNS += (run_ready_stop_shifted,)
 
 
 def main():

@@ -11,12 +11,15 @@ files=$(design "' '.join(d['files'] + d['bench']['files'])")
 period=$(design "d['clocks'][0]['period_ns']")
 mapfile -t runs < <(design "'\n'.join(d['bench']['plusargs'])")
 
-# and the runs of the same bench that the sign-off configuration adds
+# and the runs of the same bench that the sign-off configurations of both products add
 mapfile -t -O "${#runs[@]}" runs < <(python3 -c "
 import tomllib
-config = tomllib.load(open('signoff/fde.toml', 'rb'))
-print('\n'.join(run for bench in config.get('extra_bench', []) if bench['top'] == 'fde_tb'
-                for run in bench['plusargs']))")
+runs = []
+for name in ('signoff/fde.toml', 'signoff/fde2.toml'):
+    config = tomllib.load(open(name, 'rb'))
+    runs += [run for bench in config.get('extra_bench', []) if bench['top'] == 'fde_tb'
+             for run in bench['plusargs'] if run not in runs]
+print('\n'.join(runs))")
 
 out=${LANES_BUILD:-$root/build/lanes}
 jobs=${LANES_JOBS:-3}
@@ -26,6 +29,12 @@ failed=0
 skipped=0
 summary=()
 misses=()
+
+# Bounds on conditions that no run may reach: a branch-0 forward offered within either bank's
+# hold, two inverses pushed behind a queued one, and the combine and the weight pass on one
+# spectra bank. Each checker prints a BOUND line and fails as the others do.
+bounds=3
+files="$files tests/lanes/fde_lanes_bounds.sv"
 
 # lines that a run must print at a lane count, as "count pattern". The time-out runs place
 # their late block one cycle after the time-out at every lane count, timeout_steady places
@@ -52,6 +61,19 @@ probes_for() {
       echo "1 ^PROBE predictor buffer [01]: inverse at cycle [0-9]*, free since cycle [0-9]*, 0 cycles to spare$"
       echo "1 ^PROBE predictor buffer [01]: inverse at cycle [0-9]* finds it busy, block discarded$"
       ;;
+    "ready_hold_two 2")
+      echo "1 ^PROBE sym_ready low for 1653 cycles from cycle [0-9]*, 0 cycles after the first symbol of its block was offered$"
+      echo "1 ^PROBE predictor buffer [01]: inverse at cycle [0-9]*, free since cycle [0-9]*, 0 cycles to spare$"
+      echo "0 ^PROBE predictor buffer [01]: inverse at cycle [0-9]* finds it busy, block discarded$"
+      ;;
+    "ready_hold_two_over 2")
+      echo "1 ^PROBE sym_ready low for 1654 cycles from cycle [0-9]*, 0 cycles after the first symbol of its block was offered$"
+      echo "1 ^PROBE predictor buffer [01]: inverse at cycle [0-9]* finds it busy, block discarded$"
+      ;;
+    "ready_stop_shifted 2")
+      echo "1 ^PROBE predictor buffer [01]: inverse at cycle [0-9]*, free since cycle [0-9]*, 0 cycles to spare$"
+      echo "1 ^PROBE predictor buffer [01]: inverse at cycle [0-9]* finds it busy, block discarded$"
+      ;;
     "pass_access 1")
       echo "4 ^PROBE pass access: pilot reference write .* cycles after the pass read its word$"
       echo "2 ^PROBE pass access: estimate read .* cycles into the weight pass"
@@ -71,6 +93,15 @@ skip_reason() {
   case "$1 $2" in
     "ready_hold 2"|"ready_hold 3")
       echo "its sym_ready stalls are sized and placed for the allowances at one lane, and scaled to $2 lanes they exceed the allowance of that count (1653 cycles at two lanes, 799 at three), so other blocks are discarded"
+      ;;
+    "ready_hold_two 3")
+      echo "its sym_ready stall is sized and placed for the allowance at two lanes, and scaled to three lanes it lasts 1102 cycles, beyond the allowance of 799 there, so block 7 is discarded"
+      ;;
+    "ready_hold_two_over 1")
+      echo "its sym_ready stall is sized and placed for one cycle past the allowance at two lanes, and scaled to one lane it lasts 3308 cycles, within the allowance of 4213 there, so no block is discarded"
+      ;;
+    "ready_stop_shifted 1"|"ready_stop_shifted 3")
+      echo "it reads NP_DISCARDS as the one discard of two lanes, and as in ready_stop its stalls start before the offer at one lane, where no block is discarded, and within the block at three, where two are"
       ;;
   esac
 }
@@ -137,6 +168,12 @@ for lanes in ${@:-1 2 3}; do
       echo "lanes $lanes $name: FAIL (see $log)"
     fi
     grep "^MARGIN\|^PROBE" "$log" | sed "s/^/  /" || true
+    if [ "$(grep -c "^BOUND" "$log")" -ne "$bounds" ]; then
+      failed=$((failed + 1))
+      misses+=("lanes $lanes $name bounds")
+      echo "lanes $lanes $name: FAIL, $(grep -c "^BOUND" "$log") of $bounds BOUND lines (see $log)"
+    fi
+    grep "^BOUND" "$log" | sed "s/^/  /" || true
 
     most=$(figure "$log" pilot largest)
     if [ -n "$most" ] && [ "$most" -gt "$pilot_most" ]; then

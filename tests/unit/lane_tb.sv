@@ -506,6 +506,11 @@ module lane_tb;
     end
     $display("lane_tb: LANES %0d, LATENCY %0d, %0d frames, %0d passed, %0d failed, %0d reset cycles, %0d errors",
              fde_pkg::LANES, dut.LATENCY, out_frame, passed, failed, reset_edges, errors);
+    $display("lane_tb: pair delays of 256 and 128, %0d and %0d writes, %0d and %0d reads in %0d and %0d cycles; stage 2 started %0d times, running for %0d cycles",
+             dut.u_delay256.u_pair_check.writes, dut.u_delay128.u_pair_check.writes,
+             dut.u_delay256.u_pair_check.reads, dut.u_delay128.u_pair_check.reads,
+             dut.u_delay256.u_pair_check.cycles, dut.u_delay128.u_pair_check.cycles,
+             dut.u_stage2.u_count.u_start_check.starts, dut.u_stage2.u_count.u_start_check.running_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -523,3 +528,83 @@ module lane_tb;
   end
 
 endmodule
+
+// A pair delay writes on one phase and reads on the other. The register file then never reads
+// in a cycle that writes, and two write cycles never follow each other, which the held sample,
+// the write address and the read enable rely on.
+module fde_pair_delay_check (
+  input logic clk,
+  input logic phase,
+  input logic wen,
+  input logic ren
+);
+
+  int cycles = 0;
+  int writes = 0;
+  int reads = 0;
+  logic phase_before = 1'b0;
+
+  always @(posedge clk) begin
+    cycles++;
+    if (wen === 1'b1) begin
+      writes++;
+    end
+    if (ren === 1'b1) begin
+      reads++;
+    end
+    if (wen === 1'b1 && ren === 1'b1) begin
+      $display("ERROR %m: a read in a write cycle");
+      $error("read in a write cycle");
+    end
+    if (phase === 1'b1 && phase_before === 1'b1) begin
+      $display("ERROR %m: two write cycles in a row");
+      $error("two write cycles in a row");
+    end
+    phase_before <= phase;
+  end
+
+endmodule
+
+// a count runs only after a start since the last reset, whatever position its reset leaves
+module fde_count_start_check (
+  input logic clk,
+  input logic rst,
+  input logic start,
+  input logic running
+);
+
+  int starts = 0;
+  int running_cycles = 0;
+  bit started = 1'b0;
+
+  always @(posedge clk) begin
+    if (running === 1'b1) begin
+      running_cycles++;
+      if (!started) begin
+        $display("ERROR %m: running with no start since the reset");
+        $error("running with no start since the reset");
+      end
+    end
+    if (rst === 1'b1) begin
+      started = 1'b0;
+    end else if (start === 1'b1) begin
+      started = 1'b1;
+      starts++;
+    end
+  end
+
+endmodule
+
+bind fde_lane_pair_delay fde_pair_delay_check u_pair_check (
+  .clk(clk),
+  .phase(phase),
+  .wen(wen),
+  .ren(ren)
+);
+
+bind fde_lane_count fde_count_start_check u_start_check (
+  .clk(clk),
+  .rst(rst),
+  .start(start),
+  .running(running)
+);

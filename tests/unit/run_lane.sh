@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Runs the transform lane bench in Verilator for each seed given (default 1 2 3), built with
-# LANES lanes (default 1).
+# LANES lanes (default 1) under LANE_BUILD (default build/lane).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 lanes=${LANES:-1}
-dir=$root/build/lane/unit$lanes
+dir=${LANE_BUILD:-$root/build/lane}/unit$lanes
 mkdir -p "$dir"
 
 verilator +define+FDE_LANES="$lanes" --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
