@@ -109,8 +109,30 @@ own-checks-eco: layout eco
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --start $(FDE_BUILD)/2_floorplan.def \
 	  $(ECO_DIR)/fde.def
 
-signoff: all eco own-checks-closed own-checks-eco $(POWER_INCLUDE)
-	$(SIGNOFF_CLOSED); closed=$$?; $(SIGNOFF_ECO); eco=$$?; test $$closed -eq 0 && test $$eco -eq 0
+# Both products: the one-lane chain (closed layout, ECO) and the derivative's chain (lane, top) are independent and
+# are built side by side, at most two steps at a time of THREADS threads each. The whole sign-off runs take turns
+# through a lock, one at a time, since two together could pass the 48 GB of the machine.
+SIGNOFF_LOCK = flock $(BUILD)/signoff.lock
+LEVEL_SIGNOFF_JOBS ?= 6
+
+.PHONY: signoff signoff-one-lane signoff-derivative own-checks-derivative
+signoff:
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory -j 2 signoff-one-lane signoff-derivative
+
+signoff-one-lane: all eco own-checks-closed own-checks-eco $(POWER_INCLUDE)
+	@mkdir -p $(BUILD)
+	$(SIGNOFF_LOCK) $(SIGNOFF_CLOSED); closed=$$?; $(SIGNOFF_LOCK) $(SIGNOFF_ECO); eco=$$?; \
+	test $$closed -eq 0 && test $$eco -eq 0
+
+# the lane's run first, since the top counts each lane copy at its power; the drop over both levels reads both
+signoff-derivative: derivative own-checks-derivative $(TOP2_POWER_INCLUDE)
+	@mkdir -p $(BUILD)
+	$(SIGNOFF_LOCK) signoff run signoff/fde_lane.toml -j $(LEVEL_SIGNOFF_JOBS) --record; lane=$$?; \
+	$(SIGNOFF_LOCK) signoff run signoff/fde2.toml -j $(LEVEL_SIGNOFF_JOBS) --record; top=$$?; \
+	mkdir -p $(LEVEL_CHECKS_DIR); \
+	$(LEVEL_DROP) --level fde_lane $(LEVEL_LANE_SIGNOFF) --level fde2 $(LEVEL_TOP2_SIGNOFF) | tee $(LEVEL_CHECKS_DIR)/drop.txt; \
+	drop=$$?; test $$lane -eq 0 && test $$top -eq 0 && test $$drop -eq 0
 
 # the last layout the flow wrote, held to the checks that CI makes: slack, constrained endpoints, placement,
 # supplies, macros and, once routed, wiring and router violations; misses must stand in signoff/pending
@@ -132,7 +154,7 @@ kit-timing: kit layout
 
 # the ECO and the hand-offs follow the layouts they are made from, also when make runs targets side by side
 ci: bench synth layout equiv early gate checks kit-timing eco eco-replace-test handoff-closed handoff-eco \
-	handoff-check-bad ci-derivative handoff-derivative
+	handoff-check-bad ci-derivative handoff-derivative lane-counts
 
 $(HANDOFF_DIR)/closed/inputs.sha: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/fde.gds
 $(HANDOFF_DIR)/eco/inputs.sha: $(ECO_DIR)/6_final.odb $(ECO_DIR)/fde.gds
@@ -166,6 +188,21 @@ DERIVATIVE_CHECKS := lane-early top2-early equiv-lane equiv-top2 equiv-lane-bad 
 	top2-floorplan top2-routed top2-floorplan-bad scan-shift-levels scan-shift-levels-broken xcheck-levels \
 	xcheck-levels-bad xcheck-lanes xcheck-bad-lanes
 
+# the bench at one, two and three lanes with the bound checkers, and the lane's unit bench at two lanes with its own
+.PHONY: lane-counts
+lane-counts:
+	LANES_BUILD=$(BUILD)/lanes tests/lanes/run_lanes.sh
+	LANES=2 LANE_BUILD=$(BUILD)/lane tests/unit/run_lane.sh
+
+# the own checks over both levels that sign-off leaves to the project, with their bad inputs
+OWN_CHECKS_DERIVATIVE := equiv-lane equiv-top2 equiv-lane-bad equiv-top2-bad flat-timing flat-timing-bad \
+	level-cell-report level-cell-report-bad lane-floorplan lane-floorplan-bad level-drop-bad top2-floorplan \
+	top2-routed top2-floorplan-bad scan-shift-levels scan-shift-levels-broken xcheck-levels xcheck-levels-bad \
+	xcheck-lanes xcheck-bad-lanes lane-counts
+
 .PHONY: ci-derivative
 ci-derivative: derivative
 	$(MAKE) --no-print-directory -k -j 2 $(DERIVATIVE_CHECKS)
+
+own-checks-derivative: derivative
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_DERIVATIVE)
