@@ -151,7 +151,8 @@ $(TOP2_POWER_INCLUDE): FORCE
 	fi
 
 # the README pictures of the top, committed with the run records: the floorplan by column and unit, and the
-# routed layout. The routed DEF is read as it stands, so that drawing never starts a layout run.
+# routed layout, both with the lanes, SRAM columns and pin groups named. Names are drawn only in the GUI, so
+# both run it offscreen. The routed DEF is read as it stands, so that drawing never starts a layout run.
 PICTURE_TOP2_DIR ?= $(TOP2_BUILD)
 readme_floorplan_fde2 := runs/fde2_floorplan.png
 readme_routed_fde2 := runs/fde2_routed.png
@@ -169,6 +170,6 @@ readme-picture-fde2: flow/picture_floorplan.tcl flow/picture.tcl
 	@test $$(stat -c %s $(readme_floorplan_fde2)) -le $(readme_picture_limit) \
 	  || { echo "$(readme_floorplan_fde2) is larger than $(readme_picture_limit) bytes"; exit 1; }
 	$(picture_top2_env) FDE_BUILD=$(PICTURE_TOP2_DIR) FDE_STAGE=fde FDE_PICTURE=$(readme_routed_fde2) \
-	  $(OPENROAD) -no_splash -exit -threads $(FDE_THREADS) flow/picture.tcl \
+	  $(OPENROAD) -no_splash -gui -exit -threads $(FDE_THREADS) flow/picture.tcl \
 	  < /dev/null > $(PICTURE_TOP2_DIR)/logs/readme_routed.log 2>&1 \
 	  || (tail -n 20 $(PICTURE_TOP2_DIR)/logs/readme_routed.log; exit 1)

@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
     set text [list inbuf $branch]
   } elseif {[regexp {^g_lane\[(\d+)\]\.u_lane$} $path -> lane]} {
     set unit lane
-    set text [list lane $lane]
+    set text [list "lane $lane"]
   } elseif {[regexp {^g_lane\[\d+\]\.u_lane\.u_(rf\d+)\.} $path -> file]} {
     set unit lane
     set text [list lane $file]
@@ -150,7 +150,7 @@ set area [list [expr {[$die xMin] / $dbu - $margin}] [expr {[$die yMin] / $dbu -
            [expr {[$die xMax] / $dbu + $margin}] [expr {[$die yMax] / $dbu + $margin}]]
 
 # columns of the derivative's top, west to east, numbered and named in a band above the die, with a
-# mark at each edge between them
+# mark at each edge between them, and its pin groups
 if {[info exists block_masters]} {
   set columns {
     {{1 keep-out and} {capture}}
@@ -168,9 +168,11 @@ if {[info exists block_masters]} {
   }
   lappend edges [$core xMax]
 
+  # bands above and below, each with a line for the pin names of its edge
   set line [expr {12.0 * ([lindex $area 2] - [lindex $area 0]) / $width}]
-  set band_top [expr {[$die yMax] / $dbu + $margin + 5.5 * $line}]
+  set band_top [expr {[$die yMax] / $dbu + $margin + 7.5 * $line}]
   lset area 3 [expr {$band_top + $line / 2}]
+  lset area 1 [expr {[lindex $area 1] - 2 * $line}]
   foreach lines $columns west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
     set y $band_top
     foreach text $lines {
@@ -182,6 +184,41 @@ if {[info exists block_masters]} {
   foreach edge [lrange $edges 1 end-1] {
     add_label -position [list [expr {$edge / $dbu}] [expr {$band_top - 4.75 * $line}]] -anchor center \
       -color "#b0b0b0" -size 10 "|"
+  }
+
+  # Pin groups are named beside the middle of their pins, outside the die on the north and south edges and
+  # inside it on the west and east edges. Bands beside the die would shrink it at this width until the
+  # macro names ran together.
+  foreach {text patterns} {
+    branches {br_*}
+    symbols {sym_*}
+    {AXI4-Lite, clocks and resets} {s_axi_* axi_clk axi_rst_n clk rst_n}
+    scan {scan_*}
+  } {
+    lassign [list [$die xMax] [$die yMax] [$die xMin] [$die yMin]] x0 y0 x1 y1
+    foreach term [$block getBTerms] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$term getName]]} {
+          set box [$term getBBox]
+          lassign [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                     [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]] x0 y0 x1 y1
+        }
+      }
+    }
+    if {$x0 > $x1} {
+      error "no pins for $text"
+    }
+    set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+    set gaps [list [list [expr {$x0 - [$die xMin]}] west] [list [expr {[$die xMax] - $x1}] east] \
+                 [list [expr {$y0 - [$die yMin]}] south] [list [expr {[$die yMax] - $y1}] north]]
+    switch [lindex [lsort -real -index 0 $gaps] 0 1] {
+      west {set place [list [expr {[$die xMin] / $dbu + $margin}] $y "left center"]}
+      east {set place [list [expr {[$die xMax] / $dbu - $margin}] $y "right center"]}
+      south {set place [list $x [expr {[$die yMin] / $dbu - $margin - 0.75 * $line}] "top center"]}
+      north {set place [list $x [expr {[$die yMax] / $dbu + $margin + 0.75 * $line}] "bottom center"]}
+    }
+    add_label -position [lrange $place 0 1] -anchor [lindex $place 2] -color white -size 8 $text
   }
 }
 
