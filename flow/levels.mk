@@ -140,12 +140,16 @@ $(TOP2_BUILD)/fde.gds: flow/stream.py $(TOP2_BUILD)/fde.def $(LANE_BUILD)/fde_la
 	  -rd allow_empty='fake(ram|regfile)_.*' > $(TOP2_BUILD)/logs/fde_gds.log 2>&1 \
 	  || (tail -n 20 $(TOP2_BUILD)/logs/fde_gds.log; exit 1)
 
-# the top's bump feed points, which sign-off reads as [power] sources
+# The top's bump feed points, which sign-off reads as [power] sources. Each lane draws its whole current
+# (56 mW) through its M5 straps, which sign-off feeds at the lane's middle row, so the bump lattice is moved
+# 49 um east and 20 um north of the block's, where the worst of both lanes' distances to a bump of either
+# rail is smallest. The block's own lattice left VSS at 2.21% over lane 0 (record 15).
+TOP2_BUMP_OFFSET := 49 20
 TOP2_POWER_INCLUDE := $(BUILD)/signoff/fde2.power.toml
 $(TOP2_POWER_INCLUDE): FORCE
 	@mkdir -p $(@D)
 	@if [ -f $(TOP2_BUILD)/2_floorplan.def ]; then \
-	  $(PYTHON) flow/bumps.py --def $(TOP2_BUILD)/2_floorplan.def --toml $@; \
+	  $(PYTHON) flow/bumps.py --def $(TOP2_BUILD)/2_floorplan.def --offset $(TOP2_BUMP_OFFSET) --toml $@; \
 	else \
 	  echo "# no layout yet" > $@; \
 	fi
