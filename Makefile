@@ -120,14 +120,15 @@ signoff:
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory -j 2 signoff-one-lane signoff-derivative
 
-signoff-one-lane: all eco own-checks-closed own-checks-eco $(POWER_INCLUDE)
-	@mkdir -p $(BUILD)
+# the bump points follow the floorplan, so they are written once the layouts are built, two steps at a time or not
+signoff-one-lane: all eco own-checks-closed own-checks-eco
+	@$(MAKE) --no-print-directory $(POWER_INCLUDE)
 	$(SIGNOFF_LOCK) $(SIGNOFF_CLOSED); closed=$$?; $(SIGNOFF_LOCK) $(SIGNOFF_ECO); eco=$$?; \
 	test $$closed -eq 0 && test $$eco -eq 0
 
 # the lane's run first, since the top counts each lane copy at its power; the drop over both levels reads both
-signoff-derivative: derivative own-checks-derivative $(TOP2_POWER_INCLUDE)
-	@mkdir -p $(BUILD)
+signoff-derivative: derivative own-checks-derivative
+	@$(MAKE) --no-print-directory $(TOP2_POWER_INCLUDE)
 	$(SIGNOFF_LOCK) signoff run signoff/fde_lane.toml -j $(LEVEL_SIGNOFF_JOBS) --record; lane=$$?; \
 	$(SIGNOFF_LOCK) signoff run signoff/fde2.toml -j $(LEVEL_SIGNOFF_JOBS) --record; top=$$?; \
 	mkdir -p $(LEVEL_CHECKS_DIR); \
