@@ -528,3 +528,84 @@ that ``axi_reset`` measures at three lanes. There the pilot's branch 1 still wri
 spectra bank when the weight pass starts, lane writes take the macro pair that the pass
 reads, and the pass falls 27 cycles behind. The specification now gives that loss at three
 lanes, with no bound, and the runs measure at most 1667 against 1706.
+
+First pass of the derivative
+----------------------------
+
+The derivative's first pass (record 14: layout B5, the whole runs L4 of the lane and T3 of
+the top, and the own checks over both levels) left five findings. Each was answered on the
+closing layouts, B6 of commit 42d52a3 (record 15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The top's power limits gave power to the lane's three register files, which sign-off
+       then looked for among the top's own macros. None stands there, since they are inside
+       the hardened lane, so the power and ir checks of the top stopped in T2 and T3 and the
+       top's drop was never measured.
+     - high
+     - The locked limits of ``fde2`` name only the top's own SRAMs (``fakeram_256x64`` and
+       ``fakeram_256x128``, 2 mW each), and sign-off counts each lane copy at the power of
+       the lane's own whole run. Counted so, the lanes were the top's worst points, and the
+       top's bump lattice is moved 49 um east and 20 um north of the block's, which brings a
+       bump of each rail within about 19 um of both lanes' middles.
+     - The top's power and ir checks on B6: with each lane copy at L5's 56.2 mW, 262.4 mW
+       in all. The block's bump lattice left VSS at 2.21% over lane 0 (P2). With the top's
+       lattice moved over the lanes, T5 measured 1.66% on VDD and 1.86% on VSS, and
+       ``make level-drop`` adds the levels to 2.59% and 2.83%.
+   * - F2
+     - The lanes' ``scan_in`` pins were open in the RTL and joined to the top's chains by the
+       layout, so the top's functional equivalence compared a stitched pin with an open one
+       and failed on 8 of 2,474 box inputs (T3).
+     - medium
+     - At two lanes and more the top's RTL joins each lane's four segment inputs to the
+       ``scan_in`` ports of chains 4 to 7 (lane 0) and 8 to 11 (lane 1), and the stitch
+       continues each chain from the lane's ``scan_out`` pin. The hold on the lane pins in
+       ``[[inserted]]`` is gone. The lane's RTL and layout are unchanged.
+     - equiv of the top in P1 and T5; the project's eqcheck of the routed top (2,474 box
+       pins compared); the scan shift through the sixteen chains; the floorplan check, which
+       now wants each lane segment entered straight from its chain's ``scan_in`` port. The
+       one-lane build stays byte for byte release 1.1's (D5).
+   * - F3
+     - Six mutants of the lane (10, 12, 91, 93, 97 and 102) survived every bench, the lane's
+       unit bench included, and six of the top.
+     - medium
+     - The top's mutant 91 is killed by the new run ``ready_stop_shifted``. The other eleven
+       change a condition that no input reaches (a register-file read in a write cycle, two
+       write cycles of a pair delay in a row, a count that runs without a start, a forward
+       offered within the bank hold, two inverses pushed behind a queued one, both spectra
+       readers on one bank). Each has a bound checker that fails on its condition, seen to
+       fail on a planted copy of the RTL, and a row in ``signoff/pending``.
+     - The lane-count runs (54 passed, 0 failed, 6 skipped) and the lane's unit bench at two
+       lanes; the mutant checks of L6 and T5 (Parsnip-FDE verification, Mutants).
+   * - F4
+     - No run held ``sym_ready`` low at the rated rate for the two-lane allowance of 1653
+       cycles. ``ready_hold`` is sized for one lane, and ``ready_stop`` holds it for 1141
+       cycles only after the input stops.
+     - medium
+     - ``ready_hold_two`` holds ``sym_ready`` low for 1653 cycles and loses nothing, and
+       ``ready_hold_two_over`` holds it for 1654 and loses exactly block 7, which
+       ``NP_DISCARDS`` counts.
+     - Both runs in the extra bench of ``fde2`` (T5) and in the lane-count runs at two lanes.
+       With the lossless expected output, ``ready_hold_two_over`` fails at the missing block
+       and at the count.
+   * - F5
+     - Flat setup was +1.3 ps on a path inside lane 0, against +6.3 ps in the lane's own run.
+     - low
+     - None to the design. The path (``u_twiddle4.coefficient[43]`` to a product register of
+       ``u_twiddle4``) has +20.4 ps in the lane's own sign-off run. The 19.1 ps lie in its
+       data path: flat timing reads the layout flow's extraction of the lane, which gives
+       the path's nets 16 to 30% more wire capacitance than sign-off's own extraction, and
+       three of its stages are each about 4.7 ps slower for it. The clock arrivals after the
+       common point agree within 0.4 ps, and the derate on the top's tree, the lane pin's
+       slew included, falls in the common part, which reconvergence pessimism removes
+       (46.0 ps flat, 28.8 ps in the lane's run).
+     - Flat timing on B6: setup +1.3 ps (the same path in lane 1), hold +7.2 ps at FF, skew
+       between the levels -22.4 to +12.6 ps.

@@ -10,7 +10,8 @@ ECO database on the updated kit. Ports and registers are specified in Parsnip-FD
 interface, and function, resets and clocking in Parsnip-FDE specification.
 
 These notes describe release 1.1, whose weight engine and combiner are half as wide at one
-lane and whose outline is 308.070 x 206.820. Figures are from two runs. Run R20 is the layout
+lane and whose outline is 308.070 x 206.820, and in their last section release 2.0, the
+two-lane derivative. Figures are from two runs. Run R20 is the layout
 flow, and its views make up the closed hand-off. Run E20 is the ECO of run R20, and its
 views make up the ECO hand-off. Both were built and written on six threads in one clean
 build of commit 4af98b4, and the release build of commit 03aca2f rebuilt both databases bit
@@ -500,3 +501,195 @@ the figures here are measured on the views and databases, not taken from sign-of
 macros are timed from their single typical view. The GDS was checked for its top cell and
 outline only, not for design rules or against the LEF and netlist. The chip's own timing of
 two copies with its clock drivers, and its connection of the bump rows, were not modelled.
+
+Release 2.0: the two-lane derivative
+------------------------------------
+
+The two-lane derivative is ``fde`` at ``FDE_LANES`` = 2, built in two levels on the updated
+kit. The transform lane is hardened once as ``fde_lane`` and placed twice in the top level
+``fde2``. The chip takes the top's hand-off as one hard block, and the lane's hand-off comes
+beside it for flat timing. The figures in this section are from layout B6 (commit 42d52a3,
+six threads), which a second build in another folder reproduced byte for byte, and from the
+sessions that write its views. The drop and power come from the whole sign-off runs L5 and
+T5 (record 15).
+
+Views
+~~~~~
+
+Where the routed databases of both levels exist, ``make handoff`` also writes the lane's
+views into ``build/handoff/lane`` and the top's into ``build/handoff/fde2``, and
+``make handoff-derivative`` writes both alone. ``HANDOFF_LANE_LAYOUT``, ``HANDOFF_TOP2_LAYOUT``
+and ``HANDOFF_LEVEL_KIT`` point the targets at other databases and another updated kit. Each
+corner and each mode is written in a session of its own, as for the one-lane block.
+
+==========================================  ============================================
+file                                        contents
+==========================================  ============================================
+``lane/fde_lane.gds``, ``.v``, ``.lef``     lane layout, netlist and abstract
+``lane/fde_lane_slow.lib``, ``_fast.lib``   lane timing models
+``lane/fde_lane_slow.spef``, ``_fast``      lane wires
+``lane/fde_lane_func.sdc``, ``_shift``      lane constraints as timed after its tree
+``fde2/fde.gds``                            top layout, both lanes in cell ``fde_lane``
+``fde2/fde.v``, ``fde.lef``                 top netlist and abstract
+``fde2/fde_slow.lib``, ``fde_fast.lib``     top timing models, lanes included
+``fde2/fde_slow.spef``, ``fde_fast.spef``   top wires, without the lanes' own wires
+``fde2/fde_lane.v``, ``fde_lane_*.spef``    the lane's netlist and wires, for flat timing
+``fde2/fde_func.sdc``, ``fde_shift.sdc``    top constraints as timed after the tree
+==========================================  ============================================
+
+The top's models take each lane as a cell of the lane models that the top's layout was
+closed with, and the lane models in ``lane/`` agree with those to 0.01 ps. The top's GDS is
+the one the layout flow streams. It places cell ``fde_lane`` twice, with the same 282 child
+cells and shapes as the lane's own GDS. ``scripts/check_handoff.py`` checks the lane as it
+checks the one-lane block (15 items). With ``--block fde_lane:2`` it also checks that the top
+holds two lane instances with every lane port connected at its width, that the GDS places
+the lane twice and holds its layout, and that each SPEF names its design (26 items in all).
+On B6 both pass, and the derivative's hand-off takes 72 s with at most 2.0 GB in one session.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+=======================  =================================================================
+figure                   value
+=======================  =================================================================
+die of ``fde2``          365.202 x 244.890, LEF class ``BLOCK``, delivered in orientation N
+core                     360.882 x 240.570, 2.16 inside each die edge
+keep-out                 (2.16, 2.16) to (50.274, 50.274), no cells, no wiring on M1 to M3
+macros                   24 SRAMs (N or FN) and two lanes (N)
+die of ``fde_lane``      79.326 x 108.000, core filling the die, 4 register files
+top wiring               signals on M2 to M7, clocks on M4 to M7
+lane wiring and grid     M1 to M5 (signals M2 to M5, clocks M4 and M5)
+=======================  =================================================================
+
+The top's ports are those of the one-lane block, on the same sides: AXI4-Lite, clocks and
+resets on the north edge on M5, symbols on the east edge on M4, branches on the west edge on
+M4 above the keep-out, and ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south
+edge on M5, chain 0 in the west. The lane's pins are all on M4: its inputs, ``clk``, ``rst``,
+``scan_en`` and ``scan_in[3:0]`` on its west edge, its outputs and ``scan_out[3:0]`` on its
+east edge.
+
+Lanes
+~~~~~
+
+=====================  =====================  ===========  ==========================
+instance               origin                 orientation  extent
+=====================  =====================  ===========  ==========================
+``g_lane[0].u_lane``   (92.772, 126.720)      N            to (172.098, 234.720)
+``g_lane[1].u_lane``   (92.772, 10.128)       N            to (172.098, 118.128)
+=====================  =====================  ===========  ==========================
+
+The lanes stand in the third column, lane 0 north, 8.592 apart. The top routes over them on
+M6 and M7 only, and on M1 to M5 only within 0.5 of each lane's west and east edges, where the
+lane's pins are. The top's M6 and M7 straps over the lanes drop onto the lane's M5 straps,
+which are the lane's supply pins.
+
+Supply and bumps
+~~~~~~~~~~~~~~~~
+
+The top keeps the block's bump pitch of 50 and pad of 16 x 16 for each rail, and its lattice
+is moved 49 east and 20 north of the block's: VDD bumps at x = 24 + 50k and y = 45 + 50k
+(28 bumps), VSS bumps at x = 49 + 50k and y = 20 + 50k (35 bumps), each column on the M9
+strap of its rail nearest the nominal column. The lanes draw 43% of the top's power, and
+this lattice puts a bump of each rail within about 19 of both lanes' middles.
+
+=========================  ===========  ====================  ========================
+figure                     limit        VDD                   VSS
+=========================  ===========  ====================  ========================
+lane's drop (L5)           1.0%         0.93%                 0.97%
+top's drop (T5)            2.0%         1.66%, at lane 1      1.86%, at lane 0
+sum, ``make level-drop``   3%           2.59%                 2.83%
+=========================  ===========  ====================  ========================
+
+Power at TT on the workload is 262.4 mW for the top with both lanes (T5), of which each lane
+counts with the 56.2 mW of its own run (L5) and the 24 SRAMs with 2 mW each on top of their
+Liberty.
+
+Clocks
+~~~~~~
+
+``clk`` and ``axi_clk`` are as for the one-lane block. Each lane builds its own tree from its
+``clk`` pin, and the top's tree reaches that pin early by the lane's insertion delay.
+Latencies are taken with an ideal edge at the port, one corner a session, as means over the
+registers.
+
+=================================================  ===============  ===============
+figure (B6)                                        SS               FF
+=================================================  ===============  ===============
+top ``clk`` registers, mean (min to max, skew)     338.4 (326.4 to  210.8 (202.4 to
+                                                   361.5, 35.1)     230.4, 28.0)
+top ``axi_clk`` registers, mean (skew)             358.5 (49.7)     213.1 (7.8)
+top tree to ``g_lane[0].u_lane/clk``               147.8            99.2
+top tree to ``g_lane[1].u_lane/clk``               138.7            97.6
+lane tree from its pin, registers (skew)           188.2 (27.2)     112.5 (17.7)
+lane tree from its pin, register files             149.5            87.9
+=================================================  ===============  ===============
+
+Timed flat, the lane registers are reached at a mean of 352.9 (lane 0) and 343.8 (lane 1)
+and the top's registers at 352.6 at SS, and at 219.7, 218.2 and 217.5 at FF. Between lane
+registers and the top registers that exchange data with them, lane minus top lies between
+-22.4 and +12.6 at SS and between -10.1 and +12.0 at FF, against a limit of 40. The top's
+crossing slacks are 194.4 (``clk`` to ``axi_clk`` setup, SS), 30.6 (its hold, FF), 49.2
+(``axi_clk`` to ``clk`` setup, SS) and 23.5 (its hold, FF), so a rising edge of ``axi_clk``
+may reach its port at most 30.6 after the matching edge of ``clk`` and at most 23.5 before.
+
+Scan
+~~~~
+
+The chip sees 16 chains with 28,937 scan flops, 17,119 in the top and 5,909 in each lane.
+Each lane carries four segments of 1,477 flops (segment 3: 1,478), each ending on a lockup
+latch of the lane. Chains 4 to 7 begin at lane 0's ``scan_in[0]`` to ``scan_in[3]`` and
+chains 8 to 11 at lane 1's, which the top's ``scan_in[4]`` to ``scan_in[11]`` ports drive
+directly. Each continues from the lane's ``scan_out`` pin through the top's flops to the
+chain's ``scan_out`` port. The counts come from ``tests/scan/chains.py`` on both routed
+netlists, and the lockup latches include the lane's own.
+
+===========  =======================  ======  =======  ======  ======================
+chain        begins at                flops   in lane  lockup  scan_in to scan_out
+===========  =======================  ======  =======  ======  ======================
+0, 1         top flops                1,808   0        0       not inverting
+2            top flops                1,809   0        2       inverting
+3            top flops                1,808   0        2       not inverting
+4            lane 0 ``scan_in[0]``    1,809   1,477    3       inverting
+5            lane 0 ``scan_in[1]``    1,808   1,477    3       not inverting
+6            lane 0 ``scan_in[2]``    1,809   1,477    1       inverting
+7            lane 0 ``scan_in[3]``    1,809   1,478    1       inverting
+8            lane 1 ``scan_in[0]``    1,808   1,477    1       not inverting
+9            lane 1 ``scan_in[1]``    1,809   1,477    1       inverting
+10           lane 1 ``scan_in[2]``    1,808   1,477    1       not inverting
+11           lane 1 ``scan_in[3]``    1,810   1,478    1       not inverting
+12, 14       top flops                1,808   0        0       not inverting
+13, 15       top flops                1,809   0        0       inverting
+===========  =======================  ======  =======  ======  ======================
+
+Shift runs at 100 MHz on both clocks, as for the one-lane block.
+
+Timing the derivative flat
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's timing model cannot show paths and skew across the lane boundary, so the
+derivative is also timed flat. ``make flat-timing`` runs ``scripts/flat_timing.tcl`` once
+for each mode (``func``, ``shift``) and corner (SS, FF). Each session reads the updated kit's
+libraries of its corner, links the top netlist with both lane instances bound to the lane
+netlist, reads each lane copy's SPEF onto its own instance and the top's SPEF, and reads the
+mode's constraints on the built trees. It fails on any driver without extracted wires, on
+negative setup or hold, and on more than 40 ps of skew between lane registers and the top
+registers that exchange data with them. To time from the hand-off, set
+``LEVEL_TOP2_NETLIST``, ``LEVEL_TOP2_SPEF``, ``LEVEL_LANE_NETLIST``, ``LEVEL_LANE0_SPEF`` and
+``LEVEL_LANE1_SPEF`` to the files in ``fde2``, one corner a run (for example
+``make flat-timing-func-slow flat-timing-shift-slow`` with the ``_slow`` files).
+``make flat-timing-bad`` fails on a copy of lane 1's SPEF with heavy wires planted and on a
+missing lane SPEF. On B6 all four sessions pass in 27 s.
+
+=========  =============  ============  ===================  =================  ===============
+session    setup, all     hold, all     worst setup across   worst hold across  skew lane minus
+                                        a lane boundary      a lane boundary    top
+=========  =============  ============  ===================  =================  ===============
+func SS    +1.3 (lane 1)  +25.9         +69.0                +28.0              -22.4 to +12.6
+func FF    +182.6         +7.2          +182.6               +12.5              -10.1 to +12.0
+shift SS   +541.5         +25.9         +4,730.9             +28.0              -22.4 to +12.6
+shift FF   +632.7         +8.7          +4,825.7             +12.5              -10.1 to +12.0
+=========  =============  ============  ===================  =================  ===============
+
+Flat setup is 5 ps below the lane's own sign-off run, on a path inside the lane, because the
+flat sessions read the layout flow's extraction of the lane, which gives its nets up to 30%
+more wire capacitance than sign-off's own extraction (record 15).

@@ -798,7 +798,11 @@ Power
 The static drop limit of 3% on each rail is shared between the levels. The lane may drop
 1.0% from its M5 straps to its cells, and the top 2.0% from the bumps to the lanes' straps,
 the SRAMs and the top's cells. Each SRAM counts 2 mW and each register file 1 mW, as in the
-one-lane block, and each lane copy counts with its own workload power.
+one-lane block, and each lane copy counts with its own workload power. The lanes draw 43% of
+the top's power through their M5 straps, which sign-off feeds at each lane's middle row, so
+the top's bump lattice keeps the block's pitch and pad and is moved 49 um east and 20 um north
+of the block's, where a bump of each rail lies within about 19 um of both lanes' middles
+(Layout flow of fde, Bump map).
 
 Scan
 ~~~~

@@ -187,101 +187,114 @@ mutant check fails unless every run passes with no mutant on. Its bench check an
 hold only the design's own twelve runs, so the five runs are also in the lane-count runs at
 one lane.
 
-======================  =======================================================  ==========
-run                     drives and checks                                        findings
-======================  =======================================================  ==========
-``workload``            the ``main`` stream at the rated rate with three         R1, R2, R5
-                        pilots and ``sym_ready`` high. Every symbol, every
-                        counter and the three figures
-``startup``             register defaults after power-up, unmapped addresses,    R4, R11
-                        byte strobes, the whole pilot reference written and
-                        read back, a register read presented with a pilot
-                        reference write after a read and after a write, a
-                        commit that waits for the first ``br_sof``. No
-                        output before block 2 of the first frame. All 2048
-                        estimates read back after the first pilot
-``core_reset``          a core reset of 150 samples in mid-frame, with           R4
-                        accesses during it (``STATUS``, SLVERR on the pilot
-                        reference and estimates, a refused write) and a
-                        sample, a read and a write in its first cycle after.
-                        The changed channel is learned from the next pilot
-                        and ``RESET_DROPS`` is 150 or 151
-``axi_reset``           an AXI reset in mid-traffic with non-default             R7
-                        settings, a read and a write in its first cycle
-                        after, registers at their defaults, then a pending
-                        commit dropped by a second AXI reset. Every symbol
-                        under the settings taken before
-``slow``                0.25 samples a cycle for a frame, then random gaps       R2
-                        of 2 to 7 cycles, input stopping in mid-block. The
-                        last blocks come out by the flush
-``sof``                 an early ``br_sof`` 6 blocks and 100 samples into a      R3
-                        frame, 1200-cycle blocks (every other one dropped),
-                        a frame lost to a missing ``br_sof`` and a late
-                        one. ``DROP_EARLY`` is 4, ``SOF_ERRORS`` is 2 and
-                        ``STATUS`` shows the lost frame
-``stall``               ``sym_ready`` low for 1, 2 and 10 block periods,         R6
-                        then a random 50% pattern at the rated rate. No loss
-                        at 1 period, and every block that comes out is whole
-                        and right
-``settings``            commits about one cycle before and after a block         R7
-                        boundary, an order change while ``sym_ready`` holds a
-                        block in the predictor, enable off for four blocks
-                        and back on. The next pilot takes Hn outright
-``window``              two core resets released 128 and 127 samples before      R4
-                        a ``br_sof``. The first pilot is accepted and its
-                        frame comes out, the second is dropped, its frame
-                        stays silent with empty weight banks, and
-                        ``DROP_WINDOW`` is 1
-``timeout_data``        the ``main`` stream at the rated rate, with block 5 of       A1, R11-6
-                        the first frame held back so that it completes one
-                        cycle after the scheduler's time-out. Every symbol
-                        and counter
-``timeout_pilot``       the ``change`` stream, with the pilot of the second          A2, R11-1
-                        frame completing one cycle after the time-out. Its
-                        weights, learned on the changed channel, combine
-                        blocks 2 to 5 of that frame. Every symbol and
-                        counter
-``timeout_pilot_late``  the ``change`` stream, with block 15 of the first        R11-1
-                        frame completing one cycle after the time-out and the
-                        next frame's pilot one rated block period after it.
-                        Every symbol and counter, and the pilot's weights
-                        within two block periods
-``pass_access``         the ``frames`` stream, with pilot reference writes and       A5
-                        estimate reads while the weight passes run (at one
-                        lane). Every read, the written bins read back, and
-                        the second pilot's weights made from them
-``ready_hold``          the ``main`` stream at the rated rate, with              R11-5
-                        ``sym_ready`` held low from the first offered symbol
-                        of a block for 4212 cycles, for 4214 cycles a frame
-                        later, and for 2676 cycles after the input stops.
-                        ``NP_DISCARDS`` reads exactly 0 after the first
-                        stall and 1 after the second, whose one lost block
-                        is the only one allowed to be missing. Every other
-                        symbol and counter
-``timeout_steady``      the ``main`` stream with every block completing 2561     D1
-                        cycles after the one before (at two lanes), so that
-                        each block after the first is accepted one cycle
-                        after a time-out. The pilots of the second and third
-                        frames meet two owed inverses queued by the
-                        time-out. Every symbol and counter, and every
-                        pilot's weights within two block periods
-``timeout_tie``         the ``main`` stream with every block completing 2560     S4
-                        cycles after the one before (at two lanes), so that
-                        each block after the first is accepted in the cycle
-                        in which the time-out falls due. Every symbol and
-                        counter
-``ready_stop``          the ``main`` stream at the rated rate, stopped after     S3
-                        block 8 of the first frame and at the end, with
-                        ``sym_ready`` held low for 1141 and 1142 cycles (at
-                        two lanes) from the first offered symbol of the
-                        block two before the last. Every symbol and counter,
-                        the block two after each stalled one allowed to be
-                        discarded
-======================  =======================================================  ==========
+========================  =======================================================  ==========
+run                       drives and checks                                        findings
+========================  =======================================================  ==========
+``workload``              the ``main`` stream at the rated rate with three         R1, R2, R5
+                          pilots and ``sym_ready`` high. Every symbol, every
+                          counter and the three figures
+``startup``               register defaults after power-up, unmapped addresses,    R4, R11
+                          byte strobes, the whole pilot reference written and
+                          read back, a register read presented with a pilot
+                          reference write after a read and after a write, a
+                          commit that waits for the first ``br_sof``. No
+                          output before block 2 of the first frame. All 2048
+                          estimates read back after the first pilot
+``core_reset``            a core reset of 150 samples in mid-frame, with           R4
+                          accesses during it (``STATUS``, SLVERR on the pilot
+                          reference and estimates, a refused write) and a
+                          sample, a read and a write in its first cycle after.
+                          The changed channel is learned from the next pilot
+                          and ``RESET_DROPS`` is 150 or 151
+``axi_reset``             an AXI reset in mid-traffic with non-default             R7
+                          settings, a read and a write in its first cycle
+                          after, registers at their defaults, then a pending
+                          commit dropped by a second AXI reset. Every symbol
+                          under the settings taken before
+``slow``                  0.25 samples a cycle for a frame, then random gaps       R2
+                          of 2 to 7 cycles, input stopping in mid-block. The
+                          last blocks come out by the flush
+``sof``                   an early ``br_sof`` 6 blocks and 100 samples into a      R3
+                          frame, 1200-cycle blocks (every other one dropped),
+                          a frame lost to a missing ``br_sof`` and a late
+                          one. ``DROP_EARLY`` is 4, ``SOF_ERRORS`` is 2 and
+                          ``STATUS`` shows the lost frame
+``stall``                 ``sym_ready`` low for 1, 2 and 10 block periods,         R6
+                          then a random 50% pattern at the rated rate. No loss
+                          at 1 period, and every block that comes out is whole
+                          and right
+``settings``              commits about one cycle before and after a block         R7
+                          boundary, an order change while ``sym_ready`` holds a
+                          block in the predictor, enable off for four blocks
+                          and back on. The next pilot takes Hn outright
+``window``                two core resets released 128 and 127 samples before      R4
+                          a ``br_sof``. The first pilot is accepted and its
+                          frame comes out, the second is dropped, its frame
+                          stays silent with empty weight banks, and
+                          ``DROP_WINDOW`` is 1
+``timeout_data``          the ``main`` stream at the rated rate, with block 5 of       A1, R11-6
+                          the first frame held back so that it completes one
+                          cycle after the scheduler's time-out. Every symbol
+                          and counter
+``timeout_pilot``         the ``change`` stream, with the pilot of the second          A2, R11-1
+                          frame completing one cycle after the time-out. Its
+                          weights, learned on the changed channel, combine
+                          blocks 2 to 5 of that frame. Every symbol and
+                          counter
+``timeout_pilot_late``    the ``change`` stream, with block 15 of the first        R11-1
+                          frame completing one cycle after the time-out and the
+                          next frame's pilot one rated block period after it.
+                          Every symbol and counter, and the pilot's weights
+                          within two block periods
+``pass_access``           the ``frames`` stream, with pilot reference writes and       A5
+                          estimate reads while the weight passes run (at one
+                          lane). Every read, the written bins read back, and
+                          the second pilot's weights made from them
+``ready_hold``            the ``main`` stream at the rated rate, with              R11-5
+                          ``sym_ready`` held low from the first offered symbol
+                          of a block for 4212 cycles, for 4214 cycles a frame
+                          later, and for 2676 cycles after the input stops.
+                          ``NP_DISCARDS`` reads exactly 0 after the first
+                          stall and 1 after the second, whose one lost block
+                          is the only one allowed to be missing. Every other
+                          symbol and counter
+``timeout_steady``        the ``main`` stream with every block completing 2561     D1
+                          cycles after the one before (at two lanes), so that
+                          each block after the first is accepted one cycle
+                          after a time-out. The pilots of the second and third
+                          frames meet two owed inverses queued by the
+                          time-out. Every symbol and counter, and every
+                          pilot's weights within two block periods
+``timeout_tie``           the ``main`` stream with every block completing 2560     S4
+                          cycles after the one before (at two lanes), so that
+                          each block after the first is accepted in the cycle
+                          in which the time-out falls due. Every symbol and
+                          counter
+``ready_stop``            the ``main`` stream at the rated rate, stopped after     S3
+                          block 8 of the first frame and at the end, with
+                          ``sym_ready`` held low for 1141 and 1142 cycles (at
+                          two lanes) from the first offered symbol of the
+                          block two before the last. Every symbol and counter,
+                          the block two after each stalled one allowed to be
+                          discarded
+``ready_stop_shifted``    ``ready_stop`` with the input started one cycle later,   \-
+                          and ``NP_DISCARDS`` read as exactly 1 (at two lanes).
+                          Every symbol and counter
+``ready_hold_two``        the ``main`` stream at the rated rate with the settings  F4
+                          of ``ready_hold``, and ``sym_ready`` held low for 1653
+                          cycles (at two lanes) from the first offered symbol
+                          of block 5. Every symbol and counter, nothing
+                          discarded
+``ready_hold_two_over``   ``ready_hold_two`` with ``sym_ready`` held low for 1654  F4
+                          cycles. Every symbol and counter, block 7 the one
+                          block allowed to be missing, ``NP_DISCARDS`` exactly 1
+========================  =======================================================  ==========
 
-Finding R1 is also covered by the RTL assertions on the combined spectrum. The seventeen
-runs take about 16 s together at one lane in the lane-count build, which also carries the
-checkers of Other lane counts.
+Finding R1 is also covered by the RTL assertions on the combined spectrum. The twenty runs
+take about 20 s together at one lane in the lane-count build, which also carries the
+checkers of Other lane counts. ``ready_stop_shifted`` answers a surviving mutant of the top
+(Mutants) and is timed to the cycle, so a change of the scheduler's timing needs its stall
+placed again, as ``ready_stop``'s would.
 
 The scheduler times out in the cycle in which its count of cycles since the last acceptance
 reaches ``5120 / LANES`` while no block is accepted (``timed_out`` in ``fde_sched``). The
@@ -490,21 +503,24 @@ build threads (3). For each lane count the script prints the largest pilot-to-we
 the smallest combine and bank reader margins and the number of times the bank hold was
 reached, and it ends with the line ``N passed, M failed, K skipped`` and exits non-zero on a
 failure. A run that holds no expectations at a lane count is not run there, and the script
-prints it as skipped with the reason. Only ``ready_hold`` is skipped, at two and three lanes,
-because its stalls are sized and placed for the allowances at one lane. Scaled by ``2 / LANES`` they exceed the allowance at two and three
-lanes (1653 and 799 cycles) and fall elsewhere in the block, and other blocks are discarded.
+prints it as skipped with the reason. ``ready_hold`` is skipped at two and three lanes,
+because its stalls are sized and placed for the allowances at one lane. Scaled by
+``2 / LANES`` they exceed the allowance at two and three lanes (1653 and 799 cycles) and fall
+elsewhere in the block, and other blocks are discarded. ``ready_hold_two`` is skipped at three
+lanes, ``ready_hold_two_over`` at one lane and ``ready_stop_shifted`` at one and three lanes,
+for the reasons given with each run above.
 
-=====  ===================  ============  ========================  ============
-lanes  runs passed          block_cycles  pilot_weights_cycles      run time (s)
-=====  ===================  ============  ========================  ============
-1      17 of 17             2560          3172 (limit 5120)         16
-2      16 of 16, 1 skipped  1280          1895 (limit 2560)         12
-3      16 of 16, 1 skipped  853           1640 (limit 1706)         10
-=====  ===================  ============  ========================  ============
+=====  ===================  ============  ========================
+lanes  runs passed          block_cycles  pilot_weights_cycles
+=====  ===================  ============  ========================
+1      18 of 18, 2 skipped  2560          3172 (limit 5120)
+2      19 of 19, 1 skipped  1280          1895 (limit 2560)
+3      17 of 17, 3 skipped  853           1640 (limit 1706)
+=====  ===================  ============  ========================
 
 ``block_cycles`` and ``pilot_weights_cycles`` are the bench's figures of ``workload``. Finding
-R5 is covered by the three-lane row. The whole set takes about 100 s with the three builds on
-four threads each.
+R5 is covered by the three-lane row. The whole set took 83 s at commit c4a1378 with the three
+builds on three threads each, and ended ``54 passed, 0 failed, 6 skipped``.
 
 These builds also compile ``tests/lanes/fde_lanes_bind.sv``, which binds six checkers and
 three probes into the RTL. They are kept out of the sign-off benches and are not run on
@@ -995,6 +1011,53 @@ it catches 29 of 30 of the whole draw, all of them by the design's own bench (96
 18 of 20 of the control draw (90.0%). Mutants 4, 90 and 97 survive as before. With
 ``timeout_tie`` and ``ready_stop`` added to the extra bench (commit 364fc71), the five checks
 pass with the same figures, in 597 s for the mutants on four threads.
+
+The derivative's levels are judged in runs of their own, each with its own draw: the lane
+where it stands in the top's bench (``fde_lane``) and the top with both lanes (``fde2``). The
+first whole runs (L4 and T3, record 14) left six survivors at each level. The top's mutant
+91, bit 2 of the inverse queue's head flipped on every issue, lets an inverse that becomes
+ready in a shifted cycle issue one cycle late. ``ready_stop_shifted`` starts ``ready_stop``'s
+input one cycle later, so that the inverse of block 12 meets its stalled buffer one cycle
+early and is discarded, and reads ``NP_DISCARDS`` as exactly 1. The mutant issues it one
+cycle later, nothing is discarded and the read fails. With it in ``fde2``'s extra bench,
+``signoff run signoff/fde2.toml --only mutants -j 4`` catches 29 of 30 mutants of the whole
+draw (96.7%) and 16 of 20 of the control draw (80%, 75% by the design's own bench), with the
+same draw as T3.
+
+The other eleven survivors change a condition that no input reaches. Each has a bound
+checker that fails the run on that condition, and each checker was seen to fail on a copy
+of the RTL with the condition planted. They stand in ``signoff/pending`` with the figures
+below, from the lane-count runs at two lanes and from ``LANES=2 tests/unit/run_lane.sh``
+(seeds 1 to 3). ``make lane-counts`` runs both, and CI runs it.
+
+========  ====================  ============================  ======================================
+level     mutants               bound checker                 figures at two lanes
+========  ====================  ============================  ======================================
+top       1, 93, 108            ``BOUND hold``: no branch-0   forwards meet a bank being read only
+                                forward offered within the    in ``timeout_data`` and
+                                hold of either bank           ``timeout_pilot_late``, 471 and 3288
+                                                              cycles after the readers started
+                                                              (hold 61)
+top       92                    ``BOUND readers`` and the     the combine and the weight pass at
+                                conflict checker: no two      least 1568 cycles apart on one bank,
+                                readers or lane write on one  the closest lane write 516 cycles
+                                bank                          after a combine read
+top       96                    ``BOUND inverse pushes``: no  45 double pushes in 19 runs, none
+                                double push behind a queued   behind a queued inverse
+                                inverse
+lane      10                    pair-delay check: no          13,507 writes and 13,513 reads a
+                                register-file read in a       delay, none together
+                                write cycle
+lane      12, 91, 93, 102       pair-delay check: no two      none in 27,020 cycles a delay
+                                write cycles in a row
+lane      97                    start check: no count runs    stage 2 started 41 times and ran
+                                without a start since reset   20,522 cycles, never without a start
+========  ====================  ============================  ======================================
+
+The lane's figures come from one seed; seeds 1 to 3 give 13,107 to 13,531 writes a delay. The
+lane's six are equal in function to the RTL as far as these runs show, but the mutant check's
+proof did not decide them within its time, so they stay survivors and the lane's control
+draw stays at 15 of 20 by the design's own bench (75%, against a bar of 70%).
 
 Coverage
 --------
