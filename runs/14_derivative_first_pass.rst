@@ -231,7 +231,7 @@ Before T3, naming the lanes' pins under ``[[inserted]] ports`` stopped rtl and e
 since only the top's ports may stand there. Held at 0 under ``[[inserted]] hold``, as the
 configuration now has them, the eight pins pass rtl, and equiv still compares them with the
 synthesized netlist, where they are open and read 0; nothing else differs (``points.txt``).
-``signoff/pending`` now gives equiv, power and ir of ``fde2`` as tool rows. The project's
+``signoff/pending`` then gave equiv, power and ir of ``fde2`` as open rows. The project's
 eqcheck of the routed top against its RTL (``make equiv-top2``, which cuts the lanes'
 ``scan_in`` pins) passes on B5 and fails on its planted fault, and stands in for equiv.
 With the rows in place, ``signoff run signoff/fde2.toml --only equiv,power,ir`` on B5 at
@@ -360,5 +360,7 @@ Not run
 
 The drops of both levels are not added, since the top's drop is not measured (above), and
 ``make level-drop`` fails for want of the top's figure. No run was made with ``--release``.
-``make signoff`` of both products side by side is left to the closure, as are the tool rows
-of ``fde2`` (equiv, power, ir) and the lane's six surviving mutants.
+``make signoff`` of both products side by side is left to the closure, as are the open rows
+of ``fde2`` (equiv, power, ir) and the lane's six surviving mutants. The power and ir rows came
+from the locked limits, which named the register files among the top's macros, and not from
+the sign-off command; the closure answers all three (record 15).

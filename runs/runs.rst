@@ -67,6 +67,14 @@ T2   top (B4), whole sign-off, FAIL   +27.9         +4.6         0    14,030    
 B5   routed, lane ECO stage           +8.8 / +14.1  +6.2 / +8.4  0    4,840 / 13,967  34,830 / 101,436  17.1 / 26.2%  14
 L4   lane (B5), whole sign-off, PASS  +6.3          +7.4         0    4,840           -                 -             14
 T3   top (B5), whole sign-off, FAIL   +20.8         +6.6         0    13,967          -                 -             14
+B6   routed, lane scan inputs in RTL  +8.8 / +13.8  +6.2 / +8.7  0    4,840 / 13,809  34,830 / 100,806  17.1 / 18.1%  15
+P1   top (B6), equiv, power, ir       -             -            -    -               -                 -             15
+L5   lane (B6), whole sign-off, PASS  +6.3          +7.4         0    4,840           -                 -             15
+T4   top (B6), whole sign-off, FAIL   +22.0         +6.9         0    13,809          -                 -             15
+P2   top (B6), power and ir, FAIL     -             -            -    -               -                 -             15
+L6   lane (B6), release bars, PASS    +6.3          +7.4         0    4,840           -                 -             15
+T5   top (B6), whole sign-off, PASS   +22.0         +6.9         0    13,809          -                 -             15
+T6   top (B6), release bars, PASS     +22.0         +6.9         0    13,809          -                 -             15
 ===  ===============================  ============  ===========  ===  ==============  ================  ============  ======
 
 The L and T rows give sign-off's figures. T1, the first whole run of the top on B1, was
@@ -76,3 +84,11 @@ built again from commit 90bcbc9 with the same figures at both levels. B5 is the 
 commit 163847a, whose lane ends with an ECO stage on its routed database, and L4 and T3 its
 whole runs with ``--record``: the lane passed, and the top failed equivalence on the lanes'
 ``scan_in`` pins alone, with power and drop open.
+
+B6 is the layout of commit 42d52a3, whose RTL drives the lanes' ``scan_in`` pins from the top's
+chain ports; its lane is B5's. P1 and P2 ran the top's power and drop alone: in P1 no run of
+the lane had judged its GDS, which was streamed again, so the lanes counted with no power;
+P2, after L5, counted them and failed VSS at 2.21% over lane 0. T4 was started by mistake
+beside L5 and failed only on the levels check, since the lane's report was being written. T5
+and T6 read the top's bumps of commit 008e64a. Record 15 gives the figures.
+

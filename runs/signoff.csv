@@ -20,21 +20,22 @@ fde,wire_length_um,761346
 fde2,bench_block_cycles,1280
 fde2,bench_lanes,2
 fde2,bench_pilot_weights_cycles,1895
-fde2,cell_area_um2,13966.5
+fde2,cell_area_um2,13808.9
 fde2,core_area_um2,86817.4
 fde2,die_area_um2,89434.3
 fde2,excepted_endpoints,32
 fde2,exceptions,6
-fde2,hold_slack_ns,0.006559
+fde2,hold_slack_ns,0.00687
 fde2,lane_block_cycles,2560
 fde2,lanes,2
 fde2,max_delays_ns,0.714
 fde2,period_ns,0.714
 fde2,pilot_weights_over_cycles,-665
-fde2,setup_slack_ns,0.020789
-fde2,synth_cells,87355
-fde2,timed_endpoints,73212
-fde2,wire_length_um,816857
+fde2,power_mw,262.409
+fde2,setup_slack_ns,0.022012
+fde2,synth_cells,87040
+fde2,timed_endpoints,73200
+fde2,wire_length_um,831685
 fde_eco,bench_block_cycles,2560
 fde_eco,bench_lanes,1
 fde_eco,bench_pilot_weights_cycles,3172
