@@ -191,6 +191,13 @@ T5's drop items read ``1.6591 % (at most 2), 11.6 mV at g_lane[1].u_lane`` and
 and its mean latency 362.1 ps. The top's survivors are mutants 1, 92, 93, 96 and 108, the
 lane's 10, 12, 91, 93, 97 and 102, each with its bound checker.
 
+E21 is the release bars of the one-lane ECO, missed at release 1.1: ``signoff run
+signoff/fde_eco.toml --release -j 6`` on the closed layout and ECO of D5's build folder,
+rebuilt from commit 42d52a3. It ended ``SIGNOFF PASS fde_eco: 30 passed`` in 35.4 min with at
+most 15.0 GB in one process, and its record check (``21 of 21 items passed``) found the
+figures of E20 again: setup +33.5 ps at SS, hold +8.6 ps at FF, drop 1.89% and 2.23%, 191.0
+mW, mutants 29 of 30 and 18 of 20.
+
 Own checks on B6
 ----------------
 

@@ -75,6 +75,7 @@ P2   top (B6), power and ir, FAIL     -             -            -    -         
 L6   lane (B6), release bars, PASS    +6.3          +7.4         0    4,840           -                 -             15
 T5   top (B6), whole sign-off, PASS   +22.0         +6.9         0    13,809          -                 -             15
 T6   top (B6), release bars, PASS     +22.0         +6.9         0    13,809          -                 -             15
+E21  one-lane ECO, release, PASS      +33.5         +8.6         0    14,713          -                 -             15
 ===  ===============================  ============  ===========  ===  ==============  ================  ============  ======
 
 The L and T rows give sign-off's figures. T1, the first whole run of the top on B1, was
@@ -90,5 +91,7 @@ chain ports; its lane is B5's. P1 and P2 ran the top's power and drop alone: in 
 the lane had judged its GDS, which was streamed again, so the lanes counted with no power;
 P2, after L5, counted them and failed VSS at 2.21% over lane 0. T4 was started by mistake
 beside L5 and failed only on the levels check, since the lane's report was being written. T5
-and T6 read the top's bumps of commit 008e64a. Record 15 gives the figures.
+and T6 read the top's bumps of commit 008e64a. E21 ran the release bars on the one-lane ECO
+of D5's build, rebuilt from commit 42d52a3, and found E20's figures. Record 15 gives the
+figures.
 
