@@ -569,7 +569,7 @@ closing layouts, B6 of commit 42d52a3 (record 15).
        ``scan_in`` ports of chains 4 to 7 (lane 0) and 8 to 11 (lane 1), and the stitch
        continues each chain from the lane's ``scan_out`` pin. The hold on the lane pins in
        ``[[inserted]]`` is gone. The lane's RTL and layout are unchanged.
-     - equiv of the top in P1 and T5; the project's eqcheck of the routed top (2,474 box
+     - equiv of the top in P1 and T5; the project's equivalence check of the routed top (2,474 box
        pins compared); the scan shift through the sixteen chains; the floorplan check, which
        now wants each lane segment entered straight from its chain's ``scan_in`` port. The
        one-lane build stays byte for byte release 1.1's (D5).

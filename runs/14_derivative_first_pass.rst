@@ -232,7 +232,7 @@ since only the top's ports may stand there. Held at 0 under ``[[inserted]] hold`
 configuration now has them, the eight pins pass rtl, and equiv still compares them with the
 synthesized netlist, where they are open and read 0; nothing else differs (``points.txt``).
 ``signoff/pending`` then gave equiv, power and ir of ``fde2`` as open rows. The project's
-eqcheck of the routed top against its RTL (``make equiv-top2``, which cuts the lanes'
+equivalence check of the routed top against its RTL (``make equiv-top2``, which cuts the lanes'
 ``scan_in`` pins) passes on B5 and fails on its planted fault, and stands in for equiv.
 With the rows in place, ``signoff run signoff/fde2.toml --only equiv,power,ir`` on B5 at
 commit 1afd93f read all three as open (SIGNOFF PARTIAL; open: equiv, power, ir), with the
@@ -345,7 +345,7 @@ The other own checks over both levels pass on B4 and again on B5: scan shift thr
 sixteen chains (28,937 flops, chains of 1,808 to 1,810, lane segments of 1,477 and 1,478), the
 reset X check on both netlists at two lanes, the cell report (SLVT 22.1% over both levels on
 B4, 22.5% on B5, no banned cell), utilization at the start (lane 63.4%, top 62.8%), the
-floorplan checks of both levels, placed and routed, and eqcheck of each level's routed netlist
+floorplan checks of both levels, placed and routed, and the equivalence check of each level's routed netlist
 against its RTL. On B5 each was seen failing on its bad input in the same run (``make -k``
 of these checks and their bad inputs at commit 163847a, exit 0).
 

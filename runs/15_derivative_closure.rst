@@ -29,7 +29,7 @@ lanes and more the top's RTL now joins lane ``l``'s four segment inputs to the `
 ports ``4 + 4l`` to ``7 + 4l`` (commit 42d52a3), and the stitch starts chains 4 to 11 at the
 lanes: each goes on from its segment's ``scan_out`` pin through the top's flops, from the flop
 nearest that pin. The ``[[inserted]]`` hold on the lane pins is gone, and the project's
-eqcheck of the top compares the pins as they stand.
+equivalence check of the top compares the pins as they stand.
 
 The one-lane build of commit 42d52a3 (D5, ``make layout`` at six threads in a build folder of
 its own) equals release 1.1's byte for byte: the synthesized netlist, the DEF of every stage
@@ -52,7 +52,7 @@ SLVT share                             17.1 / 26.2%      17.1 / 18.1%
 routing faults                         0 / 0             0 / 0
 =====================================  ================  ================
 
-On B6 the project's eqcheck of the routed top is EQUIVALENT with 2,474 box pins compared, 49
+On B6 the project's equivalence check of the routed top is EQUIVALENT with 2,474 box pins compared, 49
 on each lane, and fails on its planted fault. The scan shift passes through the sixteen
 chains (28,937 scan flops, chains of 1,808 to 1,810). The floorplan check now wants each lane
 segment entered straight from its chain's ``scan_in`` port, and fails on its bad case with
@@ -205,7 +205,7 @@ On B6 the project's own checks over both levels pass, each also failing on its b
 flat timing (above), the scan shift through the sixteen chains, the reset X check at two
 lanes, the cell report (17.7% SLVT over the levels, each copy counted, 170,466 cells, no
 banned cell), utilization at the start (lane 63.4%, top 62.8%), the floorplan checks of both
-levels, placed and routed, and eqcheck of both routed netlists. ``make level-drop`` adds the
+levels, placed and routed, and the equivalence checks of both routed netlists. ``make level-drop`` adds the
 drops of L6 and T5 per rail (above).
 
 Not run
