@@ -4,10 +4,11 @@ Two-lane derivative, closure
 The first pass of the derivative (record 14) left the top ``fde2`` failing equivalence at the
 lanes' eight ``scan_in`` pins, its power and drop unmeasured, six surviving mutants at each
 level, no rated-rate stall run at two lanes and a flat setup margin below the lane's own. This
-record covers the fixes, the closing layout B6 and its whole sign-off runs. Run names: L for
-a whole sign-off run of the lane, T for one of the top, P for a run of the top's power and
-drop alone (``--only power,ir``), B for a layout build of both levels, D for the comparison of
-the one-lane build with release 1.1.
+record covers the fixes, the closing layout B6, its whole sign-off runs and the ``make
+signoff`` of both products from a clean checkout (M1). Run names: L for a whole sign-off run
+of the lane, T for one of the top, R and E for the one-lane closed layout and its ECO, P for a
+run of the top's power and drop alone (``--only power,ir``), B for a layout build of both
+levels, D for the comparison of the one-lane build with release 1.1.
 
 Limits
 ------
@@ -208,12 +209,66 @@ banned cell), utilization at the start (lane 63.4%, top 62.8%), the floorplan ch
 levels, placed and routed, and the equivalence checks of both routed netlists. ``make level-drop`` adds the
 drops of L6 and T5 per rail (above).
 
+make signoff of both products
+-----------------------------
+
+M1 is one ``make signoff`` of commit bfdd7fd, from a fresh clone beside the project's folder
+and an empty build folder, at the default six threads a step. It built and signed off all
+four levels: the one-lane chain (synthesis, the closed layout, the ECO on the updated kit, the
+own checks on both routed netlists, then the whole runs R21 of ``fde`` and E22 of
+``fde_eco``, ``--record``, four jobs) and the derivative's chain (both levels, the own checks
+over both levels, the lane-count runs, then the whole runs L7 of ``fde_lane`` and T7 of
+``fde2``, ``--record``, six jobs, and the drop over both levels). The two chains ran side by
+side, two steps at a time, and the four whole runs took turns through the lock.
+
+=======================================  ==============  ==============  ==============  ==============
+figure (sign-off, M1)                    R21, ``fde``    E22, ECO        L7, lane        T7, top
+=======================================  ==============  ==============  ==============  ==============
+verdict, checks passed                   PASS, 28        PASS, 29        PASS, 28        PASS, 29
+setup at SS, ps                          +37.3           +33.5           +6.3            +22.0
+hold at SS / TT / FF, ps                 +22.3 / +14.1   +22.0 / +14.0   +10.0 / +7.4    +27.4 / +15.4
+                                         / +8.4          / +8.6          / +8.0          / +6.9
+drop VDD / VSS                           1.88% / 2.23%   1.89% / 2.23%   0.93% / 0.97%   1.66% / 1.86%
+power at TT on the workload              190.6 mW        191.0 mW        56.2 mW         262.4 mW
+mutants, all and control                 29/30, 18/20    29/30, 18/20    28/30, 16/20    29/30, 16/20
+time of the whole run                    45.0 min        44.4 min        9.8 min         36.1 min
+=======================================  ==============  ==============  ==============  ==============
+
+* Time: 2 h 21 min 30 s from the start to exit 0. The one-lane chain had its layouts and
+  own checks done after 5 minutes, and the derivative's chain its layouts, own checks and
+  lane-count runs (``54 passed, 0 failed, 6 skipped``) after 11, beside R21. The four whole
+  runs then followed one another: R21, L7, E22, T7.
+* Memory: at most 18.0 GB in one process (the rusage of ``make``), and at most 24.5 GB in use
+  on the machine, sampled every 15 s, against 48 GB. The load stayed under 9 on 15 cores.
+* Repeatability: the routed DEF and the routed netlist of every level equal B6's (lane and
+  top) and D5's (closed layout and ECO) byte for byte, as do the synthesized netlists and
+  the SPEF of the closed layout, the lane and the top. The one-lane build is still release
+  1.1's. The four ``--record`` runs wrote
+  ``runs/signoff.csv`` again and left it unchanged, every figure to the last digit.
+* ``lock`` passed in all four runs, ``frozen`` in E22 (4 of 4 items), ``levels`` in T7, and
+  ``make level-drop``'s sum printed ``PASS drop VDD: 0.93% (fde_lane) + 1.66% (fde2) =
+  2.59%, limit 3%`` and ``PASS drop VSS: 0.97% (fde_lane) + 1.86% (fde2) = 2.83%, limit 3%``.
+
+Lines from the reports::
+
+  R21  PASS  lock         3 of 3 items passed, 0 s
+  R21  SIGNOFF PASS fde: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  L7   SIGNOFF PASS fde_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  E22  PASS  frozen       4 of 4 items passed, 304 s
+  E22  SIGNOFF PASS fde_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  T7   PASS  power        4 of 4 items passed, 754 s
+               note: each fde_lane counts with the 56.17 mW of its own run
+  T7   PASS  levels       1 of 1 items passed, 0 s
+  T7   SIGNOFF PASS fde2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+A first start of the same ``make signoff``, from a clone in another folder, found no locked
+limits beside the checkout, so its ``fde`` run (SIGNOFF PASS, R20's figures) reported
+``lock`` as not applicable; it was stopped 55 minutes in, and M1 was started beside the
+project's folder, where ``lock`` compares the limits.
+
 Not run
 -------
 
-``make signoff`` of both products, from a clean checkout and an empty build folder, has not
-been run at the release commit, so its time and peak memory are not known. From the runs
-above and release 1.1's it should take about four hours with the whole runs one at a time.
 The flat sessions time SS and FF only. The exploratory drop analysis that chose the bump
 lattice is not part of the flow, and its script is not kept. The grid over the lanes was not
 changed. The lane's six surviving mutants and the top's five stay survivors of the mutant

@@ -30,6 +30,8 @@ R18    release 1.1, routed           +18.8       0         +8.3      0         0
 R19    release 1.1, sign-off timing  +15.1       0         +8.3      0         0     14,702     105,926  -       0      12
 R20    release 1.1, make signoff     +37.3       0         +8.4      0         0     14,708     105,898  20.2%   0      12, 13
 E20    ECO of R20, updated kit       +33.5       0         +8.6      0         0     14,713     105,980  20.2%   0      13
+R21    make signoff of both, PASS    +37.3       0         +8.4      0         0     14,708     105,898  20.2%   0      15
+E22    ECO of R21, updated kit       +33.5       0         +8.6      0         0     14,713     105,980  20.2%   0      15
 =====  ============================  ==========  ========  ========  ========  ====  =========  =======  ======  =====  ==========
 
 (1) Ideal clocks and fan-out wires before any repair; synthesis's own layout estimate met
@@ -39,7 +41,10 @@ tree.
 R14 and E14 come from one ``make signoff`` of commit 440b82a (release 1.0.1). R15 to R20
 are layouts of the narrowed RTL of release 1.1 on its new outline. R20 and E20 were rebuilt
 bit for bit by one ``make signoff`` of commit 03aca2f (release 1.1), which signed both off. R15's hold and WNS are
-read at global route before repair, and R15's cell count after the clock tree.
+read at global route before repair, and R15's cell count after the clock tree. R21, E22, L7
+and T7 are the whole runs of one ``make signoff`` of both products, commit bfdd7fd (M1, record
+15). Their layouts equal those of D5 (the one-lane build, release 1.1's) and B6 byte for
+byte, and their figures those of R20, E20, L5 and T5.
 
 The routed runs before R11 were not timed with the updated kit. R11 reads +15.0 ps setup
 and +8.8 ps hold on it (record 06), and R13 +15.2 ps and +6.9 ps (record 10). R12 repeats
@@ -76,6 +81,8 @@ L6   lane (B6), release bars, PASS    +6.3          +7.4         0    4,840     
 T5   top (B6), whole sign-off, PASS   +22.0         +6.9         0    13,809          -                 -             15
 T6   top (B6), release bars, PASS     +22.0         +6.9         0    13,809          -                 -             15
 E21  one-lane ECO, release, PASS      +33.5         +8.6         0    14,713          -                 -             15
+L7   lane, make signoff, PASS         +6.3          +7.4         0    4,840           -                 -             15
+T7   top, make signoff, PASS          +22.0         +6.9         0    13,809          -                 -             15
 ===  ===============================  ============  ===========  ===  ==============  ================  ============  ======
 
 The L and T rows give sign-off's figures. T1, the first whole run of the top on B1, was
