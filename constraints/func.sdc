@@ -59,9 +59,9 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # resets
 set resets [get_ports {rst_n axi_rst_n}]
-# both resets are asserted asynchronously and released through two-stage synchronizers on each clock, so only the
-# wire from the pin to the four synchronizers is bounded, to one core cycle, and every copy of a reset is asserted
-# within one cycle of the others
+# Both resets are asynchronous and pass only through two-stage synchronizers: each domain's own copy clears at once
+# and is released on its clock, and the copy that the other side reads is taken on axi_clk for both edges. Only the
+# wire from the pin to the four synchronizers is bounded, to one core cycle.
 set_max_delay 714 -ignore_clock_latency -from $resets
-# the release is resynchronized, so removal against either clock has no meaning at the synchronizers' clear pins
+# every edge is resynchronized, so hold and removal against either clock mean nothing at the synchronizers' pins
 set_false_path -hold -from $resets

@@ -55,5 +55,5 @@ set resets [get_ports {rst_n axi_rst_n}]
 # both resets are asynchronous, and the bound of the functional mode is kept so that the wire from the pin to the
 # synchronizers is judged alike in both modes
 set_max_delay 714 -ignore_clock_latency -from $resets
-# the release is resynchronized, so removal against either clock has no meaning at the synchronizers' clear pins
+# every edge is resynchronized, so hold and removal against either clock mean nothing at the synchronizers' pins
 set_false_path -hold -from $resets

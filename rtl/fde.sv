@@ -53,9 +53,13 @@ module fde
   logic axi_rst_core_n;
 
   fde_reset_sync u_reset_core (.clk(clk), .rst_in_n(rst_n), .rst_out_n(rst_sync_n));
-  fde_reset_sync u_reset_core_axi (.clk(axi_clk), .rst_in_n(rst_n), .rst_out_n(core_rst_axi_n));
   fde_reset_sync u_reset_axi (.clk(axi_clk), .rst_in_n(axi_rst_n), .rst_out_n(axi_rst_sync_n));
-  fde_reset_sync u_reset_axi_core (.clk(clk), .rst_in_n(axi_rst_n), .rst_out_n(axi_rst_core_n));
+
+  // The copies that logic outside the reset reads as data are asserted on an axi_clk edge too,
+  // so that every register reading one sees it change at the same edge. The AXI copy read by
+  // the core also resets the commit registers, so the core sees the reset before the toggle moves.
+  fde_sync u_reset_core_axi (.clk(axi_clk), .d(rst_n), .q(core_rst_axi_n));
+  fde_sync u_reset_axi_core (.clk(axi_clk), .d(axi_rst_n), .q(axi_rst_core_n));
 
   assign rst = !rst_sync_n;
   assign core_rst_axi = !core_rst_axi_n;
@@ -77,8 +81,16 @@ module fde
     port_q <= br_q;
   end
 
+  // The count of samples taken in a core reset outlives that reset, so the reset reaches it
+  // through a register: with the counter's own input stage, two flops take the asynchronous edge.
+  logic reset_drop;
+
+  always_ff @(posedge clk) begin
+    reset_drop <= port_valid && rst;
+  end
+
   assign smp_valid = port_valid && !rst;
-  assign smp_in_reset = port_valid && rst;
+  assign smp_in_reset = reset_drop;
 
   // settings and status
   settings_t   committed;
@@ -111,6 +123,7 @@ module fde
     .axi_clk(axi_clk),
     .axi_rst(axi_rst),
     .core_rst_axi(core_rst_axi),
+    .commit_rst(axi_rst_core),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

@@ -2,6 +2,7 @@ module fde_axi (
   input  logic                axi_clk,
   input  logic                axi_rst,
   input  logic                core_rst_axi,
+  input  logic                commit_rst,
 
   input  logic [13:0]         s_axi_awaddr,
   input  logic                s_axi_awvalid,
@@ -284,17 +285,25 @@ module fde_axi (
     end
   end
 
-  // a commit written while another waits is held until the first has been taken, since
-  // copying at once could race the scheduler taking the older set, and the scheduler
-  // follows commit_toggle through an AXI reset, which drops a waiting commit
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       settings <= fde_pkg::SETTINGS_DEFAULT;
+    end else begin
+      settings <= settings_next;
+    end
+  end
+
+  // A commit written while another waits is held until the first has been taken, since
+  // copying at once could race the scheduler taking the older set. The scheduler follows
+  // commit_toggle through an AXI reset, which drops a waiting commit, and these registers
+  // take that reset from the same synchronized copy as the scheduler, so the toggle never
+  // moves before the scheduler sees the reset.
+  always_ff @(posedge axi_clk) begin
+    if (commit_rst) begin
       committed <= fde_pkg::SETTINGS_DEFAULT;
       commit_toggle <= 1'b0;
       commit_again <= 1'b0;
     end else begin
-      settings <= settings_next;
       if (commit_again && !commit_waiting) begin
         committed <= settings;
         commit_toggle <= !commit_toggle;

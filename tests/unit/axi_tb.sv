@@ -58,6 +58,7 @@ module axi_tb;
     .axi_clk(axi_clk),
     .axi_rst(axi_rst),
     .core_rst_axi(core_rst),
+    .commit_rst(axi_rst),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
