@@ -467,6 +467,7 @@ class Fde:
         self.frame_number = -1
         self.history_re = np.zeros((1024, BRANCHES), dtype=np.int64)
         self.history_im = np.zeros((1024, BRANCHES), dtype=np.int64)
+        self.unwritten = np.zeros(1024, dtype=bool)
         self.core_reset()
         self.core_release()
 
@@ -477,6 +478,7 @@ class Fde:
         self.frame_running = False
         self.sample_count = 0
         self.written = 0
+        self.unwritten[:] = False
         self.block_start_written = 0
         self.block_settings = None
         self.datapath = self.committed
@@ -599,14 +601,20 @@ class Fde:
 
     # samples
 
-    def push(self, re, im, sof=False, cycle=0, tag=None):
-        """One sample on all four branches (re, im: four 12-bit integers each)."""
+    def push(self, re, im, sof=False, cycle=0, tag=None, held=False):
+        """One sample on all four branches (re, im: four 12-bit integers each).
+
+        A held sample is counted but not written, so its slot keeps the old value and every
+        block whose window holds it is dropped.
+        """
         if self.in_reset:
             self.reset_drops += 1
             return
         slot = self.written % 1024
-        self.history_re[slot] = re
-        self.history_im[slot] = im
+        if not held:
+            self.history_re[slot] = re
+            self.history_im[slot] = im
+        self.unwritten[slot] = held
         self.written += 1
 
         if sof:
@@ -650,11 +658,12 @@ class Fde:
 
     def _form_block(self, index, cycle, tag):
         settings = self.block_settings
+        slots = [(self.written - WINDOW + n) % 1024 for n in range(WINDOW)]
         reason = None
         if not settings.enable:
             self.drop_idle += 1
             reason = "idle"
-        elif self.block_start_written < OVERLAP:
+        elif self.block_start_written < OVERLAP or self.unwritten[slots].any():
             self.drop_window += 1
             reason = "window"
         elif self._early(cycle):
@@ -666,7 +675,6 @@ class Fde:
         self.blocks += 1
         self.accepted_cycles = self.accepted_cycles[-2:] + [cycle]
 
-        slots = [(self.written - WINDOW + n) % 1024 for n in range(WINDOW)]
         window = [(self.history_re[slots, b], self.history_im[slots, b]) for b in range(BRANCHES)]
         if index == 0:
             self._pilot(window, settings, cycle, tag)

@@ -103,6 +103,7 @@ module fde_sched
   logic [8:0] block_pos;
   logic [4:0] frame_block;
   logic       window_ok;
+  logic       hold_back;
 
   logic       expect_sof;
   logic       sof_error;
@@ -134,11 +135,15 @@ module fde_sched
       window_ok <= 1'b0;
     end else if (smp_valid) begin
       sample_index <= sample_index + 10'd1;
-      if (!warm_count[7]) begin
+      if (hold_back) begin
+        warm_count <= '0;
+      end else if (!warm_count[7]) begin
         warm_count <= warm_count + 8'd1;
       end
       if (block_first) begin
-        window_ok <= warm_count[7];
+        window_ok <= warm_count[7] && !hold_back;
+      end else if (hold_back) begin
+        window_ok <= 1'b0;
       end
       if (smp_sof) begin
         frame_running <= 1'b1;
@@ -157,7 +162,7 @@ module fde_sched
     end
   end
 
-  assign wr_valid = smp_valid;
+  assign wr_valid = smp_valid && !hold_back;
   assign wr_index = sample_index;
 
   // settings copy
@@ -189,6 +194,7 @@ module fde_sched
   logic [3:0]  rec_busy;
   logic        spacing_ok;
   logic        room_ok;
+  logic        window_whole;
   logic        accept;
   logic        drop_idle;
   logic        drop_window;
@@ -203,10 +209,11 @@ module fde_sched
 
   always_comb begin
     room_ok = queue_count <= 4'(QUEUE_DEPTH - 2) && !rec_busy[accept_block[1:0]];
-    accept = block_last && settings_copy.enable && window_ok && spacing_ok && room_ok;
+    window_whole = window_ok && !hold_back;
+    accept = block_last && settings_copy.enable && window_whole && spacing_ok && room_ok;
     drop_idle = block_last && !settings_copy.enable;
-    drop_window = block_last && settings_copy.enable && !window_ok;
-    drop_early = block_last && settings_copy.enable && window_ok && !(spacing_ok && room_ok);
+    drop_window = block_last && settings_copy.enable && !window_whole;
+    drop_early = block_last && settings_copy.enable && window_whole && !(spacing_ok && room_ok);
   end
 
   // After the time-out an owed inverse is queued once its combine is done, so that it never
@@ -394,6 +401,7 @@ module fde_sched
   logic       head_valid;
   logic       issue_fwd;
   logic       issue_inv;
+  logic       issue_last_branch;
   tag_t       issue_tag;
   logic [2:0] issue_sel;
 
@@ -417,7 +425,8 @@ module fde_sched
     issue_fwd = head_valid && !head.inverse && lane_any_free && (head_branch != 2'd0 || bank_clear[head.block[0]]);
     issue_inv = head_valid && head.inverse && lane_any_free && inv_port_free
                 && slot_ready[head.block[0]] && slot_block[head.block[0]] == head.block;
-    pop = issue_inv || (issue_fwd && head_branch == 2'd3);
+    issue_last_branch = issue_fwd && head_branch == 2'd3;
+    pop = issue_inv || issue_last_branch;
     issue_tag = '{
       inverse: head.inverse,
       pilot: head.pilot && !head.inverse,
@@ -433,6 +442,81 @@ module fde_sched
       head_branch <= '0;
     end else if (issue_fwd) begin
       head_branch <= head_branch + 2'd1;
+    end
+  end
+
+  // window guards
+  // A sample is held back from the ring where it would overwrite a word of an accepted window
+  // that the block's branch-3 forward has not read yet (branch 3 reads last). Each record slot
+  // guards the words from guard_start to guard_start + guard_left. Once branch 3 is issued,
+  // its read passes one word a cycle from the third cycle on, and the guard follows it.
+  logic [3:0] guard_valid;
+  logic [3:0] guard_armed;
+  logic [3:0] guard_reading;
+  logic [9:0] guard_start [4];
+  logic [8:0] guard_left [4];
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      if (rst) begin
+        guard_valid[r] <= 1'b0;
+        guard_armed[r] <= 1'b0;
+        guard_reading[r] <= 1'b0;
+      end else if (accept && accept_block[1:0] == 2'(r)) begin
+        guard_valid[r] <= 1'b1;
+        guard_armed[r] <= 1'b0;
+        guard_reading[r] <= 1'b0;
+      end else begin
+        guard_armed[r] <= issue_last_branch && head.block[1:0] == 2'(r);
+        if (guard_armed[r]) begin
+          guard_reading[r] <= 1'b1;
+        end else if (guard_reading[r] && guard_left[r] == '0) begin
+          guard_reading[r] <= 1'b0;
+          guard_valid[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      if (accept && accept_block[1:0] == 2'(r)) begin
+        guard_start[r] <= sample_index + 10'd513;
+        guard_left[r] <= 9'd511;
+      end else if (guard_reading[r]) begin
+        guard_start[r] <= guard_start[r] + 10'd1;
+        guard_left[r] <= guard_left[r] - 9'd1;
+      end
+    end
+  end
+
+  // The decision for the next sample is registered. It reads the guards one cycle early, which
+  // keeps one word more than needed, and a guard set by this cycle's acceptance cannot cover the
+  // next sample. An odd sample also writes its even partner from the pair register, so it is
+  // held back too where that partner was held back and its word is still guarded.
+  logic [9:0] next_index;
+  logic       partner_held;
+  logic       pair_held_back;
+  logic [3:0] next_guarded;
+  logic [3:0] partner_guarded;
+
+  assign next_index = sample_index + 10'(smp_valid);
+  assign partner_held = smp_valid && !sample_index[0] ? hold_back : pair_held_back;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      next_guarded[r] = guard_valid[r] && 10'(next_index - guard_start[r]) <= 10'(guard_left[r]);
+      partner_guarded[r] = guard_valid[r] && 10'(next_index - 10'd1 - guard_start[r]) <= 10'(guard_left[r]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_back <= 1'b0;
+      pair_held_back <= 1'b0;
+    end else begin
+      hold_back <= |next_guarded || (next_index[0] && partner_held && |partner_guarded);
+      pair_held_back <= partner_held;
     end
   end
 
@@ -1010,12 +1094,19 @@ module fde_sched
     end
   end
 
-  // the ring overwrites a window from 513 samples after its block on, so its reads must start by then
-  logic [9:0] window_age;
+  // no sample written to a word that a guard still covers
+  logic written_guarded;
 
-  assign window_age = sample_index - head.base - 10'd512;
+  always_comb begin
+    written_guarded = 1'b0;
+    for (int r = 0; r < 4; r++) begin
+      if (wr_valid && guard_valid[r] && 10'(sample_index - guard_start[r]) <= 10'(guard_left[r])) begin
+        written_guarded = 1'b1;
+      end
+    end
+  end
 
-  a_window_intact: assert property (@(posedge clk) disable iff (rst) 1'b1 |=> !(issue_fwd && window_age > 10'd508));
+  a_window_intact: assert property (@(posedge clk) disable iff (rst) 1'b1 |=> !written_guarded);
   a_one_reader: assert property (@(posedge clk) disable iff (rst) 1'b1 |=> !shared_stream);
   a_bank_read_first: assert property (@(posedge clk) disable iff (rst) 1'b1 |=> !foreign_write);
   a_queue_room: assert property (@(posedge clk) disable iff (rst) 1'b1 |=>

@@ -51,7 +51,7 @@ reason = "in shift the chains run through the synchronizer flops, and the tester
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "core and AXI resets are asserted asynchronously and released through fde_reset_sync on clk and on axi_clk"
+reason = "core and AXI resets are asynchronous. Each domain's own copy is asserted at once and released through fde_reset_sync; the copies read as data by the other side (core_rst_axi, axi_rst_core) are asserted and released through the two-stage fde_sync on axi_clk, at the second axi_clk edge after the pin changes, so their readers see one edge"
 
 [[allow]]
 what = "latch"
@@ -74,7 +74,8 @@ plusargs = ["+test=rated", "+test=pause", "+test=reset"]
 [[extra_bench]]
 top = "fde_tb"
 files = ["tb/fde_tb.sv"]
-plusargs = ["+test=timeout_pilot_late", "+test=ready_hold", "+test=timeout_steady", "+test=timeout_tie", "+test=ready_stop"]
+plusargs = ["+test=timeout_pilot_late", "+test=ready_hold", "+test=timeout_steady", "+test=timeout_tie", "+test=ready_stop",
+  "+test=burst"]
 
 [[allow]]
 what = "unread_input"

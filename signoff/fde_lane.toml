@@ -225,4 +225,4 @@ files = [
   "rtl/fde.sv",
   "tb/fde_tb.sv",
 ]
-plusargs = ["+test=timeout_pilot_late", "+test=timeout_steady", "+test=timeout_tie", "+test=ready_stop"]
+plusargs = ["+test=timeout_pilot_late", "+test=timeout_steady", "+test=timeout_tie", "+test=ready_stop", "+test=burst"]

@@ -157,6 +157,7 @@ class Run:
         self.end_mark = None
         self.estimate_pilot = None
         self.planned_drops = []
+        self.held = set()
 
     def op(self, code, a=0, b=0):
         self.ops.append((code, a & 0xFFFFFF, b & 0xFFFFFFFF))
@@ -268,7 +269,7 @@ class Run:
             return
         if kind == "sample":
             _, n, sof, cycle = event
-            self.model.push(*self.stream.sample(n), sof=sof, cycle=cycle, tag=n)
+            self.model.push(*self.stream.sample(n), sof=sof, cycle=cycle, tag=n, held=n in self.held)
             self.fed += 1
             self.fed_cycle = cycle
             return
@@ -721,6 +722,37 @@ def run_slow(all_streams, lanes):
     return run.finish()
 
 
+# the burst after block 3 of the first frame, and the pause after it
+BURST = 600
+BURST_PAUSE = 3500
+
+
+def run_burst(all_streams, lanes):
+    run = Run("burst", "main", all_streams["main"], lanes)
+    run.write_reference()
+    run.configure(fm.Settings(enable=1, order=3, avg_shift=2, sigma2=0x1000, taps=(12, -6, 3)))
+    run.go(run.hold())
+
+    # From the end of block 3, one sample every other cycle at one lane and every cycle at two
+    # and three. Block 4 completes early. Sample 513 of the burst would overwrite the first word
+    # of block 3's window before its branch-3 forward reads it at any lane count: at one lane it
+    # comes 1026 cycles after block 3, and the forward no sooner than 1537, and at two and three
+    # lanes it comes 513 cycles after, before every lane has run a 512-cycle forward of block 3.
+    # So block 5 loses its window. The pause lets block 3's transforms finish, and block 6 on is
+    # accepted.
+    after = run.block_end(0, 3)
+    run.send_to(after)
+    run.send_to(after + BURST, gaps=(1, 1))
+    run.held.add(after + fm.WINDOW)
+    run.idle(BURST_PAUSE)
+    run.send_to(run.stream.length)
+    run.planned_drops = [(0, 4, "early"), (0, 5, "window")]
+
+    run.wait_done()
+    run.counters()
+    return run.finish()
+
+
 def run_sof(all_streams, lanes):
     run = Run("sof", "frames", all_streams["frames"], lanes)
     run.write_reference()
@@ -1091,7 +1123,7 @@ RUNS = (run_workload, run_startup, run_core_reset, run_axi_reset, run_slow, run_
         run_settings, run_window, run_timeout_data, run_timeout_pilot, run_timeout_pilot_late, run_pass_access,
         run_ready_hold, run_timeout_steady, run_timeout_tie, run_ready_stop, run_ready_hold_two,
         run_ready_hold_two_over)
-RUNS += (run_ready_stop_shifted,)
+RUNS += (run_ready_stop_shifted, run_burst)
 
 
 def main():
