@@ -154,8 +154,8 @@ kit-timing: kit layout
 	@grep '^KIT TIMING' $(BUILD)/kit_timing.log
 
 # the ECO and the hand-offs follow the layouts they are made from, also when make runs targets side by side
-ci: bench synth layout equiv early gate checks kit-timing eco eco-replace-test handoff-closed handoff-eco \
-	handoff-check-bad ci-derivative handoff-derivative lane-counts
+ci: bench synth layout equiv early gate checks reset-copies kit-timing eco eco-replace-test handoff-closed \
+	handoff-eco handoff-check-bad ci-derivative handoff-derivative lane-counts
 
 $(HANDOFF_DIR)/closed/inputs.sha: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/fde.gds
 $(HANDOFF_DIR)/eco/inputs.sha: $(ECO_DIR)/6_final.odb $(ECO_DIR)/fde.gds

@@ -122,6 +122,14 @@ xcheck-bad-lanes: tests/xcheck/lost_reset.patch $(XCHECK_BENCH) $(XCHECK_RTL)
 	@grep '^XCHECK FAIL' $(XCHECK_LANES_DIR)/xcheck_bad.log
 	@echo "reset X check fails on $(XCHECK_LANES_BAD_NP) at $(XCHECK_LANES) lanes as expected"
 
+# reset copies read as data change only at their readers' edges: the RTL must pass, and the RTL of commit
+# a1a3e33, whose copies are asserted between edges, must fail on the copy monitor
+RESET_BUILD ?= $(CHECKS_DIR)/reset
+
+.PHONY: reset-copies
+reset-copies: tests/unit/reset_tb.sv tests/unit/run_reset.sh
+	@SIM="$(SIM)" RESET_BUILD=$(RESET_BUILD) tests/unit/run_reset.sh
+
 # cells by threshold, banned cells and utilization
 CELL_REPORT = python3 scripts/cell_report.py $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
 	--banned-list $(CHECKS_DIR)/kit/banned_cells.txt
