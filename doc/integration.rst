@@ -269,23 +269,40 @@ same insertion delays as the functional one.
 Resets
 ------
 
-``rst_n`` resets the core and ``axi_rst_n`` the AXI4-Lite slave. Both are active low,
-asserted asynchronously and released through two-stage synchronizers, one for each reset
-in each clock domain, so their release needs no timing at the ports. The wire from each
-reset port to its synchronizers is bounded to 714 ps in both modes. Every other register
-takes its reset synchronously from its domain's synchronizer, so both clocks must run
-while a reset is released. At power-up both resets are asserted.
+``rst_n`` resets the core and ``axi_rst_n`` the AXI4-Lite slave. Both are active low and
+asynchronous. In its own domain each reset is asserted at once and released at the second
+rising edge of that domain's clock after the port rises. The copy that the other side reads
+as data (the core reset in the AXI4-Lite slave, the AXI reset in the scheduler and in the
+commit registers) passes through a two-stage synchronizer on ``axi_clk`` for both edges. It
+is asserted at the second rising edge of ``axi_clk`` after the port falls and released at
+the second after it rises, so every register that reads it sees it change at the same edge.
+The wire from each reset port to its synchronizers is bounded to 714 ps in both modes, and
+their release needs no timing at the ports. Every other register takes its reset
+synchronously, so both clocks must run while a reset is asserted or released, and a reset
+must stay asserted for at least two ``axi_clk`` cycles to reach the other side. At power-up
+both resets are asserted.
+
+A core reset reaches the AXI4-Lite port one or two ``axi_clk`` cycles after the datapath.
+From the second rising edge of ``axi_clk`` after ``rst_n`` falls, ``STATUS`` bit 0 reads 1
+and accesses to ``PILOT_REF`` and ``ESTIMATE`` end with SLVERR. An access that reaches the
+core before then finds it in reset and also ends with SLVERR, at that edge. An AXI reset
+reaches the datapath and the commit registers at the second rising edge of ``axi_clk``
+after ``axi_rst_n`` falls. A waiting commit that the datapath takes before then is kept, and
+one that it has not taken is dropped.
 
 ==============  ========================================  ========================================
 reset alone     at the ports while asserted               at the ports after release
 ==============  ========================================  ========================================
-``rst_n``       ``sym_valid`` low. Branch samples are     The datapath takes the committed
-                dropped and counted (``RESET_DROPS``).    settings before it accepts a block.
-                The AXI4-Lite port works on with          ``sym_valid`` stays low until the first
-                settings and status kept, but an access   block combined with weights learnt since
-                to ``PILOT_REF`` or ``ESTIMATE`` ends at  the reset.
-                once with SLVERR and reads 0. ``STATUS``
-                bit 0 reads 1.
+``rst_n``       ``sym_valid`` low. Branch samples are     Branch samples taken from the second
+                dropped and counted (``RESET_DROPS``).    rising edge of ``clk`` after ``rst_n``
+                The AXI4-Lite port works on with          rises are used, and requests taken from
+                settings, the pilot reference and status  the second rising edge of ``axi_clk``
+                kept, but an access to ``PILOT_REF`` or   are served normally (Parsnip-FDE
+                ``ESTIMATE`` ends at once with SLVERR     interface, Where requests meet). The
+                and reads 0. ``STATUS`` bit 0 reads 1.    datapath takes the committed settings
+                                                          before it accepts a block. ``sym_valid``
+                                                          stays low until the first block combined
+                                                          with weights learnt since the reset.
 ``axi_rst_n``   ``s_axi_bvalid``, ``s_axi_rvalid``,       The three ready outputs rise at the
                 ``s_axi_awready``, ``s_axi_wready`` and   third rising edge of ``axi_clk`` after
                 ``s_axi_arready`` low, and a transaction  ``axi_rst_n`` rises. Writable settings

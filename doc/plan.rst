@@ -227,14 +227,18 @@ Block flow
 Frames and drops
 ~~~~~~~~~~~~~~~~
 
+Samples may arrive at any rate up to one a cycle, and no sample that arrives after a block
+is accepted changes that block.
+
 A block is formed when its 384th sample arrives. It is accepted when all of the following
 hold, and otherwise dropped whole:
 
 * the block is enabled (setting ``enable`` in the copy taken at the block's start);
 * a frame is running (a ``br_sof`` has been seen since the core reset and the frame was not
   lost);
-* at least 128 samples arrived between the end of the core reset and the block's first new
-  sample, so that its window holds no unwritten word;
+* every sample of the block's window was written to the input buffer: at least 128 samples
+  arrived between the end of the core reset and the block's first new sample, and none of
+  the window's samples was held back (below);
 * the block completes no sooner than ``2560/LANES`` cycles after the previous accepted
   block, rounded down (853 at three lanes), and at three lanes also no sooner than 2560
   cycles after the third accepted block before it, so that at most three blocks are
@@ -243,9 +247,18 @@ hold, and otherwise dropped whole:
   are free, and the block's record, one of four, is free (a record is freed when the
   block's combine or weight pass starts).
 
-A block dropped by either of the last two rules is counted in ``DROP_EARLY``. The room rule
+A dropped block is counted once, under the first rule of the list that it breaks:
+``DROP_IDLE`` for the first, ``DROP_WINDOW`` for the third and ``DROP_EARLY`` for the last
+two. No block is formed outside a running frame, so the second rule drops none. The room rule
 never binds under the spacing rule in the cases worked here, and the lane-count runs fail
 if it ever does (Parsnip-FDE verification, Other lane counts).
+
+The input buffer holds 1024 samples a branch, so a sample overwrites the word written 1024
+samples before it. A sample that would overwrite a word of an accepted block's window that
+the block's branch-3 forward transform has not yet read is not written. Every block whose
+window contains such a sample is then dropped by the third rule. At the rated rate no sample
+is held back. Above it, the blocks that would have overwritten an accepted window are the
+ones dropped, and the accepted block leaves the symbol port as computed from its own window.
 
 A ``br_sof`` that comes at any sample other than exactly 6144 samples (16 blocks) after the
 previous one restarts the frame: the partly received block is dropped and the new sample
@@ -411,17 +424,20 @@ lanes  gap between the inverses     ``sym_ready`` low, rated    ``sym_ready`` lo
 =====  ===========================  ==========================  ==========================
 
 The allowance under any input is the last column. The rated figures hold only while no
-time-out comes between the two inverses.
+time-out comes between the two inverses. At every lane count, ``sym_ready`` must stay high
+between two holds while three blocks are sent.
 
 Settings and commit
 -------------------
 
 Settings are written to AXI-side registers. A write of 1 to the commit bit copies them into
-the committed set, which the datapath copies at the first block boundary after the commit.
-The copy travels with the block, so every unit processes a block under the settings of that
-block's boundary. An AXI reset sets the writable registers and the committed set to their
-defaults and drops a commit not yet taken; the datapath keeps the copy it has. After a core
-reset the datapath takes the committed set before accepting a block.
+the committed set, which the datapath takes with the first block that starts at or after
+the commit (Parsnip-FDE interface, Where requests meet). The copy travels with the block, so
+every unit processes a block under the settings of that block's boundary. An AXI reset sets
+the writable registers and the committed set to their defaults and drops a commit not yet
+taken, and the datapath keeps the copy it has. During a core reset the datapath takes the
+committed set in every cycle, so a waiting commit, a held one and one written during the
+reset all reach the first block after it.
 
 Start-up and resets
 -------------------
@@ -432,10 +448,13 @@ after a core reset, and the first after ``enable`` goes from 0 to 1, selects ``H
 (a multiplexer, so that no unwritten macro word reaches the weights).
 
 A core reset (``rst_n``) flushes the datapath, marks the channel estimates and both weight
-banks empty, clears the predictor's history and leaves the AXI4-Lite registers and the
-committed set as they are. Branch samples that arrive during it are dropped and counted,
-``sym_valid`` stays low, and an AXI access to the pilot reference or the channel estimates
-completes with SLVERR without touching them.
+banks empty, clears the predictor's history and leaves the AXI4-Lite registers, the pilot
+reference and the committed set as they are. Branch samples that arrive during it are
+dropped and counted, ``sym_valid`` stays low, and an AXI access to the pilot reference or
+the channel estimates completes with SLVERR without touching them. The interface gives the
+edges at which the reset ends and the samples that it drops (Parsnip-FDE interface, Where
+requests meet). An ``ESTIMATE`` read before the first weight pass after a core reset has
+ended returns an undefined value.
 
 An AXI reset (``axi_rst_n``) restores the writable settings and the committed set to their
 defaults, clears the AXI-side status and drops a pending commit. The datapath runs on.
@@ -446,10 +465,11 @@ Clocking
 ``clk`` runs at 1.4 GHz (0.714 ns). ``axi_clk`` runs at 700 MHz, divided from ``clk`` by the
 chip's clock unit, with its rising edges on every other rising edge of ``clk``. The two are
 timed together as related clocks; paths between them are ordinary synchronous paths, and a
-signal from ``clk`` to ``axi_clk`` is held for at least two ``clk`` cycles. Resets are
-asserted asynchronously and released through two-stage synchronizers; every other register
-uses a synchronous reset from its domain's synchronizer, and only control and valid
-registers have one.
+signal from ``clk`` to ``axi_clk`` is held for at least two ``clk`` cycles. Each reset is
+asserted at once in its own domain and released through a two-stage synchronizer, and the
+copy that the other side reads is asserted and released on ``axi_clk`` edges (Parsnip-FDE
+integration notes, Resets). Every other register uses a synchronous reset, and only control
+and valid registers have one.
 
 In the ``shift`` mode both clocks run at 10 ns in phase with ``scan_en`` high, and 16 scan
 chains of about equal length are shifted.

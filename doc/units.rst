@@ -43,8 +43,12 @@ instance                   module              macros
 ``u_np``                   ``fde_np``          2 x 256x64 predictor buffers
 =========================  ==================  ===============================================
 
-The top also holds the four reset synchronizers (core reset and AXI reset, each on
-``clk`` and on ``axi_clk``), the branch port registers and the lane input multiplexers.
+The top also holds the four reset synchronizers, the branch port registers and the lane
+input multiplexers. ``fde_reset_sync`` gives each domain its own reset (``rst`` on ``clk``,
+``axi_rst`` on ``axi_clk``), asserted at once. ``fde_sync`` on ``axi_clk`` gives the copies
+that the other side reads as data, asserted and released on an ``axi_clk`` edge:
+``core_rst_axi`` for ``u_axi`` and ``axi_rst_core`` for ``u_sched`` and the commit registers
+of ``u_axi``.
 
 Streams
 -------
@@ -101,6 +105,16 @@ Scheduler (``fde_sched``)
   long after the hold. At three lanes the forward often comes while the bank is read, but
   never sooner than 129 cycles after the reader started, 68 cycles beyond the hold. The hold
   is reached in no run at any lane count.
+
+  ``wr_valid`` is ``smp_valid`` unless the sample is held back (``hold_back``). Each of the
+  four block records has a window guard, set at acceptance over the block's 512 words and
+  shortened by one word a cycle from the third cycle after the block's branch-3 forward is
+  issued, which is where that read passes. ``hold_back`` is registered and decided one
+  cycle ahead from the guards of the current cycle, which keeps one word more than the read
+  needs. A held sample clears ``warm_count`` and ``window_ok``, so every block whose window
+  holds it is counted in ``stat_drop_window`` (Parsnip-FDE specification, Frames and drops).
+  An odd sample is also held where its even partner was held and is still guarded, because
+  its write carries the partner's word from the pair register.
 
   At one lane the queue is issued strictly in order. At ``LANES`` of 2 and above a waiting
   inverse never holds back a forward: in a cycle with a free lane the scheduler takes the
@@ -215,10 +229,10 @@ Settings and status
 
 ``u_axi`` holds the committed set ``committed`` (``settings_t``, ``axi_clk`` domain) and
 toggles ``commit_toggle`` at each commit. ``u_sched`` copies ``committed`` at the first
-block boundary after the toggle changes, and once after each core reset before it accepts
-a block, and toggles ``commit_taken_toggle`` when it has taken a commit. The copy travels
-with each block: ``wp_*`` carry the pilot's ``avg_shift`` and ``sigma2`` and ``np_info``
-the block's ``order`` and taps.
+block boundary after the toggle changes and in every cycle of a core reset. It sets
+``commit_taken_toggle`` to ``commit_toggle`` whenever it copies the set, and on an AXI
+reset, which drops a waiting commit. The copy travels with each block: ``wp_*`` carry the
+pilot's ``avg_shift`` and ``sigma2`` and ``np_info`` the block's ``order`` and taps.
 
 The status counters live in ``u_sched`` as ``stat_blocks``, ``stat_drop_early``,
 ``stat_sof_errors``, ``stat_drop_window``, ``stat_np_discards``, ``stat_reset_drops``,
@@ -226,11 +240,13 @@ The status counters live in ``u_sched`` as ``stat_blocks``, ``stat_drop_early``,
 each) and the flags ``stat_weights_valid`` and ``stat_frame_running``. ``u_np`` reports a
 discard by ``np_discard`` and a block's error power by ``np_errpow``/``np_errpow_valid``.
 
-``stat_reset_drops`` counts in the ``clk`` domain on the AXI reset (``axi_rst_core``,
-the AXI reset synchronized on ``clk``), since it counts while the core is in reset. The
-branch port registers have no reset, so the counter sees ``br_valid`` during a core reset.
-``u_axi`` takes ``axi_rst`` and ``core_rst_axi`` (the core reset synchronized on
-``axi_clk``), both active high.
+``stat_reset_drops`` counts in the ``clk`` domain on the AXI reset (``axi_rst_core``),
+since it counts while the core is in reset. The branch port registers have no reset, so the
+counter sees ``br_valid`` during a core reset. Its event is registered in the top
+(``reset_drop``) and again in the counter, so the asynchronous assertion of ``rst`` reaches
+the count through two flops. ``u_axi`` takes ``axi_rst``, ``core_rst_axi`` and
+``commit_rst`` (``axi_rst_core``, for the committed set, the commit toggle and a held
+commit), all active high.
 
 Two-lane derivative
 -------------------

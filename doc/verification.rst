@@ -40,8 +40,10 @@ An accepted block is processed at once, so the model gives the order and content
 output blocks and every counter, but no latency. Time enters only through the cycle number of
 each sample, for the rule on early blocks. That rule follows the lane count given to ``Fde``,
 and at three lanes it keeps the last three accepted blocks, so that a block is also dropped
-when it completes less than 2560 cycles after the third of them. Weights become current as
-the specification says (Parsnip-FDE specification, Weight banks).
+when it completes less than 2560 cycles after the third of them. The model has no timing of
+the transforms, so the caller marks a sample that the input buffer holds back. Such a sample
+is counted but not written, and every block whose window holds it is dropped. Weights become
+current as the specification says (Parsnip-FDE specification, Weight banks).
 
 Model figures
 -------------
@@ -180,11 +182,11 @@ Runs
 
 Each run is selected by ``+test=NAME``. The last column names the findings of the design
 review (Parsnip-FDE design review) that the run covers. The design's bench may hold twelve
-runs at most, so ``timeout_pilot_late``, ``ready_hold``, ``timeout_steady``, ``timeout_tie``
-and ``ready_stop`` are played as an extra bench of ``fde_tb`` in both sign-off
+runs at most, so ``timeout_pilot_late``, ``ready_hold``, ``timeout_steady``, ``timeout_tie``,
+``ready_stop`` and ``burst`` are played as an extra bench of ``fde_tb`` in both sign-off
 configurations. Sign-off plays an extra bench in its coverage and mutant checks, and the
 mutant check fails unless every run passes with no mutant on. Its bench check and a release
-hold only the design's own twelve runs, so the five runs are also in the lane-count runs at
+hold only the design's own twelve runs, so the six runs are also in the lane-count runs at
 one lane.
 
 ========================  =======================================================  ==========
@@ -288,10 +290,18 @@ run                       drives and checks                                     
 ``ready_hold_two_over``   ``ready_hold_two`` with ``sym_ready`` held low for 1654  F4
                           cycles. Every symbol and counter, block 7 the one
                           block allowed to be missing, ``NP_DISCARDS`` exactly 1
+``burst``                 the ``main`` stream at the rated rate, with the 600      \-
+                          samples after block 3 of the first frame sent every
+                          other cycle at one lane and every cycle at two and
+                          three, and a pause of 3500 cycles after them. Block
+                          3 comes out as computed from its own window, block
+                          4 is dropped as early, and block 5, whose window
+                          holds the 513th sample of the burst, is counted in
+                          ``DROP_WINDOW``. Every symbol and counter
 ========================  =======================================================  ==========
 
-Finding R1 is also covered by the RTL assertions on the combined spectrum. The twenty runs
-take about 20 s together at one lane in the lane-count build, which also carries the
+Finding R1 is also covered by the RTL assertions on the combined spectrum. The twenty-one
+runs take about 20 s together at one lane in the lane-count build, which also carries the
 checkers of Other lane counts. ``ready_stop_shifted`` answers a surviving mutant of the top
 (Mutants) and is timed to the cycle, so a change of the scheduler's timing needs its stall
 placed again, as ``ready_stop``'s would.
@@ -857,6 +867,43 @@ and segment 3 holds 1,478. The top's 17,119 scan flops are those of its first sy
 built (Parsnip-FDE specification, Levels), 67 more than the count from the trial syntheses
 (Parsnip-FDE specification, Scan), so the chains are 1,808 to 1,810 flops long instead of
 1,804 and 1,805.
+
+Reset copies
+------------
+
+Each reset has a copy in the other clock domain that the logic there reads as data,
+``core_rst_axi`` in the AXI4-Lite unit and ``axi_rst_core`` in the scheduler (Parsnip-FDE
+integration notes, Resets). A copy must change only at a rising edge of its reader's clock,
+because registers that take it between edges over paths of different depth can disagree.
+Zero-delay simulation cannot show the disagreement, so ``reset_tb``
+(``tests/unit/reset_tb.sv``) checks the cause at one lane. It reports every change of
+``core_rst_axi`` away from a rising edge of ``axi_clk`` and of ``axi_rst_core`` away from a
+rising edge of ``clk``, and holds such a copy at x until just after the reader's next edge.
+From the end of the power-up accesses it requires known values in ``core_busy``,
+``core_abort`` and ``ca_req`` of the AXI4-Lite unit, in the port's valids, responses and
+readies, in the scheduler's settings copy and in ``RESET_DROPS``. ``rst_n`` falls 0.3 of an
+``axi_clk`` period after the edge that follows the address of a ``PILOT_REF`` read, and
+again for a write, and ``axi_rst_n`` falls 0.3 of a ``clk`` period after an edge with a
+commit waiting. Each reset lasts 40 cycles of ``clk``, and 20 samples arrive in each core
+reset. The cut access must get exactly one response, with SLVERR, and the port must then
+serve ``ID`` and ``PILOT_REF`` normally. ``RESET_DROPS`` must read 40 after the core resets
+and 0 after the AXI reset, and ``CTRL`` bit 31 must read 0 once the AXI reset has dropped
+the commit.
+``make reset-copies`` runs ``tests/unit/run_reset.sh``, which requires a pass on the RTL and
+a failure on the copy monitor with ``fde``, ``fde_axi`` and ``fde_sched`` of commit a1a3e33,
+whose synchronizers assert the copies at once. The x alone fails nothing there. Every
+register that reads a copy takes it in an ``if`` condition, which the simulator treats as
+false when unknown, so the register holds for one cycle and then follows the real value.
+
+===============================  ==========================================================
+RTL                              result
+===============================  ==========================================================
+the design's files               pass, ``core_rst_axi`` changed 6 times and
+                                 ``axi_rst_core`` 4 times, all at edges
+``fde``, ``fde_axi`` and         fails, ``core_rst_axi`` at 47.909 and 135.017 ns and
+``fde_sched`` of a1a3e33         ``axi_rst_core`` at 256.897 ns, between edges, with no
+                                 unknown value and no access error
+===============================  ==========================================================
 
 Clock gating
 ------------
