@@ -160,6 +160,48 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   incr moved
 }
 
+# The first stage of a synchronizer may feed its second stage alone, so the second stage follows it in the
+# chain. The flop that stood there takes the second stage's old place, which keeps every chain's length.
+proc chain_find {chains name} {
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set position 0
+    foreach flop [lindex $chains $chain] {
+      if {[plain_name [lindex $flop 0]] eq $name} {
+        return [list $chain $position]
+      }
+      incr position
+    }
+  }
+  return {}
+}
+
+set paired 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  for {set position 0} {$position < [llength [lindex $chains $chain]]} {incr position} {
+    set name [plain_name [lindex $chains $chain $position 0]]
+    if {![regexp $sync_first_stage $name]} {
+      continue
+    }
+    if {$position == [llength [lindex $chains $chain]] - 1} {
+      error "synchronizer stage $name ends chain $chain"
+    }
+    regsub {\.stage1(\[[0-9]+\])?} $name {.q\1} partner
+    set found [chain_find $chains $partner]
+    if {$found eq {}} {
+      error "no second stage $partner for $name"
+    }
+    lassign $found partner_chain partner_position
+    set next [expr {$position + 1}]
+    if {$partner_chain == $chain && $partner_position == $next} {
+      continue
+    }
+    set moved_flop [lindex $chains $chain $next]
+    lset chains $chain $next [lindex $chains $partner_chain $partner_position]
+    lset chains $partner_chain $partner_position $moved_flop
+    incr paired
+  }
+}
+
 # stitch, with a lockup latch wherever the chain changes clock
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -232,6 +274,6 @@ foreach order $chains {
   lappend lengths [llength $order]
 }
 puts "scan chains: $scan_chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $count in all"
-puts "scan chains: $lockups lockup latches, $moved chain ends moved off a synchronizer"
+puts "scan chains: $lockups lockup latches, $moved chain ends moved off a synchronizer, $paired synchronizer stages paired"
 
 write_stage 3_2_scan
