@@ -119,17 +119,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [concat [lrange $own 0 [expr {$meet - 1}]] $others [lrange $own $meet end]]
   }
 
-  # a chain that starts in a lane segment goes on from the segment's scan_out pin, so it starts at the flop
-  # nearest that pin and runs round its slice from there
+  # A chain that starts in a lane segment goes on from the segment's scan_out pin, so it starts at the flop
+  # nearest that pin and runs round its slice from there. That flop runs on the lane's clock, because a path
+  # from the lane to the other clock's tree counts in the skew between the levels.
   if {[dict exists $segments $chain]} {
     lassign [dict get $segments $chain] lane segment
     lassign [[$lane findITerm "scan_out\[$segment\]"] getAvgXY] found pin_x pin_y
+    set lane_clock [clock_port [$lane findITerm clk]]
     set nearest {}
     set start 0
     set position 0
     foreach flop $order {
       set distance [expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}]
-      if {$nearest eq {} || $distance < $nearest} {
+      if {[lindex $flop 3] eq $lane_clock && ($nearest eq {} || $distance < $nearest)} {
         set nearest $distance
         set start $position
       }

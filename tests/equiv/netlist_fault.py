@@ -37,14 +37,17 @@ def swap(text, cell, instance, pin):
 
 def complement_driver(text, cell, instance, pin):
     found = statement(text, cell, instance)
-    connection = re.search(r"\.%s\s*\(\s*\{?\s*([^,\s{}()]+)" % re.escape(pin), found.group(0))
+    connection = re.search(r"\.%s\s*\(\s*\{?([^)]*)\)" % re.escape(pin), found.group(0))
     if not connection:
         sys.exit("%s has no net at pin %s" % (instance, pin))
-    net = connection.group(1)
-    driver = re.search(r"^[ \t]*((INV|BUF)x\w+_ASAP7_75t_(\w+))[ \t]+(\S+)\s*\([^;]*\.Y\(\s*%s\s*\)" % re.escape(net),
-                       text, re.M)
+    driver = None
+    for net in re.findall(r"[^,\s{}]+", connection.group(1)):
+        driver = re.search(r"^[ \t]*((INV|BUF)x\w+_ASAP7_75t_(\w+))[ \t]+(\S+)\s*\([^;]*\.Y\(\s*%s\s*\)"
+                           % re.escape(net), text, re.M)
+        if driver:
+            break
     if not driver:
-        sys.exit("%s is not driven by an inverter or a buffer" % net)
+        sys.exit("no net at %s.%s is driven by an inverter or a buffer" % (instance, pin))
     new = ("BUFx2_ASAP7_75t_" if driver.group(2) == "INV" else "INVx2_ASAP7_75t_") + driver.group(3)
     print("%s, driving %s.%s: %s made %s" % (driver.group(4), instance, pin, driver.group(1), new))
     return text[:driver.start(1)] + new + text[driver.end(1):]
@@ -56,7 +59,7 @@ parser.add_argument("-o", "--out", required=True)
 parser.add_argument("--retype", nargs=2, metavar=("CELL", "NEW_CELL"),
                     help="the first instance of CELL becomes NEW_CELL, which must have the same pins")
 parser.add_argument("--complement-driver", nargs=3, metavar=("CELL", "INSTANCE", "PIN"),
-                    help="the inverter or buffer that drives the first net at PIN of INSTANCE becomes the other")
+                    help="the inverter or buffer that drives the first such net at PIN of INSTANCE becomes the other")
 parser.add_argument("--swap", nargs=3, metavar=("CELL", "INSTANCE", "PIN"),
                     help="the nets of the two lowest bits of the bus at PIN of INSTANCE trade places")
 args = parser.parse_args()
