@@ -63,7 +63,7 @@ equiv-top2: $(TOP2_EQUIV_DIR)/pass
 	@cat $<
 
 # each check, seen to fail on a copy of its netlist with one fault: in the lane a NAND made a NOR, at the top the
-# inverter into a lane pin made a buffer
+# inverter or buffer into a lane pin made the other
 LANE_EQUIV_BAD := $(LANE_BUILD)/eqcheck_bad
 TOP2_EQUIV_BAD := $(TOP2_BUILD)/eqcheck_bad
 
