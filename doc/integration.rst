@@ -11,15 +11,15 @@ interface, and function, resets and clocking in Parsnip-FDE specification.
 
 These notes describe release 1.1, whose weight engine and combiner are half as wide at one
 lane and whose outline is 308.070 x 206.820, and in their last section release 2.0, the
-two-lane derivative. Figures are from two runs. Run R20 is the layout
-flow, and its views make up the closed hand-off. Run E20 is the ECO of run R20, and its
-views make up the ECO hand-off. Both were built and written on six threads in one clean
-build of commit 4af98b4, and the release build of commit 03aca2f rebuilt both databases bit
-for bit (DEF and netlist). Insertion delays, skews and the slack between
-the clocks are those reported by the sessions that write the views. The other figures were
-read from the views and the routed DEF with OpenROAD, KLayout and Python, unless a table
-names another source. Figures without a run are from run R20. Times are in ps,
-capacitances in fF and lengths in um.
+two-lane derivative. Figures are from two runs. Run R22 is the layout flow, and its views
+make up the closed hand-off. Run E23 is the ECO of run R22, and its views make up the ECO
+hand-off. Both databases were built on six threads at commit a4d3b7d, and again at commit
+870c1db with the same DEF, routed netlist and SPEF byte for byte. Their views were written
+from them on six threads. Insertion delays, skews and the slack between the clocks are
+those reported by the sessions that write the views. The other figures were read from the
+views and the routed DEF with OpenROAD, KLayout and Python, unless a table names another
+source. Figures without a run are from run R22. Times are in ps, capacitances in fF and
+lengths in um.
 
 Releases 1.0 and 1.0.1 had an outline of 321.462 x 215.730, with other pin positions, bump
 rows and clock trees. Their figures are kept in their run records (runs, records 09 to 11)
@@ -63,8 +63,8 @@ exists and is not empty, the LEF has every port of the netlist, and each Liberty
 port and is named for its corner (``fde_slow``, ``fde_fast``). ``make handoff-check-bad``
 passes only if the check fails on ``tests/cases/handoff_bad`` and names each fault planted
 there. Both hand-offs of release 1.1 pass all 15 items of the check. Written on six
-threads, the closed hand-off of run R20 took 80 s in four sessions of at most 1.9 GB each,
-and the ECO hand-off of run E20 took 80 s with at most 1.8 GB.
+threads, the closed hand-off of run R22 took 40 s in four sessions of at most 1.9 GB each,
+and the ECO hand-off of run E23 took 34 s with at most 1.8 GB.
 
 Outline and orientation
 -----------------------
@@ -87,13 +87,13 @@ supply pins                         M9 straps
 
 The LEF gives no antenna figures for the pins. Like the kit's cell LEFs, it carries the
 threshold implants of the cells (the ``IMPLANT`` layers ``LVTN``, ``RVTN``, ``SLVTN`` and
-their P twins) as obstructions, about 117,000 of its 144,000 rectangles.
+their P twins) as obstructions, about 125,000 of its 153,000 rectangles.
 
 Pin map
 -------
 
 Signal pins are 0.024 wide and 0.084 deep, at the die edge. The table is written by
-``scripts/pin_map.py`` from the routed DEF of run R20. Positions run along the edge from
+``scripts/pin_map.py`` from the routed DEF of run R22. Positions run along the edge from
 the southwest corner (y on the west and east edges, x on the north and south edges) and
 are the centers of the first and last pin of the port.
 
@@ -102,38 +102,38 @@ are the centers of the first and last pin of the port.
 =================  ====  =====  =====  =========  =======
 port               bits  edge   layer  from (um)  to (um)
 =================  ====  =====  =====  =========  =======
-``s_axi_awaddr``   13:0  north  M5     119.052    182.988
-``s_axi_araddr``   13:0  north  M5     119.244    188.940
+``s_axi_awaddr``   13:0  north  M5     119.052    188.940
+``s_axi_araddr``   13:0  north  M5     119.244    184.524
 ``clk``                  north  M5     125.100    125.100
-``s_axi_wvalid``         north  M5     178.572    178.572
-``s_axi_wstrb``    3:0   north  M5     178.668    178.956
-``s_axi_wready``         north  M5     179.052    179.052
-``s_axi_wdata``    31:0  north  M5     179.148    184.812
-``axi_clk``              north  M5     180.780    180.780
-``axi_rst_n``            north  M5     181.164    181.164
-``s_axi_bvalid``         north  M5     181.356    181.356
-``s_axi_bresp``    1:0   north  M5     181.452    181.548
-``rst_n``                north  M5     181.644    181.644
-``s_axi_bready``         north  M5     182.412    182.412
-``s_axi_awready``        north  M5     182.796    182.796
-``s_axi_awvalid``        north  M5     183.276    183.276
-``s_axi_rready``         north  M5     183.468    183.468
-``s_axi_rvalid``         north  M5     183.660    183.660
-``s_axi_arvalid``        north  M5     183.756    183.756
-``s_axi_rresp``    1:0   north  M5     184.044    184.908
-``s_axi_rdata``    31:0  north  M5     185.004    188.652
-``s_axi_arready``        north  M5     185.292    185.292
-``sym_data``       23:0  east   M4     37.932     64.428
-``sym_last``             east   M4     61.932     61.932
-``sym_valid``            east   M4     62.220     62.220
-``sym_ready``            east   M4     62.316     62.316
+``rst_n``                north  M5     172.236    172.236
+``s_axi_wvalid``         north  M5     178.668    178.668
+``s_axi_wstrb``    3:0   north  M5     178.764    179.052
+``s_axi_wready``         north  M5     179.148    179.148
+``s_axi_wdata``    31:0  north  M5     179.244    184.716
+``axi_clk``              north  M5     181.548    181.548
+``s_axi_bresp``    1:0   north  M5     182.028    182.412
+``s_axi_rresp``    1:0   north  M5     182.124    184.236
+``axi_rst_n``            north  M5     182.220    182.220
+``s_axi_rvalid``         north  M5     182.316    182.316
+``s_axi_bvalid``         north  M5     182.508    182.508
+``s_axi_rready``         north  M5     182.700    182.700
+``s_axi_bready``         north  M5     182.796    182.796
+``s_axi_arvalid``        north  M5     182.892    182.892
+``s_axi_awvalid``        north  M5     183.180    183.180
+``s_axi_arready``        north  M5     183.564    183.564
+``s_axi_awready``        north  M5     184.812    184.812
+``s_axi_rdata``    31:0  north  M5     184.908    188.556
+``sym_data``       23:0  east   M4     23.916     46.092
+``sym_last``             east   M4     49.836     49.836
+``sym_valid``            east   M4     50.028     50.028
+``sym_ready``            east   M4     50.316     50.316
 ``scan_in``        15:0  south  M5     50.700     290.028
 ``scan_en``              south  M5     60.588     60.588
-``scan_out``       15:0  south  M5     66.156     294.636
-``br_q``           47:0  west   M4     68.748     167.244
-``br_i``           47:0  west   M4     69.036     160.908
-``br_sof``               west   M4     143.052    143.052
-``br_valid``             west   M4     148.716    148.716
+``scan_out``       15:0  south  M5     66.060     296.172
+``br_q``           47:0  west   M4     66.252     169.836
+``br_i``           47:0  west   M4     66.636     166.476
+``br_valid``             west   M4     108.876    108.876
+``br_sof``               west   M4     110.316    110.316
 =================  ====  =====  =====  =========  =======
 
 The bits of a port are not in order along the edge, because the pin placer ordered the
@@ -146,9 +146,9 @@ Keep-out
 
 The square from (2.16, 2.16) to (42.66, 42.66), a fifth of the core height on a side, is
 kept for the chip's process monitor. It holds no cell or macro of the block and no block
-signal wiring on M1 to M3. The block's power grid crosses it on M5 to M9, and 49 block
-signal nets cross it on M4 to M7. The VSS rail on its north edge (y 42.66) and the vias
-from that rail to the M5 straps reach up to 0.017 into it on M1 to M3.
+signal wiring on M1 to M3. The block's power grid crosses it on M5 to M9, and 37 block nets
+(36 signal nets and one clock net) cross it on M4 to M7. The VSS rail on its north edge
+(y 42.66) and the vias from that rail to the M5 straps reach up to 0.017 into it on M1 to M3.
 
 The abstract writes the keep-out's M1 to M3 routing blockages as obstructions and merges
 them with those of the cells around it, so the LEF blocks M1 to M3 over the whole keep-out.
@@ -200,15 +200,15 @@ Liberty view. The flow's estimate of the block's power on that basis is 191 mW. 
 drop from its supply to the bumps comes on top.
 
 ====  =======================  ==================================================
-rail  limit                    block's drop, flow's estimate (R20 and E20)
+rail  limit                    block's drop, flow's estimate (R22 and E23)
 ====  =======================  ==================================================
-VDD   3% of 0.70 V (21.0 mV)   1.83% (12.8 mV), worst cell at (98.5, 187.1)
-VSS   3% of 0.70 V (21.0 mV)   2.36% (16.5 mV), worst cell at (98.5, 197.6)
+VDD   3% of 0.70 V (21.0 mV)   1.96% (13.7 mV), worst cell at (105.4, 199.5)
+VSS   3% of 0.70 V (21.0 mV)   2.47% (17.3 mV), worst cell at (98.0, 196.0)
 ====  =======================  ==================================================
 
 Both figures are the flow's estimate after routing. Sign-off computes the drop from the
-same feed points and reads 1.88% VDD and 2.23% VSS on R20, and 1.89% and 2.23% on E20, with
-190.6 and 191.0 mW at the typical corner on the workload (record 13 in ``runs/``).
+same feed points and reads 1.92% VDD and 2.07% VSS on R22, and 1.93% and 2.07% on E23, with
+190.5 and 190.9 mW at the typical corner on the workload (record 16 in ``runs/``).
 
 Clocks
 ------
@@ -219,48 +219,49 @@ are created at phase 0 on their own ports and timed together as related clocks, 
 chip must bring their rising edges to the ports together. No clock is generated inside the
 block. Each clock has its own tree from its port. The ``clk`` port is on the north edge
 at x 125.100 and drives the root buffer of its tree alone. The ``axi_clk`` port, at
-x 180.780, drives two ``BUFx4`` buffers in series at the root of its tree, which bring its
-latency within 10 ps of that of ``clk`` with the constraints' drivers on the ports.
+x 181.548, drives seven ``BUFx4`` buffers in series at the root of its tree, which bring its
+latency within 12 ps of that of ``clk`` with the constraints' drivers on the ports.
 
 The table gives insertion delay and skew from each port with an ideal edge at the port,
-measured one corner a session (run R20). A sink's latency is the middle of its early and
-late arrival with the constraints' derates. The registers include the ten scan lockup
-latches, taken at the falling edge where they open. The tree is slower on the fall, so the
-latches are the latest sinks of each tree. The macro clock pins are buffered before the
-trees are built and are reached about 29 ps before the mean register at SS.
+measured one corner a session (run R22). A sink's latency is the middle of its early and
+late arrival with the constraints' derates. The registers include the 18 scan lockup
+latches, nine on each clock, taken at the falling edge where they open. The tree is slower
+on the fall, so the nine on ``axi_clk`` are the latest sinks of that tree and set its skew.
+The macro clock pins are buffered before the trees are built and are reached about 35 ps
+before the mean register at SS.
 
 =======  ======  =========  ======  =====  =====  =====  =====
 clock    corner  sinks      count   mean   min    max    skew
 =======  ======  =========  ======  =====  =====  =====  =====
-clk      SS      registers  18,256  291.8  283.1  315.4  32.3
-clk      SS      macros     28      262.9  245.0  273.4  28.4
-axi_clk  SS      registers  436     309.8  307.7  339.6  31.9
-clk      FF      registers  18,256  176.0  163.9  187.3  23.5
-clk      FF      macros     28      159.8  148.4  167.1  18.8
-axi_clk  FF      registers  436     179.7  176.3  187.5  11.2
+clk      SS      registers  18,350  284.1  270.4  303.1  32.6
+clk      SS      macros     28      249.2  188.7  297.0  108.3
+axi_clk  SS      registers  442     306.5  303.3  346.3  43.0
+clk      FF      registers  18,350  173.4  163.4  187.4  24.0
+clk      FF      macros     28      152.9  119.3  180.1  60.8
+axi_clk  FF      registers  442     183.3  180.0  191.5  11.5
 =======  ======  =========  ======  =====  =====  =====  =====
 
-With ideal edges the ``axi_clk`` registers are reached 18.0 ps after the ``clk`` registers
-at SS and 3.7 ps after them at FF. With the ``BUFx2`` driver of the constraints on each
-clock port, as the block was closed, the register means read 305.9 (``clk``) and 315.6
-(``axi_clk``) at SS and 182.6 and 182.4 at FF. The ``clk`` port loads its driver with
-2.46 fF at SS against 0.76 fF for ``axi_clk``, so the chip's own drivers set part of the
+With ideal edges the ``axi_clk`` registers are reached 22.4 ps after the ``clk`` registers
+at SS and 9.9 ps after them at FF. With the ``BUFx2`` driver of the constraints on each
+clock port, as the block was closed, the register means read 300.8 (``clk``) and 312.7
+(``axi_clk``) at SS and 181.0 and 186.1 at FF. The ``clk`` port loads its driver with
+2.98 fF at SS against 0.85 fF for ``axi_clk``, so the chip's own drivers set part of the
 phase between the two trees.
 
 The paths between the two clocks bound how far ``axi_clk`` may stray from ``clk`` at the
-ports. Their worst slack with ideal edges at both ports, uncertainty included (run R20):
+ports. Their worst slack with ideal edges at both ports, uncertainty included (run R22):
 
 ================  ======  =====  =====
 paths             check   SS     FF
 ================  ======  =====  =====
-clk to axi_clk    setup   204.5  258.8
-clk to axi_clk    hold    82.2   34.1
-axi_clk to clk    setup   90.7   359.5
-axi_clk to clk    hold    70.6   21.6
+clk to axi_clk    setup   174.4  260.9
+clk to axi_clk    hold    89.2   32.1
+axi_clk to clk    setup   89.0   341.2
+axi_clk to clk    hold    59.6   22.9
 ================  ======  =====  =====
 
-A rising edge of ``axi_clk`` may therefore reach its port at most 34.1 ps after the
-matching edge of ``clk`` (hold of ``clk`` to ``axi_clk`` at FF) and at most 21.6 ps before
+A rising edge of ``axi_clk`` may therefore reach its port at most 32.1 ps after the
+matching edge of ``clk`` (hold of ``clk`` to ``axi_clk`` at FF) and at most 22.9 ps before
 it (hold of ``axi_clk`` to ``clk`` at FF).
 
 In the shift mode both clocks run at 10 ns, in phase. The shift-mode session reads the
@@ -313,23 +314,28 @@ reset alone     at the ports while asserted               at the ports after rel
 Scan
 ----
 
-Every flip-flop except the eight reset synchronizer flops is a scan flop (LVT ``SDFHx1`` to
-``SDFHx4``) on one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. The chains are
-stitched by location after the first global placement, each over one slice of the block
-from west to east, and ``axi_clk`` flops join a chain in one run with a ``DLLx1`` lockup
-latch at each change of clock. The scan flops have an inverting output only, so each
-chain inverts or not by its count of inversions. Counts are from ``tests/scan/chains.py``
-on the routed netlist of run R20, and the netlist of run E20 gives the same chains.
+Every flip-flop except the four flops of the two port reset synchronizers
+(``fde_reset_sync``, with asynchronous clear) is a scan flop (LVT ``SDFHx1`` to ``SDFHx4``)
+on one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. This includes the four flops of
+the two reset copies (``fde_sync``), and the second stage of each copy follows its first on
+the chain. The chains are stitched by location after the first global placement, each over
+one slice of the block from west to east, and ``axi_clk`` flops join a chain with a
+``DLLx1`` lockup latch at each change of clock, in one run except on chain 8, which has two.
+The scan flops have an inverting output only, so each chain inverts or not by its count of
+inversions. Counts are from ``tests/scan/chains.py`` on the routed netlist of run R22, and
+the netlist of run E23 gives the same chains.
 
 ==================  ======  ==============  ======================
 chains              flops   lockup latches  scan_in to scan_out
 ==================  ======  ==============  ======================
-0 to 6, 13, 14      1,167   0               inverting
-7, 15               1,168   0               not inverting
-8 to 12             1,167   2 each          inverting
+0 to 6              1,173   0               inverting
+7                   1,174   2               not inverting
+8                   1,173   4               inverting
+9 to 14             1,173   2 each          inverting
+15                  1,174   0               not inverting
 ==================  ======  ==============  ======================
 
-The chains hold 18,674 scan flops and 10 lockup latches. ``scan_en`` high selects shift,
+The chains hold 18,770 scan flops and 18 lockup latches. ``scan_en`` high selects shift,
 with both clocks at 10 ns in phase, and reaches the flops and the test enables of the clock
 gates through a buffer tree. In the functional mode ``scan_en`` must be held low. The
 functional constraints hold it there by case analysis, so the timing models have no arc on
@@ -340,20 +346,20 @@ Port budgets
 
 Port delays count from the clock arrival at one register of each clock, the one whose
 latency is nearest the mean of the tree's registers at both corners, which the written SDC
-gives as a ``-reference_pin``. The reference registers of the two hand-offs differ, so each
-SDC view belongs to its own netlist and SPEF.
+gives as a ``-reference_pin``. The ``clk`` reference registers of the two hand-offs differ,
+so each SDC view belongs to its own netlist and SPEF.
 
-========  ===========  ========================================================  ==============
-hand-off  clock        reference pin                                             latency SS, FF
-========  ===========  ========================================================  ==============
-closed    ``clk``      ``g_branch[2].u_inbuf.buffer_data[0][11]$_DFFE_PP_/CLK``  306.0, 182.6
-closed    ``axi_clk``  ``u_axi.u_write_address.entry[0][3]$_DFF_P_/CLK``         315.3, 182.3
-ECO       ``clk``      ``g_lane[0].u_lane.u_delay16.line[14][31]$_DFF_P_/CLK``   313.3, 186.7
-ECO       ``axi_clk``  ``u_axi.ca_addr[6]$_DFFE_PP_/CLK``                        319.9, 184.6
-========  ===========  ========================================================  ==============
+========  ===========  ============================================  ==============
+hand-off  clock        reference pin                                 latency SS, FF
+========  ===========  ============================================  ==============
+closed    ``clk``      ``u_sched.slot_count[0][5]$_DFFE_PP_/CLK``    300.8, 181.0
+closed    ``axi_clk``  ``u_axi.committed[65]$_DFFE_PP_/CLK``         311.7, 186.2
+ECO       ``clk``      ``u_sched.queue[1][6]$_DFFE_PP_/CLK``         308.3, 185.3
+ECO       ``axi_clk``  ``u_axi.committed[65]$_DFFE_PP_/CLK``         315.1, 188.1
+========  ===========  ============================================  ==============
 
 The latencies are read with OpenROAD from the views, with the ``BUFx2`` drivers of the SDC
-and the middle of early and late arrival, and lie within 0.4 ps of the register means
+and the middle of early and late arrival, and lie within 1.0 ps of the register means
 under the same drivers. Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the SDC views,
 the clock and reset ports included, and every port has a buffer of its own in the block,
 except the four unread address bits (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``), which
@@ -392,23 +398,24 @@ pulse width, and pin capacitances and limits, all with the functional constraint
 typical view, which serves both corners, so every figure through a macro is an estimate.
 ``scan_en`` and the four unread address bits have no arc.
 
-``rst_n`` and ``axi_rst_n`` carry a setup arc to each clock and no hold arc. These arcs are
-the recovery checks at the synchronizers' clear pins seen from the port (``rst_n`` to
-``clk`` at SS asks for -58.5 to -25.5 over the range of input transitions). The release is
-resynchronized, so the chip can set these arcs false, and the 714 ps bound stays inside
-the block.
+``rst_n`` carries a setup arc to each clock and ``axi_rst_n`` one to ``axi_clk``, and
+neither has a hold arc. These arcs are the checks at the synchronizers seen from the port:
+recovery at the clear pins of the port's own synchronizer, and setup at the first stage of
+its copy on ``axi_clk`` (``rst_n`` to ``clk`` at SS asks for -42.3 to -9.3 over the range of
+input transitions). The release is resynchronized, so the chip can set these arcs false,
+and the 714 ps bound stays inside the block.
 
-Figures of the models (run R20):
+Figures of the models (run R22):
 
 ====================================  ==============  ==============
 figure                                fde_slow.lib    fde_fast.lib
 ====================================  ==============  ==============
-``clk`` tree, early to late           241.3 to 309.7  146.4 to 190.1
-``axi_clk`` tree, early to late       302.2 to 316.9  174.0 to 184.9
-``clk`` minimum period                682.8           464.0
-``axi_clk`` minimum period            1243.9          613.9
-``clk`` pin capacitance (fF)          2.46            2.92
-``axi_clk`` pin capacitance (fF)      0.76            0.84
+``clk`` tree, early to late           186.0 to 309.9  117.7 to 191.1
+``axi_clk`` tree, early to late       298.5 to 312.8  177.7 to 188.0
+``clk`` minimum period                696.9           437.4
+``axi_clk`` minimum period            1173.9          616.9
+``clk`` pin capacitance (fF)          2.98            3.44
+``axi_clk`` pin capacitance (fF)      0.85            0.93
 ====================================  ==============  ==============
 
 The tree delays are for a rising edge with an ideal transition at the port. The chip
@@ -420,7 +427,7 @@ The two hand-offs
 The ECO moves no macro, pin or keep-out, so the outline, pin map, keep-out, supply pins and
 bump map above hold for both hand-offs. The pins, macro placements and supply wiring of the
 two DEFs are identical, and the two LEFs differ only in their obstructions. Netlist, GDS,
-timing models, SPEF and SDC differ. The ECO netlist has 82 more cells, all hold buffers
+timing models, SPEF and SDC differ. The ECO netlist has 109 more cells, all hold buffers
 (ECO onto the updated ASAP7 kit, Change record).
 
 ================================  ===========================  ==================================
@@ -438,44 +445,44 @@ views                             ``build/handoff/closed``     ``build/handoff/e
 A chip that is built on the updated kit takes the ECO hand-off whole, because the closed
 models and SPEF are timed with cells and wire capacitances that the update changes. Pin
 map, bump columns and scan chains are the same in both. The clock trees and the models
-differ as below, each hand-off measured as in the sections above (runs R20 and E20).
+differ as below, each hand-off measured as in the sections above (runs R22 and E23).
 
 =======================================  ==============  ==============  ============
-figure                                   closed (R20)    ECO (E20)       difference
+figure                                   closed (R22)    ECO (E23)       difference
 =======================================  ==============  ==============  ============
-``clk`` register mean, SS                291.8           299.0           +7.2
-``clk`` register skew, SS                32.3            33.1            +0.8
-``clk`` macro mean, SS                   262.9           269.0           +6.1
-``axi_clk`` register mean, SS            309.8           314.4           +4.6
-``clk`` register mean, FF                176.0           180.0           +4.0
-``clk`` register skew, FF                23.5            24.9            +1.4
-``clk`` macro mean, FF                   159.8           163.3           +3.5
-``axi_clk`` register mean, FF            179.7           182.0           +2.3
-register means with ``BUFx2``, SS        305.9, 315.6    313.1, 320.2    +7.2, +4.6
-register means with ``BUFx2``, FF        182.6, 182.4    186.7, 184.7    +4.1, +2.3
-``clk`` to ``axi_clk`` setup, SS         204.5           198.9           -5.6
-``clk`` to ``axi_clk`` hold, FF          34.1            36.8            +2.7
-``axi_clk`` to ``clk`` setup, SS         90.7            70.7            -20.0
-``axi_clk`` to ``clk`` hold, FF          21.6            22.1            +0.5
-slow model ``clk`` tree                  241.3 to 309.7  247.5 to 318.1  +6.2, +8.4
-fast model ``clk`` tree                  146.4 to 190.1  149.9 to 195.3  +3.5, +5.2
-slow model ``axi_clk`` tree              302.2 to 316.9  306.6 to 321.4  +4.4, +4.5
-fast model ``axi_clk`` tree              174.0 to 184.9  176.1 to 187.3  +2.1, +2.4
-``clk`` minimum period, slow, fast       682.8, 464.0    687.0, 473.9    +4.2, +9.9
-``axi_clk`` minimum period, slow, fast   1243.9, 613.9   1282.7, 631.6   +38.8, +17.7
-``clk`` pin capacitance, slow, fast      2.46, 2.92      2.48, 2.93      +0.02, +0.01
-``axi_clk`` pin capacitance, slow, fast  0.76, 0.84      0.78, 0.86      +0.02, +0.02
+``clk`` register mean, SS                284.1           291.3           +7.2
+``clk`` register skew, SS                32.6            34.0            +1.4
+``clk`` macro mean, SS                   249.2           255.4           +6.2
+``axi_clk`` register mean, SS            306.5           309.7           +3.2
+``clk`` register mean, FF                173.4           177.6           +4.2
+``clk`` register skew, FF                24.0            24.9            +0.9
+``clk`` macro mean, FF                   152.9           156.5           +3.6
+``axi_clk`` register mean, FF            183.3           185.1           +1.8
+register means with ``BUFx2``, SS        300.8, 312.7    308.4, 316.1    +7.6, +3.4
+register means with ``BUFx2``, FF        181.0, 186.1    185.3, 188.0    +4.3, +1.9
+``clk`` to ``axi_clk`` setup, SS         174.4           156.4           -18.0
+``clk`` to ``axi_clk`` hold, FF          32.1            35.6            +3.5
+``axi_clk`` to ``clk`` setup, SS         89.0            73.2            -15.8
+``axi_clk`` to ``clk`` hold, FF          22.9            22.5            -0.4
+slow model ``clk`` tree                  186.0 to 309.9  190.7 to 318.4  +4.7, +8.5
+fast model ``clk`` tree                  117.7 to 191.1  120.7 to 196.2  +3.0, +5.1
+slow model ``axi_clk`` tree              298.5 to 312.8  301.7 to 316.1  +3.2, +3.3
+fast model ``axi_clk`` tree              177.7 to 188.0  179.4 to 189.9  +1.7, +1.9
+``clk`` minimum period, slow, fast       696.9, 437.4    702.0, 446.1    +5.1, +8.7
+``axi_clk`` minimum period, slow, fast   1173.9, 616.9   1209.9, 628.2   +36.0, +11.3
+``clk`` pin capacitance, slow, fast      2.98, 3.44      3.04, 3.50      +0.06, +0.06
+``axi_clk`` pin capacitance, slow, fast  0.85, 0.93      0.88, 0.96      +0.03, +0.03
 =======================================  ==============  ==============  ============
 
-On the updated kit the ``axi_clk`` registers are reached 15.4 ps after the ``clk``
-registers at SS and 2.0 ps after them at FF, with ideal edges. The setup slack from
-``axi_clk`` to ``clk`` at SS falls by 20.0 ps, more than the trees explain. Its worst path
-runs from the AXI4-Lite slave to an address pin of an SRAM in the weight engine over a net
-of about 50 fF, and its data path is 21 ps slower on the updated kit. The other crossing
-slacks of run E20 are 254.9 (``clk`` to ``axi_clk`` setup, FF), 88.4 (``clk`` to
-``axi_clk`` hold, SS), 350.2 (``axi_clk`` to ``clk`` setup, FF) and 67.7 (``axi_clk`` to
-``clk`` hold, SS). With the ECO hand-off a rising edge of ``axi_clk`` may reach its port at
-most 36.8 ps after the matching edge of ``clk`` and at most 22.1 ps before it.
+On the updated kit the ``axi_clk`` registers are reached 18.4 ps after the ``clk``
+registers at SS and 7.5 ps after them at FF, with ideal edges. The setup slack from
+``axi_clk`` to ``clk`` at SS falls by 15.8 ps, more than the trees explain. Its worst path
+runs from the AXI4-Lite slave to a register of the weight engine, and its data path is
+19 ps slower on the updated kit. The other crossing slacks of run E23 are 256.4 (``clk`` to
+``axi_clk`` setup, FF), 94.2 (``clk`` to ``axi_clk`` hold, SS), 334.4 (``axi_clk`` to
+``clk`` setup, FF) and 58.2 (``axi_clk`` to ``clk`` hold, SS). With the ECO hand-off a
+rising edge of ``axi_clk`` may reach its port at most 35.6 ps after the matching edge of
+``clk`` and at most 22.5 ps before it.
 
 Two copies on the chip
 ----------------------
@@ -499,8 +506,8 @@ chip reads each copy's SPEF for its own instance. Placing two copies needs the f
 * Supply. Each copy is fed by its own 24 VDD and 18 VSS bumps, and the drop limit holds for
   each copy with the chip's drop on top. The two grids meet only through the chip's bumps.
 * Clocks. Each copy takes ``clk`` and ``axi_clk`` from the chip's clock unit, with
-  ``axi_clk`` from 21.6 ps early to 34.1 ps late against ``clk`` at that copy's ports (22.1
-  and 36.8 with the ECO hand-off). No path runs between the copies, so skew between them
+  ``axi_clk`` from 22.9 ps early to 32.1 ps late against ``clk`` at that copy's ports (22.5
+  and 35.6 with the ECO hand-off). No path runs between the copies, so skew between them
   matters only to chip logic that serves both, which is timed against each copy's own
   model.
 * Resets. Each copy has its own ``rst_n`` and ``axi_rst_n``, so one carrier's core can be
@@ -513,7 +520,7 @@ chip reads each copy's SPEF for its own instance. Placing two copies needs the f
 Not measured
 ------------
 
-Apart from the drop and power quoted from the release's whole sign-off runs (record 13),
+Apart from the drop and power quoted from the release's whole sign-off runs (record 16),
 the figures here are measured on the views and databases, not taken from sign-off. There is no model or SPEF at the typical corner, and the
 macros are timed from their single typical view. The GDS was checked for its top cell and
 outline only, not for design rules or against the LEF and netlist. The chip's own timing of
@@ -525,10 +532,10 @@ Release 2.0: the two-lane derivative
 The two-lane derivative is ``fde`` at ``FDE_LANES`` = 2, built in two levels on the updated
 kit. The transform lane is hardened once as ``fde_lane`` and placed twice in the top level
 ``fde2``. The chip takes the top's hand-off as one hard block, and the lane's hand-off comes
-beside it for flat timing. The figures in this section are from layout B6 (commit 42d52a3,
-six threads), which a second build in another folder reproduced byte for byte, and from the
-sessions that write its views. The drop and power come from the whole sign-off runs L5 and
-T5 (record 15).
+beside it for flat timing. The figures in this section are from layout B8 (commit 870c1db,
+six threads) and from the sessions that write its views. The drop and power come from the
+whole sign-off runs L8 and T8 (record 16). T8 failed one routing item at lane 1's
+``out_valid`` pin, so this hand-off of the top is not signed off (record 16).
 
 Views
 ~~~~~
@@ -561,7 +568,7 @@ cells and shapes as the lane's own GDS. ``scripts/check_handoff.py`` checks the 
 checks the one-lane block (15 items). With ``--block fde_lane:2`` it also checks that the top
 holds two lane instances with every lane port connected at its width, that the GDS places
 the lane twice and holds its layout, and that each SPEF names its design (26 items in all).
-On B6 both pass, and the derivative's hand-off takes 72 s with at most 2.0 GB in one session.
+On B8 both pass, and the derivative's hand-off takes 54 s with at most 2.0 GB in one session.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -612,47 +619,50 @@ this lattice puts a bump of each rail within about 19 of both lanes' middles.
 =========================  ===========  ====================  ========================
 figure                     limit        VDD                   VSS
 =========================  ===========  ====================  ========================
-lane's drop (L5)           1.0%         0.93%                 0.97%
-top's drop (T5)            2.0%         1.66%, at lane 1      1.86%, at lane 0
+lane's drop (L8)           1.0%         0.93%                 0.97%
+top's drop (T8)            2.0%         1.66%, at lane 1      1.86%, at lane 0
 sum, ``make level-drop``   3%           2.59%                 2.83%
 =========================  ===========  ====================  ========================
 
-Power at TT on the workload is 262.4 mW for the top with both lanes (T5), of which each lane
-counts with the 56.2 mW of its own run (L5) and the 24 SRAMs with 2 mW each on top of their
+Power at TT on the workload is 263.2 mW for the top with both lanes (T8), of which each lane
+counts with the 56.2 mW of its own run (L8) and the 24 SRAMs with 2 mW each on top of their
 Liberty.
 
 Clocks
 ~~~~~~
 
 ``clk`` and ``axi_clk`` are as for the one-lane block. Each lane builds its own tree from its
-``clk`` pin, and the top's tree reaches that pin early by the lane's insertion delay.
-Latencies are taken with an ideal edge at the port, one corner a session, as means over the
-registers.
+``clk`` pin, and the top's tree is built to reach that pin ahead of the top's registers by
+the lane's insertion delay. Latencies are taken with an ideal edge at the port, one corner a
+session, as means over the registers.
 
 =================================================  ===============  ===============
-figure (B6)                                        SS               FF
+figure (B8)                                        SS               FF
 =================================================  ===============  ===============
-top ``clk`` registers, mean (min to max, skew)     338.4 (326.4 to  210.8 (202.4 to
-                                                   361.5, 35.1)     230.4, 28.0)
-top ``axi_clk`` registers, mean (skew)             358.5 (49.7)     213.1 (7.8)
-top tree to ``g_lane[0].u_lane/clk``               147.8            99.2
-top tree to ``g_lane[1].u_lane/clk``               138.7            97.6
+top ``clk`` registers, mean (min to max, skew)     325.6 (311.4 to  203.9 (194.2 to
+                                                   349.2, 37.7)     219.4, 25.2)
+top ``axi_clk`` registers, mean (skew)             280.8 (40.9)     164.0 (7.7)
+top tree to ``g_lane[0].u_lane/clk``               149.3            106.8
+top tree to ``g_lane[1].u_lane/clk``               124.8            95.7
 lane tree from its pin, registers (skew)           188.2 (27.2)     112.5 (17.7)
 lane tree from its pin, register files             149.5            87.9
 =================================================  ===============  ===============
 
-Timed flat, the lane registers are reached at a mean of 352.9 (lane 0) and 343.8 (lane 1)
-and the top's registers at 352.6 at SS, and at 219.7, 218.2 and 217.5 at FF. Between lane
-registers and the top registers that exchange data with them, lane minus top lies between
--22.4 and +12.6 at SS and between -10.1 and +12.0 at FF, against a limit of 40. The top's
-crossing slacks are 194.4 (``clk`` to ``axi_clk`` setup, SS), 30.6 (its hold, FF), 49.2
-(``axi_clk`` to ``clk`` setup, SS) and 23.5 (its hold, FF), so a rising edge of ``axi_clk``
-may reach its port at most 30.6 after the matching edge of ``clk`` and at most 23.5 before.
+The top's ``axi_clk`` registers are reached 44.8 before its ``clk`` registers at SS and 39.9
+before them at FF. Timed flat, the lane registers are reached at a mean of 354.6 (lane 0)
+and 332.4 (lane 1) and the top's registers at 339.8 at SS, and at 227.5, 217.5 and 210.7 at
+FF. Between lane registers and the top registers that exchange data with them, lane minus
+top lies between -20.6 and +30.0 at SS and between -3.0 and +26.9 at FF, against a limit of
+40. The top's crossing slacks are 142.8 (``clk`` to ``axi_clk`` setup, SS), 46.2 (its hold,
+FF), 38.4 (``axi_clk`` to ``clk`` setup, SS) and 21.3 (its hold, FF). A rising edge of
+``axi_clk`` may therefore reach its port at most 38.4 after the matching edge of ``clk``
+(setup of ``axi_clk`` to ``clk`` at SS) and at most 21.3 before it (hold of ``axi_clk`` to
+``clk`` at FF).
 
 Scan
 ~~~~
 
-The chip sees 16 chains with 28,937 scan flops, 17,119 in the top and 5,909 in each lane.
+The chip sees 16 chains with 29,030 scan flops, 17,212 in the top and 5,909 in each lane.
 Each lane carries four segments of 1,477 flops (segment 3: 1,478), each ending on a lockup
 latch of the lane. Chains 4 to 7 begin at lane 0's ``scan_in[0]`` to ``scan_in[3]`` and
 chains 8 to 11 at lane 1's, which the top's ``scan_in[4]`` to ``scan_in[11]`` ports drive
@@ -663,19 +673,19 @@ netlists, and the lockup latches include the lane's own.
 ===========  =======================  ======  =======  ======  ======================
 chain        begins at                flops   in lane  lockup  scan_in to scan_out
 ===========  =======================  ======  =======  ======  ======================
-0, 1         top flops                1,808   0        0       not inverting
-2            top flops                1,809   0        2       inverting
-3            top flops                1,808   0        2       not inverting
-4            lane 0 ``scan_in[0]``    1,809   1,477    3       inverting
-5            lane 0 ``scan_in[1]``    1,808   1,477    3       not inverting
-6            lane 0 ``scan_in[2]``    1,809   1,477    1       inverting
-7            lane 0 ``scan_in[3]``    1,809   1,478    1       inverting
-8            lane 1 ``scan_in[0]``    1,808   1,477    1       not inverting
-9            lane 1 ``scan_in[1]``    1,809   1,477    1       inverting
-10           lane 1 ``scan_in[2]``    1,808   1,477    1       not inverting
-11           lane 1 ``scan_in[3]``    1,810   1,478    1       not inverting
-12, 14       top flops                1,808   0        0       not inverting
-13, 15       top flops                1,809   0        0       inverting
+0, 1         top flops                1,814   0        0       not inverting
+2            top flops                1,814   0        2       not inverting
+3            top flops                1,815   0        2       inverting
+4            lane 0 ``scan_in[0]``    1,814   1,477    2       not inverting
+5            lane 0 ``scan_in[1]``    1,814   1,477    3       not inverting
+6            lane 0 ``scan_in[2]``    1,814   1,477    3       not inverting
+7            lane 0 ``scan_in[3]``    1,816   1,478    3       not inverting
+8            lane 1 ``scan_in[0]``    1,814   1,477    1       not inverting
+9            lane 1 ``scan_in[1]``    1,814   1,477    1       not inverting
+10           lane 1 ``scan_in[2]``    1,814   1,477    1       not inverting
+11           lane 1 ``scan_in[3]``    1,816   1,478    1       not inverting
+12 to 14     top flops                1,814   0        0       not inverting
+15           top flops                1,815   0        0       inverting
 ===========  =======================  ======  =======  ======  ======================
 
 Shift runs at 100 MHz on both clocks, as for the one-lane block.
@@ -695,16 +705,16 @@ registers that exchange data with them. To time from the hand-off, set
 ``LEVEL_LANE1_SPEF`` to the files in ``fde2``, one corner a run (for example
 ``make flat-timing-func-slow flat-timing-shift-slow`` with the ``_slow`` files).
 ``make flat-timing-bad`` fails on a copy of lane 1's SPEF with heavy wires planted and on a
-missing lane SPEF. On B6 all four sessions pass in 27 s.
+missing lane SPEF. On B8 all four sessions pass in 28 s.
 
 =========  =============  ============  ===================  =================  ===============
 session    setup, all     hold, all     worst setup across   worst hold across  skew lane minus
                                         a lane boundary      a lane boundary    top
 =========  =============  ============  ===================  =================  ===============
-func SS    +1.3 (lane 1)  +25.9         +69.0                +28.0              -22.4 to +12.6
-func FF    +182.6         +7.2          +182.6               +12.5              -10.1 to +12.0
-shift SS   +541.5         +25.9         +4,730.9             +28.0              -22.4 to +12.6
-shift FF   +632.7         +8.7          +4,825.7             +12.5              -10.1 to +12.0
+func SS    +1.3 (lane 0)  +25.9         +73.4                +30.0              -20.6 to +30.0
+func FF    +170.6         +7.6          +170.6               +16.5              -3.0 to +26.9
+shift SS   +537.0         +25.9         +4,716.6             +30.0              -20.6 to +30.0
+shift FF   +626.6         +7.6          +4,813.7             +16.5              -3.0 to +26.9
 =========  =============  ============  ===================  =================  ===============
 
 Flat setup is 5 ps below the lane's own sign-off run, on a path inside the lane, because the

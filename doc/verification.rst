@@ -826,47 +826,44 @@ reset port register (``port_rst``) takes a constant 0 at its D pin, so that neit
 takes the core reset, and requires ``XCHECK FAIL``. The copy is written under
 ``build/level_checks/xcheck/bad``.
 
-The runs below read the routed netlists of both levels of layout B5, built from commit
-163847a (record 14), each on four simulator threads. The chain lengths and polarities below
-are B5's, and equal those that the same checks gave on B4, on an earlier tree.
+The runs below read the routed netlists of both levels of layout B8, built from commit
+870c1db (record 16), each on four simulator threads, in the own checks of run M2.
 
 ==========================  ==========================================  ==============================================
 check                       inputs                                      result
 ==========================  ==========================================  ==============================================
-scan-shift-levels           ``fde.v`` and ``fde_lane.v``                pass, 28,937 scan flops on 16 chains of 1,808
-                                                                        to 1,810 (17,119 in the top), 0 errors, each
+scan-shift-levels           ``fde.v`` and ``fde_lane.v``                pass, 29,030 scan flops on 16 chains of 1,814
+                                                                        to 1,816 (17,212 in the top), 0 errors, each
                                                                         first known after exactly its length
-scan-shift-levels-broken    ``fde.v`` with chain 7 two flops short      fails on chain 7 alone, 71 errors, first known
-                            (a top flop takes the scan input of the     bit after 1807 shifts for 1809
+scan-shift-levels-broken    ``fde.v`` with chain 7 two flops short      fails on chain 7 alone, 70 errors, first known
+                            (a top flop takes the scan input of the     bit after 1814 shifts for 1816
                             flop two places back), and ``fde_lane.v``
 xcheck-levels               ``fde.v`` and ``fde_lane.v``                pass
 xcheck-levels-bad           ``fde.v``, and ``fde_lane.v`` with          fails, 7994 unknown control outputs
                             ``port_rst`` taking 0                       (``sym_valid=x`` from 22 ns)
 ==========================  ==========================================  ==============================================
 
-The chains hold 28,937 scan flops, 17,119 in the top and 5,909 in each lane.
+The chains hold 29,030 scan flops, 17,212 in the top and 5,909 in each lane.
 
 ========================  =========  =========  ==============  ==========
 chains                    flops      lane       lockup latches  inverting
                                      flops
 ========================  =========  =========  ==============  ==========
-0, 1, 12, 14              1,808      0          0               no
-13, 15                    1,809      0          0               yes
-2                         1,809      0          2               yes
-3                         1,808      0          2               no
-4                         1,809      1,477      4               yes
-5                         1,808      1,477      4               no
-6, 9                      1,809      1,477      2               yes
-7                         1,809      1,478      2               yes
-8, 10                     1,808      1,477      2               no
-11                        1,810      1,478      2               no
+0, 1, 12, 13, 14          1,814      0          0               no
+15                        1,815      0          0               yes
+2                         1,814      0          2               no
+3                         1,815      0          2               yes
+4                         1,814      1,477      2               no
+5, 6                      1,814      1,477      3               no
+7                         1,816      1,478      3               no
+8, 9, 10                  1,814      1,477      1               no
+11                        1,816      1,478      1               no
 ========================  =========  =========  ==============  ==========
 
 Every lane segment ends on one lockup latch of the lane. Segments 0 to 2 hold 1,477 flops
-and segment 3 holds 1,478. The top's 17,119 scan flops are those of its first synthesis as
-built (Parsnip-FDE specification, Levels), 67 more than the count from the trial syntheses
-(Parsnip-FDE specification, Scan), so the chains are 1,808 to 1,810 flops long instead of
-1,804 and 1,805.
+and segment 3 holds 1,478. The top's 17,212 scan flops are those of its synthesis at commit
+870c1db, 93 more than at the RTL freeze (the window guards, the reset copies and the
+reset-drop register), so the chains are 1,814 to 1,816 flops long.
 
 Reset copies
 ------------
@@ -1059,6 +1056,14 @@ it catches 29 of 30 of the whole draw, all of them by the design's own bench (96
 ``timeout_tie`` and ``ready_stop`` added to the extra bench (commit 364fc71), the five checks
 pass with the same figures, in 597 s for the mutants on four threads.
 
+The window guard and the reset copies changed the scheduler, the AXI4-Lite unit and the top
+(commits 4e3cfa9 and 8645073), and the draw moved with them. In the whole runs R22 and E23
+(record 16) the mutant check catches 29 of 30 of the whole draw (96.7% by the design's own
+bench) and 18 of 20 of the control draw (85.0% by the design's own bench, 90.0% with the extra
+benches), with one mutant proved equivalent and 16 set aside. The survivors are mutants 4 and
+90 as above and mutant 98, which is the change called 97 above (``!bank_reading[x]`` stuck at 1
+in ``u_sched.bank_clear``) under its new number.
+
 The derivative's levels are judged in runs of their own, each with its own draw: the lane
 where it stands in the top's bench (``fde_lane``) and the top with both lanes (``fde2``). The
 first whole runs (L4 and T3, record 14) left six survivors at each level. The top's mutant
@@ -1163,3 +1168,9 @@ What is not checked
 * The busy time of each lane on its own. The busy rule of the gating bench bounds the lanes
   together.
 * The mutants listed below as not reached.
+* Which burst samples the input buffer holds back, beyond the one that the ``burst`` run
+  marks. Blocks that come out must still be right and in order.
+* The scheduler's own unit bench (``tests/unit/sched_tb.sv``, ``tests/unit/run_sched.sh``),
+  which no make target runs. Its reference of the issue order predates the rule of two lanes
+  and more, and its ``irregular`` run fails at two and three lanes and ``tight`` at two, on
+  this RTL and on the RTL before the window guard alike. Its other 24 runs pass.

@@ -32,6 +32,8 @@ R20    release 1.1, make signoff     +37.3       0         +8.4      0         0
 E20    ECO of R20, updated kit       +33.5       0         +8.6      0         0     14,713     105,980  20.2%   0      13
 R21    make signoff of both, PASS    +37.3       0         +8.4      0         0     14,708     105,898  20.2%   0      15
 E22    ECO of R21, updated kit       +33.5       0         +8.6      0         0     14,713     105,980  20.2%   0      15
+R22    RTL mends, whole run, PASS    +20.5       0         +7.6      0         0     15,037     110,712  16.3%   0      16
+E23    ECO of R22, updated kit       +15.4       0         +7.8      0         0     15,043     110,821  16.3%   0      16
 =====  ============================  ==========  ========  ========  ========  ====  =========  =======  ======  =====  ==========
 
 (1) Ideal clocks and fan-out wires before any repair; synthesis's own layout estimate met
@@ -83,6 +85,9 @@ T6   top (B6), release bars, PASS     +22.0         +6.9         0    13,809    
 E21  one-lane ECO, release, PASS      +33.5         +8.6         0    14,713          -                 -             15
 L7   lane, make signoff, PASS         +6.3          +7.4         0    4,840           -                 -             15
 T7   top, make signoff, PASS          +22.0         +6.9         0    13,809          -                 -             15
+B8   routed, RTL mends                +8.8 / +16.7  +6.2 / +7.6  0    4,840 / 14,077  34,830 / 101,667  17.1 / 26.1%  16
+L8   lane (B8), make signoff, PASS    +6.3          +7.4         0    4,840           -                 -             16
+T8   top (B8), make signoff, FAIL     +23.3         +6.9         0    14,077          -                 -             16
 ===  ===============================  ============  ===========  ===  ==============  ================  ============  ======
 
 The L and T rows give sign-off's figures. T1, the first whole run of the top on B1, was
@@ -102,3 +107,9 @@ and T6 read the top's bumps of commit 008e64a. E21 ran the release bars on the o
 of D5's build, rebuilt from commit 42d52a3, and found E20's figures. Record 15 gives the
 figures.
 
+
+B8 is the layout of commit 870c1db, after the window guard and the reset copies; its lane is
+B6's, unchanged in every figure, and the top was built again. R22 and E23 are the one-lane
+whole runs of the same RTL, whose layouts are the same byte for byte at commits a4d3b7d and
+870c1db. L8 passed with L5's figures. T8 failed on two end-of-line markers of one top wire at
+lane 1's ``out_valid`` pin and passed every other check. Record 16 gives the figures.

@@ -2,59 +2,59 @@ name,figure,value
 fde,bench_block_cycles,2560
 fde,bench_lanes,1
 fde,bench_pilot_weights_cycles,3172
-fde,cell_area_um2,14707.9
+fde,cell_area_um2,15036.8
 fde,core_area_um2,61509.4
 fde,die_area_um2,63715
-fde,excepted_endpoints,32
+fde,excepted_endpoints,24
 fde,exceptions,6
-fde,hold_slack_ns,0.008376
+fde,hold_slack_ns,0.007582
 fde,lane_block_cycles,2560
 fde,max_delays_ns,0.714
 fde,period_ns,0.714
 fde,pilot_weights_over_cycles,-1948
-fde,power_mw,190.63
-fde,setup_slack_ns,0.037255
-fde,synth_cells,93761
-fde,timed_endpoints,79270
-fde,wire_length_um,761346
+fde,power_mw,190.466
+fde,setup_slack_ns,0.020497
+fde,synth_cells,98499
+fde,timed_endpoints,79658
+fde,wire_length_um,771581
 fde2,bench_block_cycles,1280
 fde2,bench_lanes,2
 fde2,bench_pilot_weights_cycles,1895
-fde2,cell_area_um2,13808.9
+fde2,cell_area_um2,14076.5
 fde2,core_area_um2,86817.4
 fde2,die_area_um2,89434.3
-fde2,excepted_endpoints,32
+fde2,excepted_endpoints,24
 fde2,exceptions,6
-fde2,hold_slack_ns,0.00687
+fde2,hold_slack_ns,0.006873
 fde2,lane_block_cycles,2560
 fde2,lanes,2
 fde2,max_delays_ns,0.714
 fde2,period_ns,0.714
 fde2,pilot_weights_over_cycles,-665
-fde2,power_mw,262.409
-fde2,setup_slack_ns,0.022012
-fde2,synth_cells,87040
-fde2,timed_endpoints,73200
-fde2,wire_length_um,831685
+fde2,power_mw,263.212
+fde2,setup_slack_ns,0.023302
+fde2,synth_cells,87492
+fde2,timed_endpoints,73566
+fde2,wire_length_um,858616
 fde_eco,bench_block_cycles,2560
 fde_eco,bench_lanes,1
 fde_eco,bench_pilot_weights_cycles,3172
-fde_eco,cell_area_um2,14712.7
+fde_eco,cell_area_um2,15043.2
 fde_eco,core_area_um2,61509.4
 fde_eco,die_area_um2,63715
-fde_eco,eco_touched_pct,0.077433
-fde_eco,excepted_endpoints,32
+fde_eco,eco_touched_pct,0.0984536
+fde_eco,excepted_endpoints,24
 fde_eco,exceptions,6
-fde_eco,hold_slack_ns,0.008649
+fde_eco,hold_slack_ns,0.007764
 fde_eco,lane_block_cycles,2560
 fde_eco,max_delays_ns,0.714
 fde_eco,period_ns,0.714
 fde_eco,pilot_weights_over_cycles,-1948
-fde_eco,power_mw,191.025
-fde_eco,setup_slack_ns,0.033529
-fde_eco,synth_cells,93761
-fde_eco,timed_endpoints,79270
-fde_eco,wire_length_um,761412
+fde_eco,power_mw,190.87
+fde_eco,setup_slack_ns,0.01539
+fde_eco,synth_cells,98499
+fde_eco,timed_endpoints,79658
+fde_eco,wire_length_um,771671
 fde_lane,bench_block_cycles,1280
 fde_lane,bench_lanes,2
 fde_lane,bench_pilot_weights_cycles,1895
