@@ -115,6 +115,11 @@ nearest flop of the lane's clock (commit 870c1db). The equivalence check's plant
 the top found no inverter or buffer on the first net of its lane pin in the new netlist and
 now takes the first net of the pin that one drives.
 
+A CI dry run of commit ef293f8 then failed the gate on the routed layout: the router's timer
+lists the D pins of the two new first stages as unconstrained endpoints, since the constraints
+bound that wire with ``set_max_delay`` alone, which sign-off times. The gate now passes over a
+first synchronizer stage's D pin and counts every other line (commit a70c135).
+
 The one-lane layout and the lane are the same byte for byte (DEF, routed netlist, SPEF) at
 a4d3b7d and at 870c1db, so R22 and E23 stand for both. The lane equals B6's in every figure
 that its reports and views give. B8 is the derivative's build at 870c1db.
